@@ -3,6 +3,21 @@ Spurfowl-ECC specification
 
 Spurfowl-ECC decodes product-code frames for an enterprise SSD controller. A frame is an array of 256 rows by 256 columns. Every row and every column is a word of one (256, 228) code, the even-weight subcode of the three-error BCH code over GF(2^9) with primitive polynomial x^9 + x^4 + 1, shortened to positions 0 to 255. The decoder is built in ASAP7 for a 1.0 GHz core clock as five hardened partitions (one frame unit and four identical lanes) under a top level that holds the glue logic and a scripted H-tree.
 
+Levels and names
+----------------
+
+==========  =========  ==================  =============  ===================================
+level       module     instances           planned cells  SRAMs
+==========  =========  ==================  =============  ===================================
+lane        ecc_lane   u_lane0 to u_lane3  19,000 each    4 fakeram7_64x28, 2 fakeram7_64x256
+frame unit  ecc_frame  u_frame             24,000         4 fakeram_256x128
+top         ecc_top    one                 10,000 own     none of its own
+==========  =========  ==================  =============  ===================================
+
+Lane L is instance u_laneL, with lane_id tied to L. The frame unit's planned count is exceeded by its column accumulators alone: 256 x 28 = 7,168 scan flip-flops, each with an XOR and a select, come to about 21,500 cells and 4,400 um2. The frame unit is therefore expected near 30,000 cells and 6,500 um2 of cells after routing, and its outline is sized for that. As placed, the decoder holds about 116,000 cells and 28 SRAMs.
+
+CHIEN_WIDTH, a constant in ecc_pkg, is the number of positions that a lane's Chien search tests per cycle. It can be 16, 32 or 64 and is 32. It is a package constant rather than a module parameter because a hardened partition takes no parameter override. A nonzero word holds the Chien search for 256 / CHIEN_WIDTH cycles (the word time, 8 cycles at 32), and a zero word costs the reader one cycle.
+
 Code
 ----
 
@@ -72,6 +87,17 @@ Pass completion
 A lane's internal done is true when its reader has read all 64 words of the pass and its locator, Chien search, verifier, commit stage, output register, input registers, merge buffer, flag queue and pending SRAM writes are all empty. pass_done is that signal through exactly one output register, and pass_nonzero, pass_failed and pass_corrections are valid with it. pass_done falls no later than the second cycle after pass_start is seen at the lane's port.
 
 The sequencer registers each lane's pass_done once more, and registers the crossbar register's emptiness twice, so that both describe the same cycle. It ends the pass at the first cycle, at least six cycles after pass_start, in which all four lanes are done and the crossbar was empty in that same cycle. No update of a pass can then still be in flight, since only a lane that is not done can create one.
+
+Throughput
+----------
+
+A slot spends 576 cycles in FILL (512 beats and the 64-cycle column syndrome transfer), D cycles in DECODE and 512 cycles in DRAIN when the sink is always ready. The input, the lanes and the output each serve one slot at a time while the two slots alternate, so the frame period is
+
+  max(576, (576 + D + 512) / 2) cycles
+
+for D up to 1,088 cycles, beyond which decoding alone would set the period. A frame carries 65,536 bits, so the sustained rate of 64 Gb/s is a period of 1,024 cycles at 1.0 GHz, which allows D up to 960 cycles.
+
+With 48 random errors a lane sees about 12 errored rows in the first row pass, and the busiest lane about 16. At CHIEN_WIDTH = 32, D is then near 8 x 16 + 48 + 64 + 60 = 300 cycles: the Chien search of the busiest lane's errored rows, one commit cycle for each correction, the column pass that reads all 64 words as zero, and about 60 cycles of pipeline and pass-end latency. The period is then near 700 cycles. At CHIEN_WIDTH = 16, D is near 430 cycles. These are estimates. The testbench's sustained workload measures the period, and the specification's limit of 1,024 cycles applies to that measured figure.
 
 Partition interfaces
 --------------------
