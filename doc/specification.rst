@@ -102,7 +102,7 @@ With 48 random errors a lane sees about 12 errored rows in the first row pass, a
 Partition interfaces
 --------------------
 
-Every partition port is registered at the boundary inside the partition. The top wires partition to partition without registers, except for the crossbar, the pass control and the stream slices. Port names are listed in doc/interface.rst.
+Every partition port is registered at the boundary inside the partition. The top wires partition to partition without registers, except for the crossbar, the pass control and the stream slices. The port lists are those of the partitions' RTL, and their groups and budgets are given under Port timing.
 
 Lane syndrome load
   syn_valid writes syn_data to the row (syn_column = 0) or column syndrome SRAM of slot syn_slot at syn_addr. At most one write per cycle, never refused.
@@ -140,6 +140,37 @@ A reset of one domain alone:
 
 * rst_n alone: every frame in the decoder is dropped and both slots are freed. An output frame stops where it is, without out_last. Input beats after reset start a new frame, so a source that carries on mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters and event bits clear. The fabric registers keep their values.
 * hresetn alone: the fabric registers return to their reset values and IRQ_STATUS clears. The core keeps decoding and receives the default configuration within two loops. Frames that start their first pass before then use the configuration that the core held.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the port's clock at the registers behind the ports, not from the clock pin. clk reaches those registers about 550 ps after the clk pin, so the neighbours that drive and receive the streams must be clocked with the same latency. Counted from the pin instead, out_data would have to be valid 520 ps after clk and in_ready 470 ps after it, which the insertion alone exceeds, and every input would need about 550 ps of hold delay. The sign-off timing check places the port delays against the mean arrival in the same way, and its clock check holds every port register near that mean.
+
+In the tables, outside is the largest input or output delay that a neighbour takes, and inside is what is left for the block after the 30 ps of setup uncertainty. The smallest outside delay is 0 at every port, so hold at an input also counts from the mean arrival.
+
+=======================================================  =====  =======  ========
+top ports                                                clock  outside  inside
+=======================================================  =====  =======  ========
+in_valid, in_data, in_last, in_ready                     clk    500 ps   470 ps
+out_valid, out_data, out_last, out_error, out_ready      clk    450 ps   520 ps
+AHB-Lite inputs and outputs, irq                         hclk   800 ps   1170 ps
+every port in shift mode                                 both   3.0 ns   6.97 ns
+=======================================================  =====  =======  ========
+
+rst_n has no budget, because it enters the reset synchronizer. scan_en and test_mode are constant in each mode.
+
+A partition port gives 65% of the period to the outside and 35% to the inside, in both modes. In func mode a partition therefore has 320 ps for the path between a port and its boundary register. A path from one partition's port register to another's, with no register in the top between them, is left 1000 - 30 - 2 x 320 = 330 ps for the top's wires and buffers, of which the top plans 300 ps and keeps 30 ps for the flat check. A path from or to a top register gives the top 650 ps less its own register's timing. Each partition's budgets count from the mean arrival of clk at its own port registers. These means are equal within the tap and tree matching given under Clock distribution, so the budgets of two levels add up in flat timing.
+
+==========================  ===============================  =================
+partition interface         between                          register in top
+==========================  ===============================  =================
+syndrome load, flag read    frame unit and each lane         none
+crossbar                    lane and lane                    crossbar register
+pass control, fill_start    sequencer and each lane          yes
+slot handshakes             frame unit and sequencer         yes
+in_* and out_* streams      frame unit and top ports         register slices
+scan_in, scan_out           partition and top pins           none
+==========================  ===============================  =================
 
 Test
 ----
