@@ -159,7 +159,7 @@ every port in shift mode                                 both   3.0 ns   6.97 ns
 
 rst_n has no budget, because it enters the reset synchronizer. scan_en and test_mode are constant in each mode.
 
-A partition port gives 65% of the period to the outside and 35% to the inside, in both modes. In func mode a partition therefore has 320 ps for the path between a port and its boundary register. A path from one partition's port register to another's, with no register in the top between them, is left 1000 - 30 - 2 x 320 = 330 ps for the top's wires and buffers, of which the top plans 300 ps and keeps 30 ps for the flat check. A path from or to a top register gives the top 650 ps less its own register's timing. Each partition's budgets count from the mean arrival of clk at its own port registers. These means are equal within the tap and tree matching given under Clock distribution, so the budgets of two levels add up in flat timing.
+A partition port gives 65% of the period to the outside and 35% to the inside, in both modes. In func mode a partition therefore has 350 ps, or 320 ps after the uncertainty, for the path between a port and its boundary register. A path from one partition's port register to another's, with no register in the top between them, is left 1000 - 30 - 2 x 320 = 330 ps for the top's wires and buffers, of which the top plans 300 ps and keeps 30 ps for the flat check. A path from or to a top register gives the top 650 ps less its own register's timing. Each partition's budgets count from the mean arrival of clk at its own port registers. These means are equal within the tap and tree matching given under Clock distribution, so the budgets of two levels add up in flat timing.
 
 ==========================  ===============================  =================
 partition interface         between                          register in top
@@ -171,6 +171,114 @@ slot handshakes             frame unit and sequencer         yes
 in_* and out_* streams      frame unit and top ports         register slices
 scan_in, scan_out           partition and top pins           none
 ==========================  ===============================  =================
+
+Floorplan
+---------
+
+The frame unit and the top logic form a spine from north to south in the middle of the die, with two lanes on each side whose ports face it across a channel. Frame input, AHB-Lite, the clocks and the resets enter on the north edge next to the top logic, and corrected data leaves on the south edge.
+
+==========  ==================  ===========  ===========  ==========================
+block       outline             utilization  orientation  place
+==========  ==================  ===========  ===========  ==========================
+u_lane0     100 x 100 um        52%          R0           north-west
+u_lane1     100 x 100 um        52%          MX           south-west
+u_lane2     100 x 100 um        52%          MY           north-east
+u_lane3     100 x 100 um        52%          R180         south-east
+u_frame     99 x 198 um         54%          R0           spine, below the top logic
+top logic   about 95 x 25 um                              north end of the spine
+die         about 325 x 235 um
+==========  ==================  ===========  ===========  ==========================
+
+Utilization is standard-cell area, taps and clock tree included and fill and decap not, over the core area that the macros and their keep-outs leave, measured on the routed partition. The outlines are the first estimate. They are set from the first synthesis and frozen with the RTL. Every channel, between a lane and the spine and between the two lanes of a side, is plain and at most 12 um wide.
+
+The outlines follow from the cell and SRAM areas:
+
+* Lane: the six SRAMs take 3,460 um2 and their keep-outs and pin-escape channel about 1,400 um2, so a 100 um square leaves about 5,100 um2. At 52% that holds 2,650 um2 of cells, or 0.14 um2 for each of the 19,000 cells.
+* Frame unit: the 2:1 outline of 99 x 198 um is 19,600 um2. The four SRAMs take 5,620 um2 and their keep-outs and pin-escape strips about 1,900 um2, which leaves 12,000 um2 for the expected 6,500 um2 of cells at 54%.
+* Die: across, two lanes, the spine and two channels make 2 x 100 + 99 + 2 x 12 = 323 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 212 um, fit beside the spine.
+
+The lane is described as u_lane0 (R0) sees it. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 10 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
+
+In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
+
+=====================  ====================================================================
+edge                   pins
+=====================  ====================================================================
+die, north             clk, rst_n, hclk, hresetn, in_*, AHB-Lite, irq, scan_en, test_mode,
+                       scan_in, scan_out
+die, south             out_*
+lane (R0), east        every port, with the crossbar and pass control at the south end,
+                       toward the die's centre line
+frame unit, north      in_*, slot handshakes, fill_start, fill_slot, test ports
+frame unit, south      out_*
+frame unit, west       lane 0 ports on the north half, lane 1 ports on the south half
+frame unit, east       lane 2 ports on the north half, lane 3 ports on the south half
+=====================  ====================================================================
+
+Each partition's clock pin stands at its centre, where the top's tap reaches it.
+
+Routing layers
+--------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's power straps. M6 runs east to west and M7 north to south, both at a 64 nm pitch.
+
+Over every partition the top keeps a third of the M6 tracks. The partition places neither wires nor straps on them, in stripes spread evenly over its height, and its LEF abstract leaves them free. The top's east-west wires over a partition use these stripes, and its north-south wires use M7. The frame unit, 198 um high, leaves about 1,030 such tracks, against at most 4 x (17 + 51 + 2 + 16) = 344 east-west wires of the lanes' crossbar, busy and hold, and pass control ports, together with the crossbar of the clock H-tree.
+
+Clock distribution
+------------------
+
+The top's H-tree is built by script on M6 and M7. It runs from the clk pin on the north edge down the spine to the centre of the H. The H's crossbar lies in the channels between the two lanes of each side and crosses the frame unit on its M6 stripes, and its four legs end at taps at the lanes' centres. The frame unit's tap, at its own centre, hangs from the middle of the crossbar and is delayed by buffers to match the lane taps.
+
+===========================================  ====================================
+item                                         figure
+===========================================  ====================================
+H-tree, clk pin to each tap                  about 250 ps
+spread of the five taps                      at most 20 ps, at every corner
+partition tree, clock pin to registers       300 ps, common to all five
+mean insertion of each partition             within 10 ps of that common figure
+skew among one partition's clock pins        at most 50 ps
+insertion, clk pin to any register           at most 590 ps, about 550 ps planned
+skew over the whole decoder                  at most 100 ps
+===========================================  ====================================
+
+The insertion of 250 + 300 = 550 ps stays 40 ps below its limit. The skew over the decoder adds up to at most 20 + 2 x 10 + 50 = 90 ps, which leaves 10 ps for the difference between flat extraction and each level's own. The frame unit's column accumulators load its tree far more than a lane's registers load a lane's, so the frame unit's own tree sets the common insertion and the lanes' trees are padded to it.
+
+SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. The top's own core registers hang on a branch of the H that is balanced to the partitions' registers. hclk has an ordinary tree in the top and is not balanced to clk.
+
+Clock gates are ICG cells behind ecc_clock_gate, with scan_en on the test enable. There is one for each group of column accumulators in the frame unit, one for the Chien search and one for the locator in each lane, and one for each register group in the top.
+
+Hold between partitions is the first timing risk, because the launch and capture clocks of a boundary path part in the H-tree and run through different partition trees. With 5% OCV on each partition's 300 ps tree, early at launch and late at capture, such a path loses 2 x 0.05 x 300 = 30 ps. Each partition therefore repairs hold at its boundary registers to at least 30 ps of slack against an outside delay of 0, and the top repairs what the H-tree's own variation takes, with buffers in the channels. Hold buffers stay under 10% of the cell area of each level, and SLVT cells under 28% of the cells of each level.
+
+Power
+-----
+
+Every level has M1 and M2 rails along the rows and straps on M5 and M6. A partition's supply pins are its M6 straps of VDD and VSS. The top adds straps on M7, M8 and M9 and reaches the partitions' M6 pins from M7. For the drop analysis the top is fed at points on its M9 straps about 40 um apart for each rail, which stand for the controller's grid above the decoder.
+
+The drops of the two levels add, so the static drop limit of 2% for each rail is shared out as 0.6% inside each partition, counted from its M6 pins, and 1.4% in the top, from the feed points to the partition pins and the top's own cells. At the typical corner's 0.7 V these are 4.2 mV and 9.8 mV.
+
+================  =====  ==========  =======
+SRAM              count  power each  total
+================  =====  ==========  =======
+fakeram_256x128   4      1.5 mW      6.0 mW
+fakeram7_64x256   8      1.5 mW      12.0 mW
+fakeram7_64x28    16     0.3 mW      4.8 mW
+all               28                 22.8 mW
+================  =====  ==========  =======
+
+The SRAM figures are fixed allowances, because the fakeram models are abstract and have a typical view only, so every power and drop figure that includes them is an estimate. Static drop on a strap mesh fed at points grows with the power density and with the square of the feed pitch. At a 40 um pitch the top's 1.4% holds up to about 1.3 W/mm2, which is about 95 mW over the die's core. The first power figure of the sustained workload is checked against 95 mW. If it is higher, the feed pitch is tightened, and at 30 um the same drop holds about 1.8 times the power.
+
+Corners and margins
+-------------------
+
+======  ==============  =============================
+corner  conditions      use
+======  ==============  =============================
+SS      0.63 V, 100 C   setup and hold
+FF      0.77 V, 0 C     hold and setup
+TT      0.7 V, 25 C     power and static drop
+======  ==============  =============================
+
+Every mode is timed at SS and at FF with parasitics extracted from the layout, and setup binds at SS and hold at FF. On-chip variation is 5%, early and late, on cells and nets. The SRAMs have a typical Liberty view only, so they are derated by 10% and their timing at SS and FF is an estimate. Clock uncertainty is 30 ps for setup and 10 ps for hold.
 
 Test
 ----
