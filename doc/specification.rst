@@ -284,3 +284,5 @@ Test
 ----
 
 Full scan with ASAP7 SDFH flip-flops swapped in after the floorplan and stitched by location after the first global placement. Chains never cross a clock domain or a partition edge. Each lane has 2 chains, the frame unit 8 and the top 2 (one for clk, one for hclk), brought out to scan_in and scan_out in this order: lanes 0 to 3 in bits 7:0, the frame unit in bits 15:8, the top's core chain in bit 16 and its fabric chain in bit 17. In RTL the scan outputs are tied low. Clock gates take scan_en as their test enable.
+
+Because no chain crosses a clock domain or a partition edge, no lockup latch is needed. A partition's scan ports are wired straight to the top's scan pins, with no register of the top between them. No flip-flop has an asynchronous clear, so every flip-flop is on a chain, the synchronizer stages included. The first stage of a synchronizer never ends a chain, so that no port is driven by a flip-flop that can go metastable. In shift mode both clocks run at 10 ns with scan_en and test_mode at 1, test_mode bypasses the reset synchronizer, and every port keeps the 3.0 ns budget given under Port timing. A shift simulation on the netlist passes a pattern through every chain.
