@@ -1,0 +1,206 @@
+module ecc_lane_chien
+  import ecc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_en,
+
+  input  logic in_valid,
+  input  gf_t in_sigma1,
+  input  gf_t in_sigma2,
+  input  gf_t in_sigma3,
+  input  syndrome_t in_syndrome,
+  input  logic [5:0] in_addr,
+  output logic in_take,
+
+  output logic out_valid,
+  output syndrome_t out_syndrome,
+  output logic [5:0] out_addr,
+  output logic [1:0] out_count,
+  output logic [2:0][7:0] out_positions,
+  input  logic out_take,
+
+  output logic empty
+);
+
+  localparam int BLOCKS = FRAME_SIZE / CHIEN_WIDTH;
+  localparam int BLOCK_BITS = $clog2(BLOCKS);
+  localparam int OFFSET_BITS = $clog2(CHIEN_WIDTH);
+
+  function automatic gf_t alpha_power(input int exponent);
+    gf_t result;
+    result = 9'd1;
+    for (int i = 0; i < exponent; i++) begin
+      result = gf_mul(result, 9'd2);
+    end
+    return result;
+  endfunction
+
+  // index of the single set bit of a one-hot vector
+  function automatic logic [OFFSET_BITS-1:0] encode(input logic [CHIEN_WIDTH-1:0] onehot);
+    logic [OFFSET_BITS-1:0] index;
+    index = '0;
+    for (int k = 0; k < CHIEN_WIDTH; k++) begin
+      index = index | (onehot[k] ? OFFSET_BITS'(k) : '0);
+    end
+    return index;
+  endfunction
+
+  logic gate_enable;
+  logic gated_clk;
+  logic advance;
+
+  // search state: z = alpha^(block * CHIEN_WIDTH + k) for offset k
+  logic running;
+  logic [BLOCK_BITS-1:0] block;
+  gf_t term1;
+  gf_t term2;
+  gf_t term3;
+  gf_t constant;
+  syndrome_t syndrome;
+  logic [5:0] addr;
+  logic last_block;
+  logic load;
+  logic [CHIEN_WIDTH-1:0] roots;
+
+  // roots of one block
+  logic block_valid;
+  logic [CHIEN_WIDTH-1:0] block_roots;
+  logic [BLOCK_BITS-1:0] block_index;
+
+  // positions found in the word
+  logic found_done;
+  logic [1:0] found_count;
+  logic [2:0][7:0] found_positions;
+  syndrome_t found_syndrome;
+  logic [5:0] found_addr;
+
+  // a finished word that the verifier has not taken stops the search
+  assign advance = !(found_done & !out_take & block_valid);
+  assign last_block = block == BLOCK_BITS'(BLOCKS - 1);
+  assign in_take = advance & (!running | last_block);
+  assign load = in_take & in_valid;
+  assign gate_enable = !reset_n | (advance & (running | block_valid | in_valid));
+  assign empty = !running & !block_valid & !found_done;
+
+  ecc_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // evaluation of z^3 + sigma1 z^2 + sigma2 z + sigma3
+  always_comb begin
+    for (int k = 0; k < CHIEN_WIDTH; k++) begin
+      roots[k] = (gf_mul(term3, alpha_power(3 * k)) ^ gf_mul(term2, alpha_power(2 * k))
+                  ^ gf_mul(term1, alpha_power(k)) ^ constant) == '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      running <= 1'b0;
+      block_valid <= 1'b0;
+    end else begin
+      running <= load | (running & !last_block);
+      block_valid <= running;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    block_roots <= roots;
+    block_index <= block;
+    if (load) begin
+      block <= '0;
+      term1 <= in_sigma2;
+      term2 <= in_sigma1;
+      term3 <= 9'd1;
+      constant <= in_sigma3;
+      syndrome <= in_syndrome;
+      addr <= in_addr;
+    end else begin
+      block <= block + BLOCK_BITS'(1);
+      term1 <= gf_mul(term1, alpha_power(CHIEN_WIDTH));
+      term2 <= gf_mul(term2, alpha_power(2 * CHIEN_WIDTH));
+      term3 <= gf_mul(term3, alpha_power(3 * CHIEN_WIDTH));
+    end
+  end
+
+  // lowest, highest and middle root of the block; a cubic has at most three
+  logic [CHIEN_WIDTH-1:0] below;
+  logic [CHIEN_WIDTH-1:0] above;
+  logic [CHIEN_WIDTH-1:0] lowest;
+  logic [CHIEN_WIDTH-1:0] highest;
+  logic [CHIEN_WIDTH-1:0] middle;
+  logic has_one;
+  logic has_two;
+  logic has_three;
+  logic [2:0][7:0] block_positions;
+  logic [1:0] block_count;
+  logic [1:0] base_count;
+  logic [2:0][7:0] merged_positions;
+  logic block_first;
+  logic block_last;
+
+  always_comb begin
+    below = block_roots;
+    above = block_roots;
+    for (int step = 1; step < CHIEN_WIDTH; step = step * 2) begin
+      below = below | (below << step);
+      above = above | (above >> step);
+    end
+    lowest = block_roots & ~(below << 1);
+    highest = block_roots & ~(above >> 1);
+    middle = block_roots & ~lowest & ~highest;
+    has_one = below[CHIEN_WIDTH-1];
+    has_two = |(block_roots & ~lowest);
+    has_three = |middle;
+    block_positions[0] = {block_index, encode(lowest)};
+    block_positions[1] = {block_index, encode(has_three ? middle : highest)};
+    block_positions[2] = {block_index, encode(highest)};
+    block_count = {1'b0, has_one} + {1'b0, has_two} + {1'b0, has_three};
+  end
+
+  assign block_first = block_index == '0;
+  assign block_last = block_index == BLOCK_BITS'(BLOCKS - 1);
+  assign base_count = block_first ? 2'd0 : found_count;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      if (j < base_count) begin
+        merged_positions[j] = found_positions[j];
+      end else begin
+        merged_positions[j] = block_positions[2'(j) - base_count];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      found_done <= 1'b0;
+    end else if (advance && block_valid) begin
+      found_done <= block_last;
+    end else if (out_take) begin
+      found_done <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && block_valid) begin
+      found_count <= base_count + block_count;
+      found_positions <= merged_positions;
+      if (block_first) begin
+        found_syndrome <= syndrome;
+        found_addr <= addr;
+      end
+    end
+  end
+
+  assign out_valid = found_done;
+  assign out_syndrome = found_syndrome;
+  assign out_addr = found_addr;
+  assign out_count = found_count;
+  assign out_positions = found_positions;
+
+endmodule
