@@ -162,11 +162,12 @@ rst_n has no budget, because it enters the reset synchronizer. scan_en and test_
 A partition port gives 65% of the period to the outside and 35% to the inside, in both modes. In func mode a partition therefore has 350 ps, or 320 ps after the uncertainty, for the path between a port and its boundary register. A path from one partition's port register to another's, with no register in the top between them, is left 1000 - 30 - 2 x 320 = 330 ps for the top's wires and buffers, of which the top plans 300 ps and keeps 30 ps for the flat check. A path from or to a top register gives the top 650 ps less its own register's timing. Each partition's budgets count from the mean arrival of clk at its own port registers. These means are equal within the tap and tree matching given under Clock distribution, so the budgets of two levels add up in flat timing.
 
 ==========================  ===============================  =================
-partition interface         between                          register in top
+partition interface         between                          top register
 ==========================  ===============================  =================
 syndrome load, flag read    frame unit and each lane         none
-crossbar                    lane and lane                    crossbar register
-pass control, fill_start    sequencer and each lane          yes
+fill_start, fill_slot       frame unit and each lane         none
+crossbar, xb_busy, xb_hold  lane and lane                    crossbar register
+pass_* ports                sequencer and each lane          yes
 slot handshakes             frame unit and sequencer         yes
 in_* and out_* streams      frame unit and top ports         register slices
 scan_in, scan_out           partition and top pins           none
