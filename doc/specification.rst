@@ -181,11 +181,11 @@ The frame unit and the top logic form a spine from north to south in the middle 
 ==========  ==================  ===========  ===========  ==========================
 block       outline             utilization  orientation  place
 ==========  ==================  ===========  ===========  ==========================
-u_lane0     100 x 100 um        52%          R0           north-west
-u_lane1     100 x 100 um        52%          MX           south-west
-u_lane2     100 x 100 um        52%          MY           north-east
-u_lane3     100 x 100 um        52%          R180         south-east
-u_frame     99 x 198 um         54%          R0           spine, below the top logic
+u_lane0     about 100 x 100 um  52%          R0           north-west
+u_lane1     about 100 x 100 um  52%          MX           south-west
+u_lane2     about 100 x 100 um  52%          MY           north-east
+u_lane3     about 100 x 100 um  52%          R180         south-east
+u_frame     about 99 x 198 um   54%          R0           spine, below the top logic
 top logic   about 95 x 25 um                              north end of the spine
 die         about 325 x 235 um
 ==========  ==================  ===========  ===========  ==========================
@@ -223,7 +223,7 @@ Routing layers
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's power straps. M6 runs east to west and M7 north to south, both at a 64 nm pitch.
 
-Over every partition the top keeps a third of the M6 tracks. The partition places neither wires nor straps on them, in stripes spread evenly over its height, and its LEF abstract leaves them free. The top's east-west wires over a partition use these stripes, and its north-south wires use M7. The frame unit, 198 um high, leaves about 1,030 such tracks, against at most 4 x (17 + 51 + 2 + 16) = 344 east-west wires of the lanes' crossbar, busy and hold, and pass control ports, together with the crossbar of the clock H-tree.
+Over every partition the top keeps a third of the M6 tracks. They lie in stripes of 28 tracks, one every 5.4 um (28 x 64 nm is a third of 5.4 um), centred on the partition's middle so that mirrored copies keep them. The partition places neither wires nor straps in a stripe, and its LEF abstract leaves the stripes free. The top's east-west wires over a partition use these stripes, and its north-south wires use M7. The frame unit, 198 um high, leaves about 1,030 such tracks, against at most 4 x (17 + 51 + 2 + 16) = 344 east-west wires of the lanes' crossbar, busy and hold, and pass control ports, together with the crossbar of the clock H-tree.
 
 Clock distribution
 ------------------
