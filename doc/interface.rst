@@ -30,12 +30,14 @@ scan_in[17:0]      in             scan chain inputs
 scan_out[17:0]     out            scan chain outputs
 =================  =====  ======  =====================================================
 
+Input and output budgets count from the mean arrival of the port's clock at the registers behind the ports. Their figures are given in the specification's Port timing section.
+
 Streams
 -------
 
 Both streams use valid and ready. A beat moves in a cycle in which valid and ready are both high. valid, once high, stays high with its data unchanged until the beat moves. The input side does not depend on in_valid to raise in_ready, and the output side does not depend on out_ready to raise out_valid.
 
-Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only. out_error is valid only with out_last and is 0 on other beats.
+Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats.
 
 Framing rules are in the specification. A framing error and an uncorrectable frame both set out_error; the registers tell them apart.
 
@@ -61,7 +63,7 @@ offset   name            access  reset         fields
 0x020    IRQ_ENABLE      RW      0x0000_0000   bits 1:0 enable of IRQ_STATUS bits
 =======  ==============  ======  ============  ===========================================================
 
-irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. A framing error counts when the frame's input ends.
+STATUS bits 11:8 show the pass limit as the core holds it, which is the CTRL value as written. The floor of 2 is applied when a frame latches the limit, so CTRL = 1 reads back as 1 in both registers. After a reset of either domain alone, STATUS bits 11:8 come to equal CTRL bits 3:0 again without a write, because the handshake loop sends the configuration all the time. irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. A framing error counts when the frame's input ends.
 
 Where requests meet
 -------------------
