@@ -18,57 +18,57 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - A pass could end while words were still inside a lane. With a single error at (255, 7), lane 3 reads row 255 last, and once every reader is done and every queue is empty the row pass ends, with the row still in lane 3's decoder. Lane 0 then reads column 7 before the crossing update lands, corrects (255, 7) a second time and flips the flag back.
      - serious
      - pass_done rises only when the reader, locator, Chien search, verifier, commit stage, port registers, merge buffer, flag queue and pending writes are all empty, and the sequencer delays the crossbar's emptiness to match the registered status (Pass completion).
-     - Directed frame with one error in the last row of lane 3 and in the last column word (planned), and an assertion in the top that no update of pass n arrives after pass n + 1 starts (planned).
+     - +test=review (single errors at (255, 7), (7, 255) and (255, 255)). In every run, the lane's assertion that a pass starts with every update of the pass before retired, and the sequencer's that every lane is done and the crossbar empty when a pass starts.
    * - 2
      - The no-progress stop fired on the first pass. With four errors in row 5 at columns 0 to 3 and nothing else, the row pass rejects row 5 and commits nothing, so the frame was stopped as uncorrectable although one column pass corrects it.
      - serious
      - The stop applies from the second pass on.
-     - Directed frames with four errors in one row and with four in one column, both of which must leave clean (planned).
+     - +test=review (four errors in row 5, four in column 130), and +test=uncorrectable for the stops that must still fire.
    * - 3
      - The verifier accepted a degree-one locator whose S5 disagreed. Row 0 with errors at columns 91, 188, 199, 224 and 228 gives S1^3 = S3 and S5 unequal to S1^5, with odd parity. The old check took a single root at column 70 and zeroed the syndrome, and the residue (0, 0, 266, 0) that it left later marked a correct frame uncorrectable.
      - serious
      - The verifier adds the contributions of the positions found and commits only when all 28 bits equal the syndrome.
-     - That five-error row as a directed case, and random words of 4 to 7 errors in the reference model and the bench, none of weight 4 miscorrected (planned).
+     - +test=review (that five-error row, and rows of 4 to 7 random errors checked against the reference model).
    * - 4
      - Ports accepted transfers while their logic was in reset. A two-stage synchronizer on hresetn held the AHB slave in reset for two edges after the master's reset ended, so the master's first write was lost with an OKAY response. in_ready, a register, stayed high for up to a cycle after rst_n fell.
      - serious
      - hresetn is used directly as a synchronous reset, since AHB-Lite releases it synchronously to hclk. in_ready and out_valid are low from the first clk edge at which the logic behind them is in reset (case 15 replaced the plan's gating with the synchronizer's asynchronous output).
-     - Each reset alone in mid-traffic, an access in the first cycle after each reset ends, and an assertion that no beat is taken or offered while the logic behind the port is in reset (planned).
+     - +test=reset_core, +test=reset_fabric and +test=reset_both (each reset in mid-traffic, an access in the first cycle after it ends). In every run, the bench's check that in_ready and out_valid are low from the fifth clk edge of a core reset, and hreadyout high with an OKAY response during a fabric reset.
    * - 5
      - Synchronous reset did not reach registers behind a closed clock gate. After power-up the Chien search's gate enable resets to 0, so its registers keep random or unknown values through reset and can commit a random index in the first cycles.
      - serious
      - Every gate enable is ORed with its domain's reset and with scan_en, and the minimum reset length covers the gate's latch.
-     - The four-state simulation in which no control output is unknown after reset (planned), and the sign-off gate-level runs from random starts and from all ones.
+     - The four-state simulation in which no control output is unknown after reset (planned), the bench's check in every run that in_ready and out_valid are never unknown once reset has acted, and the sign-off gate-level runs from random starts and from all ones.
    * - 6
      - in_last never realigned the framing. A source that drops one beat shifts every later frame by a beat, and each is decoded wrongly until rst_n. A core reset alone at beat 200, with the source carrying on, did the same.
      - serious
      - A frame ends at in_last or at beat 511, whichever comes first. A short frame is padded, a long one trimmed, and both raise out_error (Framing).
-     - Directed short frame, long frame and core reset in mid-frame, each followed by clean frames that must decode correctly (planned).
+     - +test=framing (short, long and row-misaligning frames, each followed by frames that must decode), and +test=reset_core (core resets in mid-input with the source carrying on).
    * - 7
      - The flag queue had no back-pressure. When rows 0 to 2 fail in the row pass and every column's errors lie in them, the column pass sends 1.5 flag flips a cycle into lane 0, whose flag SRAM retires 0.5 a cycle.
      - minor
      - The flag queue's occupancy also raises xb_busy, and flips into one row word merge.
-     - Stress frames with every correction aimed at one owner lane, checked for lost updates and for the final flags (planned).
+     - +test=stress (every correction of the column pass aimed at lane 0, output checked against the reference model), and the merger's assertion, in every run, that its queue stays bounded.
    * - 8
      - A pass limit below 2 broke every frame. With a limit of 1 even clean frames were reported uncorrectable, and a limit lowered in mid-frame below the current pass never fired.
      - minor
      - The limit is taken as 2 when below 2, latched when the frame's first pass starts, and compared with greater-or-equal.
-     - Register run writing 0 and 1 to the limit, and a write in mid-frame (planned).
+     - +test=uncorrectable (limits 0, 1 and 2, and CTRL written while a frame decodes).
    * - 9
      - Later corrections of a word missed the 6-cycle bound. Three corrections committed together leave one per cycle through xb_out_index, so the third reached its owner's SRAM write in cycle 8.
      - minor
      - Corrections commit one per cycle, and the bound counts from each correction's own commit.
-     - Assertion in the lane on the commit-to-write latency of every uncontended update (planned).
+     - The lane's assertion, in every run, that a lone update reaches its SRAM write three cycles after the lane's input register. The three register stages before it are fixed by the port registers and the crossbar register.
    * - 10
      - The plan described two different codes. A word extended by a parity bit and the generator (x + 1) m1(x) m3(x) m5(x) disagree on every error in row 255 or column 255.
      - minor
      - Every position 0 to 255 contributes (alpha^i, alpha^3i, alpha^5i, 1) (Code).
-     - Single errors at all 256 positions of a row and of a column, compared between the reference model and the RTL (planned).
+     - +test=review (one error in every row and every column, so each syndrome unit sees all 256 positions, checked against the reference model).
    * - 11
      - The frame unit was sized below its own accumulators. 256 x 28 accumulator bits need about 21,500 cells and 4,400 um2 of scan flip-flops, XORs and selects, so 24,000 cells in 95 x 190 um at 54% cannot hold the unit, which needs about 31,000 cells at 56 to 64%.
      - minor
      - The frame unit is expected near 30,000 cells in about 99 x 198 um, and the die is about 325 x 235 um. All three are set again from the first synthesis (Floorplan).
-     - The sign-off size check on the synthesized frame unit, and the floorplan check of utilization on the routed frame unit.
+     - The sign-off size check on the synthesized frame unit, and the floorplan check (make check-floorplan) of utilization on the frame unit.
    * - 12
      - SRAM clock pins fell outside the skew budget. The tree builder gives macros a tree of their own, which clocked an SRAM 150 ps before its registers, beyond the skew limit of 100 ps.
      - minor
@@ -78,16 +78,16 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - The stream budgets could not be met if they counted from the clk pin. With about 550 ps of insertion, out_data must be valid 520 ps after the pin and in_ready 470 ps after it, and every input would need about 550 ps of hold delay.
      - serious
      - Every port budget counts from the mean arrival of the clock at the port registers, and the neighbours are clocked with the matching latency (Port timing). The sign-off timing check measures the budgets the same way.
-     - Sign-off timing check of the port budgets, and its check of skew at the port registers.
+     - The sign-off sdc check of the port budgets against the specification's, and its clocks check of the port registers against the mean arrival.
    * - 14
      - A reset of one domain alone left the core using a pass limit other than the register's. After CTRL was written to 3, rst_n alone returned the core to the default of 8 while CTRL still read 3, because the crossing sent the configuration only on a write. hresetn alone did the reverse.
      - serious
      - The configuration and status loop runs all the time, so the configuration is sent again after either reset. After a core reset, in_ready stays low until a configuration has arrived (Clocks, modes and resets).
-     - Reset runs that compare STATUS bits 11:8 with CTRL after each reset alone (planned).
+     - +test=reset_core, +test=reset_fabric and +test=reset_both, which compare STATUS bits 11:8 with CTRL after each reset, with the reset swept over the configuration loop and CTRL just written.
    * - 15
      - The asynchronous assertion of rst_n changed in_ready and out_valid at any time relative to the neighbours' clk edges, so a neighbour could see a beat taken or offered that the decoder did not count.
      - serious
      - rst_n is synchronized on both edges, and every stream handshake output changes only at a clk edge. The minimum reset length of 16 clk cycles covers the synchronizer, the reset pipeline and the pipelines that it clears.
-     - Reset runs, and the assertion that no beat is taken or offered while the logic behind the port is in reset (planned).
+     - +test=reset_core and +test=reset_both (rst_n at its minimum length from arbitrary phases of clk), and the bench's check in every run that no beat is taken or offered from the fifth clk edge of a core reset until five edges after it ends.
 
 The review also recomputed and found sound the frame period of max(576, (1088 + D) / 2) cycles with D near 300 for 48 random errors, the errored rows of the busiest lane, the field polynomial and syndrome layout, the count of 28 SRAMs, the one-cycle syndrome read-modify-write (about 400 ps of the 1,000 ps period), the port budgets against die distances, the insertion of about 550 ps, hold across subtrees at FF, the M6 reservation against the crossing buses, the split of the IR limit, and the SLVT limit, which nothing in the plan presses against.
