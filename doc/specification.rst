@@ -97,7 +97,7 @@ A slot spends 576 cycles in FILL (512 beats and the 64-cycle column syndrome tra
 
 for D up to 1,088 cycles, beyond which decoding alone would set the period. A frame carries 65,536 bits, so the sustained rate of 64 Gb/s is a period of 1,024 cycles at 1.0 GHz, which allows D up to 960 cycles.
 
-With 48 random errors a lane sees about 12 errored rows in the first row pass, and the busiest lane about 16. At CHIEN_WIDTH = 32, D is then near 8 x 16 + 48 + 64 + 60 = 300 cycles: the Chien search of the busiest lane's errored rows, one commit cycle for each correction, the column pass that reads all 64 words as zero, and about 60 cycles of pipeline and pass-end latency. The period is then near 700 cycles. At CHIEN_WIDTH = 16, D is near 430 cycles. These are estimates. The testbench's sustained workload (+test=workload, 16 frames of 48 random errors with the sink always ready) measures the period as the mean spacing of the last output beats after the first four frames, and the limit of 1,024 cycles applies to that figure.
+With 48 random errors a lane sees about 12 errored rows in the first row pass, and the busiest lane about 16. At CHIEN_WIDTH = 32, D is then near 8 x 16 + 48 + 64 + 60 = 300 cycles: the Chien search of the busiest lane's errored rows, one commit cycle for each correction, the column pass that reads all 64 words as zero, and about 60 cycles of pipeline and pass-end latency. The period is then near 700 cycles. At CHIEN_WIDTH = 16, D is near 430 cycles. These are estimates. The testbench's sustained workload (+test=workload, 16 frames of 48 random errors with the sink always ready) measures the period as the mean spacing of the frames' last output beats from the fifth frame to the sixteenth, and the limit of 1,024 cycles applies to that figure.
 
 Partition interfaces
 --------------------
