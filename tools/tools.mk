@@ -1,0 +1,42 @@
+# synthesis: one process per level
+# $(call synthesize,LEVEL)
+define synthesize
+	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
+	SYNTH_VT="$(VT_FLAVOURS)" SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=constraints/$(1).sdc SYNTH_FILES="$(RTL_$(1))" \
+	gatesyn tools/synth.tcl > build/$(1)/synth.log 2>&1 || { tail -40 build/$(1)/synth.log; exit 1; }
+endef
+
+# layout stage: one process per stage, on flow/STAGE.tcl
+# $(call layout_stage,LEVEL,STAGE)
+define layout_stage
+	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc \
+	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
+	  || { tail -40 build/$(1)/$(2).log; exit 1; }
+endef
+
+# equivalence of the lane's last netlist with its RTL
+# The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
+# real build folder with its inputs one folder below. The scan outputs are taken off both designs and
+# scan_en is held at 0.
+EQUIV_LANE_DIR = build/ecc_lane/equiv
+EQUIV_LIBS = $(foreach vt,$(VT_FLAVOURS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,$(MACROS_ecc_lane),$(LIB_DIR)/$(macro).lib)
+
+define equiv_lane
+	rm -rf $(EQUIV_LANE_DIR) && mkdir -p $(EQUIV_LANE_DIR)/in
+	gatesyn ref --top ecc_lane $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_LANE_DIR)/in/ref_findings.txt -o $(EQUIV_LANE_DIR)/in/ref.v $(RTL_ecc_lane) \
+	  > $(EQUIV_LANE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LANE_DIR)/ref.log; exit 1; }
+	python3 tools/remove_ports.py ecc_lane scan_out $(1) $(EQUIV_LANE_DIR)/in/net.v
+	cp -r build/ecc_lane/stages $(EQUIV_LANE_DIR)/in/stages
+	sed -e 's|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|' -e 's|,\]|]|' tools/equiv_lane.yaml \
+	  > $(EQUIV_LANE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_LANE_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	  || { tail -30 run.log; echo "equivalence failed or gave no answer"; exit 1; }
+	grep -i "equivalent" $(EQUIV_LANE_DIR)/run.log | tail -2
+endef
+
+eqcheck-lane: equiv-lane
+
+.PHONY: eqcheck-lane
