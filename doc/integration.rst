@@ -76,4 +76,4 @@ SPEF     parasitics of the top and of each partition
 SDC      the top's constraints                                func, shift
 =======  ===================================================  ================
 
-The Makefile builds these views from a clean checkout and the installed tools, after every level has been routed. They are written under build/ and never committed. Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame).
+The views are to be built by the Makefile from a clean checkout and the installed tools, after every level has been routed, and written under build/, never committed. That target does not exist yet, so no view has been built. Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame).
