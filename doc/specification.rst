@@ -198,7 +198,7 @@ The outlines follow from the cell and SRAM areas:
 * Frame unit: the 2:1 outline of 99 x 198 um is 19,600 um2. The four SRAMs take 5,620 um2 and their keep-outs and pin-escape strips about 1,900 um2, which leaves 12,000 um2 for the expected 6,500 um2 of cells at 54%.
 * Die: across, two lanes, the spine and two channels make 2 x 100 + 99 + 2 x 12 = 323 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 212 um, fit beside the spine.
 
-The lane is described as u_lane0 (R0) sees it. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 10 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
+The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 10 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
 
 In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
 
@@ -221,7 +221,7 @@ Each partition's clock pin stands at its centre, where the top's tap reaches it.
 Routing layers
 --------------
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's power straps. M6 runs east to west and M7 north to south, both at a 64 nm pitch.
+Partitions route signals up to M6 and the top up to M7. M8 and M9 carry only the top's power straps. M6 runs east to west and M7 north to south, both at a 64 nm pitch.
 
 Over every partition the top keeps a third of the M6 tracks. They lie in stripes of 28 tracks, one every 5.4 um (28 x 64 nm is a third of 5.4 um), centred on the partition's middle so that mirrored copies keep them. The partition places neither wires nor straps in a stripe, and its LEF abstract leaves the stripes free. The top's east-west wires over a partition use these stripes, and its north-south wires use M7. The frame unit, 198 um high, leaves about 1,030 such tracks, against at most 4 x (17 + 51 + 2 + 16) = 344 east-west wires of the lanes' crossbar, busy and hold, and pass control ports, together with the crossbar of the clock H-tree.
 
