@@ -1,7 +1,7 @@
 # synthesis: one process per level
 # $(call synthesize,LEVEL)
 define synthesize
-	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
+	@echo "synthesis of $(1)"; LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) \
 	SYNTH_VT="$(VT_FLAVOURS)" SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=constraints/$(1).sdc SYNTH_FILES="$(RTL_$(1))" \
 	gatesyn tools/synth.tcl > build/$(1)/synth.log 2>&1 || { tail -40 build/$(1)/synth.log; exit 1; }
@@ -10,7 +10,7 @@ endef
 # layout stage: one process per stage, on flow/STAGE.tcl
 # $(call layout_stage,LEVEL,STAGE)
 define layout_stage
-	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc \
+	@echo "$(2) of $(1)"; LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
 	  || { tail -40 build/$(1)/$(2).log; exit 1; }
 endef
