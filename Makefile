@@ -1,0 +1,163 @@
+THREADS ?= 4
+LEVELS = ecc_lane ecc_frame ecc_top
+PARTITIONS = ecc_lane ecc_frame
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# sources
+# One module per file. The package comes first. The top is built with both partitions as black boxes.
+RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_ecc_lane = $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+RTL_ecc_frame = $(RTL_COMMON) $(sort $(wildcard rtl/frame/*.sv))
+RTL_ecc_top = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/ecc_lane.sv rtl/frame/ecc_frame.sv
+
+# synthesis settings
+# Flip-flops and clock buffers take the first flavour. SLVT stays out unless timing needs it.
+VT_FLAVOURS = RVT LVT
+MACROS_ecc_lane = fakeram7_64x28 fakeram7_64x256
+MACROS_ecc_frame = fakeram_256x128
+MACROS_ecc_top =
+BLACKBOXES_ecc_lane =
+BLACKBOXES_ecc_frame =
+BLACKBOXES_ecc_top = ecc_lane ecc_frame
+RESETS_ecc_lane = rst_n
+RESETS_ecc_frame = rst_n
+RESETS_ecc_top = rst_n hresetn
+
+# layout
+# Each stage is one process on flow/STAGE.tcl, which reads build/LEVEL/<previous>.odb and writes
+# build/LEVEL/STAGE.odb and .def. flow/checks.tcl checks the placed design and writes its netlist.
+LAYOUT_STAGES = floorplan pdn place
+PREVIOUS_floorplan = synth.v
+PREVIOUS_pdn = floorplan.odb
+PREVIOUS_place = pdn.odb
+PREVIOUS_checks = place.odb
+FLOW_HELPERS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(LEVELS:%=flow/%.tcl) flow/checks.tcl,$(sort $(wildcard flow/*.tcl)))
+
+include tools/tools.mk
+
+.PHONY: all synth test check early signoff equiv-lane clean FORCE
+.PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
+.PHONY: $(LEVELS:%=%-early) test-bench check-size check-floorplan
+
+all: synth
+
+# rebuild on content
+# build/LEVEL/STAGE.inputs holds the sha256 of every input of the stage and its settings. It is rewritten
+# only when that changes, so a touched file reruns nothing and an edited one reruns the stage.
+# $(call inputs,LEVEL,STAGE,FILES,SETTINGS)
+define inputs
+	@mkdir -p build/$(1)
+	@{ sha256sum $(3) && echo '$(4)'; } > build/$(1)/$(2).inputs.new
+	@if cmp -s build/$(1)/$(2).inputs.new build/$(1)/$(2).inputs; then \
+	  rm build/$(1)/$(2).inputs.new; \
+	else \
+	  mv build/$(1)/$(2).inputs.new build/$(1)/$(2).inputs; \
+	fi
+endef
+
+# synthesis
+synth: $(LEVELS:%=%-synth)
+
+define synth_rules
+$(1)-synth: build/$(1)/synth.v
+
+build/$(1)/synth.inputs: FORCE
+	$$(call inputs,$(1),synth,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).sdc,$$(VT_FLAVOURS) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)) $$(THREADS))
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	$$(call synthesize,$(1))
+	@cat build/$(1)/synth_counts.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# layout stages
+define stage_rules
+$(1)-$(2): build/$(1)/$(2).odb
+
+build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) FORCE
+	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) flow/$(2).tcl flow/$(1).tcl $$(FLOW_HELPERS) constraints/$(1).sdc,$$(THREADS))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	$$(call layout_stage,$(1),$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# placed design checks: constraints, placement, macros and supplies
+define checks_rules
+$(1)-checks: build/$(1)/checks.rpt
+
+build/$(1)/checks.inputs: build/$(1)/place.odb FORCE
+	$$(call inputs,$(1),checks,build/$(1)/place.odb flow/checks.tcl flow/$(1).tcl $$(FLOW_HELPERS) constraints/$(1).sdc,$$(THREADS))
+
+build/$(1)/checks.rpt: build/$(1)/checks.inputs
+	$$(call layout_stage,$(1),checks)
+	@tail -12 build/$(1)/checks.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call checks_rules,$(level))))
+
+# equivalence of the lane's placed netlist with the RTL
+equiv-lane: build/ecc_lane/checks.rpt build/ecc_lane/synth.v
+	$(call equiv_lane,build/ecc_lane/place.v)
+
+# early sign-off: constraints and taps on the placed DEF where it exists, else on the netlist
+define early_rules
+$(1)-early: build/$(1)/synth.v
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$(if $$(wildcard build/$(1)/place.def),build/$(1)/place.def,build/$(1)/synth.v)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+early: $(LEVELS:%=%-early)
+
+# the project's own checks
+check: check-size check-floorplan
+
+# synthesized size against the requirements' estimates, buffers and ties aside
+PLANNED_CELLS_ecc_lane = 19000
+PLANNED_CELLS_ecc_frame = 24000
+PLANNED_CELLS_ecc_top = 10000
+check-size: $(LEVELS:%=build/%/synth.v)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    ecc_lane) planned=$(PLANNED_CELLS_ecc_lane) ;; \
+	    ecc_frame) planned=$(PLANNED_CELLS_ecc_frame) ;; \
+	    ecc_top) planned=$(PLANNED_CELLS_ecc_top) ;; \
+	  esac; \
+	  cells=$$(awk '$$1 == "logic_cells" { print $$2 }' build/$$level/synth_counts.txt); \
+	  limit=$$((planned * 3 / 2)); \
+	  if [ -n "$$cells" ] && [ $$cells -le $$limit ]; then \
+	    echo "$$level: $$cells cells, at most $$limit"; \
+	  else \
+	    echo "$$level: $${cells:-no count} cells, more than $$limit"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-floorplan: build/ecc_lane/place.odb
+	@if [ -z "$(wildcard scripts/check_floorplan*)" ]; then echo "check-floorplan: no floorplan check yet"; exit 1; fi
+	LEVEL=ecc_lane BUILD=build/ecc_lane $(firstword $(wildcard scripts/check_floorplan*))
+
+# what CI runs: each part counts, and any failure fails the whole
+TEST_PARTS = test-bench ecc_lane-checks equiv-lane early check
+test:
+	@passed=0; failed=0; \
+	for part in $(TEST_PARTS); do \
+	  echo "== $$part"; \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); echo "PASS $$part"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$part"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-bench:
+	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bench
+
+# full sign-off, one level at a time, partitions first
+signoff:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+
+clean:
+	rm -rf $(LEVELS:%=build/%)
+
+FORCE:
+.DELETE_ON_ERROR:

@@ -1,0 +1,86 @@
+include = "signoff/ecc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ecc_top/synth.v"
+def = "build/ecc_top/finish.def"
+gds = "build/ecc_top/finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecc_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecc_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# hardened partitions
+[[macro]]
+name = "ecc_lane"
+lef = "build/ecc_lane/ecc_lane.lef"
+gds = "build/ecc_lane/finish.gds"
+lib = { slow = "build/ecc_lane/ecc_lane_SS.lib", typical = "build/ecc_lane/ecc_lane_TT.lib", fast = "build/ecc_lane/ecc_lane_FF.lib" }
+
+[[macro]]
+name = "ecc_frame"
+lef = "build/ecc_frame/ecc_frame.lef"
+gds = "build/ecc_frame/finish.gds"
+lib = { slow = "build/ecc_frame/ecc_frame_SS.lib", typical = "build/ecc_frame/ecc_frame_TT.lib", fast = "build/ecc_frame/ecc_frame_FF.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# scan ports in functional mode, between the top pins and the partitions' chains
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin whose release passes the two-stage synchronizer u_reset_sync; in shift the tester drives it on clk"
+
+# configuration, fabric to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "the fabric's request toggle, two stages in u_link.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_limit"]
+reason = "held by the fabric from one request toggle to the next, and taken by the core only when the synchronized toggle differs from its acknowledge"
+
+# status, core to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.acknowledge"]
+reason = "the core's acknowledge toggle, two stages in u_regs.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.copy_*"]
+reason = "the core's status copy, loaded before its acknowledge toggles and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
