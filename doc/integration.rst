@@ -3,7 +3,7 @@ Spurfowl-ECC integration notes
 
 Spurfowl-ECC is a hard block of about 325 x 235 um in ASAP7 that decodes product-code BCH frames at 1.0 GHz. Raw frames arrive on a 128-bit stream at the north edge, corrected frames leave on a 128-bit stream at the south edge, and configuration and status use a 32-bit AHB-Lite slave on the fabric clock. The controller holds two instances, which share nothing but their supplies. The function is given in the Spurfowl-ECC specification and the ports and registers in the Spurfowl-ECC interface.
 
-Measured figures are those of the runs listed in runs/. Every other figure here is from the plan, and figures that rest on the fakeram SRAM models, which are abstract and have a typical view only, are estimates.
+Measured figures are those of the runs listed in runs/. Every other figure here is planned in the specification, and figures that rest on the fakeram SRAM models, which are abstract and have a typical view only, are estimates.
 
 Clocks
 ------
@@ -22,7 +22,7 @@ clk enters on the north edge and reaches the block's registers about 550 ps late
 Port budgets
 ------------
 
-The outside figures of the specification's Port timing section are the neighbours' share of each path: 500 ps for in_*, 450 ps for out_*, 800 ps both ways for AHB-Lite and irq, and 3.0 ns at every port in shift mode. The smallest outside delay is 0 at every port, so a neighbour's input may change at the mean clock arrival and the block's outputs hold until then. rst_n has no budget, because it enters a synchronizer. scan_en and test_mode are held constant in each mode.
+The outside figures of the specification's Port timing section are the neighbours' share of each path, counted from the mean clock arrival described above. The smallest outside delay is 0 at every port, so a neighbour's input may change at the mean clock arrival and the block's outputs hold until then. rst_n has no budget, because it enters a synchronizer. scan_en and test_mode are held constant in each mode.
 
 Resets
 ------
@@ -60,7 +60,7 @@ Every pin is on the north edge except out_valid, out_ready, out_data, out_last a
 Scan
 ----
 
-The block has 18 scan chains, from scan_in[17:0] to scan_out[17:0]. Bits 7:0 are the lanes' chains, two for each lane in lane order, bits 15:8 the frame unit's, bit 16 the top's clk chain and bit 17 its hclk chain. Shift runs both clocks at 100 MHz with scan_en and test_mode at 1. In func mode both must be 0. No chain crosses a clock domain or a partition edge, so the block needs no lockup latch at its ports. Chain lengths are reported by the scan stitch of each level.
+The block has 18 scan chains, from scan_in[17:0] to scan_out[17:0]. Bits 7:0 are the lanes' chains, two for each lane in lane order, bits 15:8 the frame unit's, bit 16 the top's clk chain and bit 17 its hclk chain. Shift runs both clocks at 100 MHz with scan_en and test_mode at 1. In func mode both must be 0. Each chain runs on one clock from end to end, bit 17 on hclk and the others on clk, so a chip chain that joins them across clocks needs its own lockup latch. Chain lengths are reported by the scan stitch of each level.
 
 Hand-off views
 --------------
