@@ -1,0 +1,96 @@
+# partitions
+# The top holds no SRAM of its own. Each partition is read from the view that
+# its flow writes, and from a planning abstract in the scratch folder until then.
+set macro_masters {}
+set partition_masters {ecc_lane ecc_frame}
+
+proc partition_file {master ext} {
+  set built build/$master/$master.$ext
+  if {[file exists $built]} {
+    return $built
+  }
+  return build/ecc_top/scratch/$master.$ext
+}
+
+proc lef_size {file master} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  set start [string first "MACRO $master\n" $text]
+  if {$start < 0 || ![regexp -start $start {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+    error "no SIZE for $master in $file"
+  }
+  return [list $width $height]
+}
+
+rename read_physical read_kit_physical
+proc read_physical {} {
+  read_kit_physical
+  foreach master $::partition_masters {
+    read_lef [partition_file $master lef]
+  }
+}
+
+proc macro_libs {} {
+  set libs {}
+  foreach master $::partition_masters {
+    lappend libs [partition_file $master lib]
+  }
+  return $libs
+}
+
+# routing: the top reaches M7, and M6 only in the stripes that partitions leave free
+set max_layer M7
+
+# floorplan
+# Lanes stand two to a side of a north-south spine: the frame unit, with a
+# strip for the output slice below it and the top logic above it. Channels
+# are the widest that the specification allows, on the site and row grid.
+# Core and die are alike, as in the partitions.
+lassign [lef_size [partition_file ecc_lane lef] ecc_lane] lane_width lane_height
+lassign [lef_size [partition_file ecc_frame lef] ecc_frame] frame_width frame_height
+set channel_width [expr {floor(12.0 / $site_width) * $site_width}]
+set channel_height [expr {floor(12.0 / $row_height) * $row_height}]
+set macro_halo 1.0
+set row_min_width 4.0
+
+# The output slice's strip holds 150 flops (SDFHx1) with a BUFx4 each at a
+# quarter of its rows, beside the halo. The top logic's 10,000 cells of about
+# 0.12 um2 stand at half density across the spine.
+set spine_width [expr {max($frame_width, 95.0)}]
+set out_slice_rows [expr {int(ceil(150 * (0.3645 + 0.102) / 0.25 / $spine_width / $row_height))}]
+set out_slice_height [expr {$out_slice_rows * $row_height + ceil($macro_halo / $row_height) * $row_height}]
+set top_logic_height [expr {ceil(10000 * 0.12 / 0.5 / $spine_width / $row_height) * $row_height}]
+
+set spine_height [expr {$out_slice_height + $frame_height + $top_logic_height}]
+set side_height [expr {2 * $lane_height + $channel_height}]
+set die_width [expr {2 * $lane_width + 2 * $channel_width + $spine_width}]
+set die_height [expr {max($spine_height, $side_height)}]
+set frame_y $out_slice_height
+
+# pins: stream, fabric, clocks, resets and test north; corrected data south
+set pin_layer M5
+
+# power grid
+# M5 and M6 straps as in the partitions, over the top's own rows only. M7
+# joins the partitions' M6 pairs and carries M8, M8 carries the M9 straps, on
+# which the feed points stand about 40 um apart on each rail.
+set partition_clock clk
+set m7_strap_width 0.288
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m8_strap_offset 4.0
+set m9_strap_width 1.6
+set m9_strap_pitch 40.0
+set m9_strap_offset 4.0
+set feed_spacing 40.0
+set v6_cut_pitch 0.078
+set v7_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# scan: the top's core chain on bit 16 and its fabric chain on bit 17
+set scan_bits {clk 16 hclk 17}
+
+# placement: the top's cells are few for the die, so density bounds only
+# their clusters at the partition pins
+set place_density 0.6
