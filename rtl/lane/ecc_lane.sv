@@ -154,7 +154,6 @@ module ecc_lane
   logic [15:0] xb_index;
   logic local_valid;
   logic [15:0] local_index;
-  logic commit_fire;
   logic commit_empty;
 
   ecc_lane_reader u_reader (
@@ -249,7 +248,6 @@ module ecc_lane
     .xb_index(xb_index),
     .local_valid(local_valid),
     .local_index(local_index),
-    .fire(commit_fire),
     .empty(commit_empty)
   );
 
@@ -511,7 +509,7 @@ module ecc_lane
     end else begin
       nonzero_seen <= nonzero_seen | word_nonzero;
       failed_seen <= failed_seen | verify_failed;
-      corrections <= corrections + 8'(commit_fire);
+      corrections <= corrections + 8'(xb_valid | local_valid);
     end
   end
 

@@ -46,6 +46,19 @@ module ecc_lane_chien
     return index;
   endfunction
 
+  // alpha^(3i) of every position i
+  typedef gf_t cube_table_t [FRAME_SIZE];
+
+  function automatic cube_table_t build_cubes();
+    cube_table_t table_out;
+    for (int i = 0; i < FRAME_SIZE; i++) begin
+      table_out[i] = alpha_power(3 * i);
+    end
+    return table_out;
+  endfunction
+
+  localparam cube_table_t CUBES = build_cubes();
+
   logic gate_enable;
   logic gated_clk;
   logic advance;
@@ -55,7 +68,6 @@ module ecc_lane_chien
   logic [BLOCK_BITS-1:0] block;
   gf_t term1;
   gf_t term2;
-  gf_t term3;
   gf_t constant;
   syndrome_t syndrome;
   logic [5:0] addr;
@@ -68,6 +80,12 @@ module ecc_lane_chien
   logic [CHIEN_WIDTH-1:0] block_roots;
   logic [BLOCK_BITS-1:0] block_index;
 
+  // decoded block: up to three positions
+  logic decoded_valid;
+  logic [BLOCK_BITS-1:0] decoded_index;
+  logic [1:0] decoded_count;
+  logic [2:0][7:0] decoded_positions;
+
   // positions found in the word
   logic found_done;
   logic [1:0] found_count;
@@ -76,12 +94,12 @@ module ecc_lane_chien
   logic [5:0] found_addr;
 
   // a finished word that the verifier has not taken stops the search
-  assign advance = !(found_done & !out_take & block_valid);
+  assign advance = !(found_done & !out_take & decoded_valid);
   assign last_block = block == BLOCK_BITS'(BLOCKS - 1);
   assign in_take = advance & (!running | last_block);
   assign load = in_take & in_valid;
-  assign gate_enable = !reset_n | (advance & (running | block_valid | in_valid));
-  assign empty = !running & !block_valid & !found_done;
+  assign gate_enable = !reset_n | (advance & (running | block_valid | decoded_valid | in_valid));
+  assign empty = !running & !block_valid & !decoded_valid & !found_done;
 
   ecc_clock_gate u_gate (
     .clk(clk),
@@ -93,8 +111,8 @@ module ecc_lane_chien
   // evaluation of z^3 + sigma1 z^2 + sigma2 z + sigma3
   always_comb begin
     for (int k = 0; k < CHIEN_WIDTH; k++) begin
-      roots[k] = (gf_mul(term3, alpha_power(3 * k)) ^ gf_mul(term2, alpha_power(2 * k))
-                  ^ gf_mul(term1, alpha_power(k)) ^ constant) == '0;
+      roots[k] = (CUBES[{block, OFFSET_BITS'(k)}] ^ gf_mul(term2, alpha_power(2 * k)) ^ gf_mul(term1, alpha_power(k))
+                  ^ constant) == '0;
     end
   end
 
@@ -102,20 +120,24 @@ module ecc_lane_chien
     if (!reset_n) begin
       running <= 1'b0;
       block_valid <= 1'b0;
+      decoded_valid <= 1'b0;
     end else begin
       running <= load | (running & !last_block);
       block_valid <= running;
+      decoded_valid <= block_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     block_roots <= roots;
     block_index <= block;
+    decoded_index <= block_index;
+    decoded_count <= block_count;
+    decoded_positions <= block_positions;
     if (load) begin
       block <= '0;
       term1 <= in_sigma2;
       term2 <= in_sigma1;
-      term3 <= 9'd1;
       constant <= in_sigma3;
       syndrome <= in_syndrome;
       addr <= in_addr;
@@ -123,7 +145,6 @@ module ecc_lane_chien
       block <= block + BLOCK_BITS'(1);
       term1 <= gf_mul(term1, alpha_power(CHIEN_WIDTH));
       term2 <= gf_mul(term2, alpha_power(2 * CHIEN_WIDTH));
-      term3 <= gf_mul(term3, alpha_power(3 * CHIEN_WIDTH));
     end
   end
 
@@ -162,24 +183,25 @@ module ecc_lane_chien
     block_count = {1'b0, has_one} + {1'b0, has_two} + {1'b0, has_three};
   end
 
-  assign block_first = block_index == '0;
-  assign block_last = block_index == BLOCK_BITS'(BLOCKS - 1);
+  // the search is two blocks ahead of the decoded one and still on the same word
+  assign block_first = decoded_index == '0;
+  assign block_last = decoded_index == BLOCK_BITS'(BLOCKS - 1);
   assign base_count = block_first ? 2'd0 : found_count;
 
+  // earlier blocks keep their places, this block's roots follow
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      if (j < base_count) begin
-        merged_positions[j] = found_positions[j];
-      end else begin
-        merged_positions[j] = block_positions[2'(j) - base_count];
-      end
-    end
+    case (base_count)
+      2'd0: merged_positions = decoded_positions;
+      2'd1: merged_positions = {decoded_positions[1:0], found_positions[0]};
+      2'd2: merged_positions = {decoded_positions[0], found_positions[1:0]};
+      default: merged_positions = found_positions;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       found_done <= 1'b0;
-    end else if (advance && block_valid) begin
+    end else if (advance && decoded_valid) begin
       found_done <= block_last;
     end else if (out_take) begin
       found_done <= 1'b0;
@@ -187,8 +209,8 @@ module ecc_lane_chien
   end
 
   always_ff @(posedge clk) begin
-    if (advance && block_valid) begin
-      found_count <= base_count + block_count;
+    if (advance && decoded_valid) begin
+      found_count <= base_count + decoded_count;
       found_positions <= merged_positions;
       if (block_first) begin
         found_syndrome <= syndrome;

@@ -27,7 +27,6 @@ module ecc_lane_commit (
   output logic local_valid,
   output logic [15:0] local_index,
 
-  output logic fire,
   output logic empty
 );
 
@@ -42,20 +41,22 @@ module ecc_lane_commit (
   logic remote;
   logic last;
   logic ready;
+  logic fire;
 
-  assign position = positions[next];
+  assign position = next[1] ? positions[2] : (next[0] ? positions[1] : positions[0]);
   assign own = {lane_id, addr};
   assign index = column ? {position, own} : {own, position};
   assign remote = position[7:6] != lane_id;
   assign last = next == count - 2'd1;
 
-  // one correction per cycle, none while the crossbar holds
+  // one correction per cycle, none while the crossbar holds; a new word enters
+  // the cycle after the last correction, which keeps the take chain short
   assign ready = valid & !hold;
   assign flip_valid = ready & !column;
   assign flip_addr = addr;
   assign flip_column = position;
   assign fire = ready & (column | flip_taken);
-  assign in_take = !valid | (fire & last);
+  assign in_take = !valid;
   assign empty = !valid;
 
   always_ff @(posedge clk) begin
@@ -68,6 +69,8 @@ module ecc_lane_commit (
     end else begin
       if (in_take) begin
         valid <= in_valid;
+      end else if (fire && last) begin
+        valid <= 1'b0;
       end
       zero_valid <= in_take & in_valid;
       xb_valid <= fire & remote;

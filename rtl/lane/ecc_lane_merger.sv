@@ -60,7 +60,6 @@ module ecc_lane_merger
   logic head_valid;
   logic [5:0] head_addr;
   logic [7:0] head_position;
-  syndrome_t head_delta;
   logic pop;
 
   // update to (word, position): the crossing word and the position that it gains
@@ -107,15 +106,16 @@ module ecc_lane_merger
   assign head_valid = count != '0;
   assign head_addr = entry_addr[head];
   assign head_position = entry_position[head];
-  assign head_delta = position_syndrome(head_position);
   assign busy_next = count + (POINTER_BITS+1)'(in_count) >= (POINTER_BITS+1)'(BUSY_LEVEL);
 
-  // crossing syndrome read-modify-write
+  // crossing syndrome read-modify-write; every cycle of an engine after the
+  // first adds the contribution of the entry popped the cycle before, so the
+  // position table is fed from a register
   logic syn_pop;
   logic syn_merge;
   logic syn_fetch;
   logic syn_idle;
-  syndrome_t syn_fetch_delta;
+  logic [7:0] syn_last_position;
   syndrome_t syn_open_value;
   syndrome_t syn_value;
 
@@ -134,15 +134,15 @@ module ecc_lane_merger
   );
 
   assign pop = syn_pop;
-  assign syn_value = syn_fetch ? syn_rdata ^ syn_fetch_delta : syn_open_value;
+  assign syn_value = (syn_fetch ? syn_rdata : syn_open_value) ^ position_syndrome(syn_last_position);
   assign syn_wdata = syn_value;
 
   always_ff @(posedge clk) begin
-    if (syn_read) begin
-      syn_fetch_delta <= head_delta;
+    if (syn_pop) begin
+      syn_last_position <= head_position;
     end
     if (syn_merge) begin
-      syn_open_value <= syn_value ^ head_delta;
+      syn_open_value <= syn_value;
     end
   end
 
@@ -154,7 +154,7 @@ module ecc_lane_merger
   logic flag_merge;
   logic flag_fetch;
   logic flag_idle;
-  logic [7:0] flag_fetch_column;
+  logic [7:0] flag_last_column;
   logic [FRAME_SIZE-1:0] flag_open_value;
   logic [FRAME_SIZE-1:0] flag_value;
 
@@ -177,15 +177,15 @@ module ecc_lane_merger
     .idle(flag_idle)
   );
 
-  assign flag_value = flag_fetch ? flag_rdata ^ (FRAME_SIZE'(1) << flag_fetch_column) : flag_open_value;
+  assign flag_value = (flag_fetch ? flag_rdata : flag_open_value) ^ (FRAME_SIZE'(1) << flag_last_column);
   assign flag_wdata = flag_value;
 
   always_ff @(posedge clk) begin
-    if (flag_read) begin
-      flag_fetch_column <= flag_head_column;
+    if (flag_pop) begin
+      flag_last_column <= flag_head_column;
     end
     if (flag_merge) begin
-      flag_open_value <= flag_value ^ (FRAME_SIZE'(1) << flag_head_column);
+      flag_open_value <= flag_value;
     end
   end
 

@@ -28,8 +28,10 @@ module ecc_lane_verifier
   logic summed;
   logic match;
   logic complete;
+  logic [7:0] position;
 
   // one position per cycle, then all 28 bits must agree
+  assign position = step[1] ? out_positions[2] : (step[0] ? out_positions[1] : out_positions[0]);
   assign summed = valid & (step == out_count);
   assign match = sum == syndrome;
   assign out_valid = summed & match;
@@ -56,7 +58,7 @@ module ecc_lane_verifier
       out_positions <= in_positions;
     end else if (!summed) begin
       step <= step + 2'd1;
-      sum <= sum ^ position_syndrome(out_positions[step]);
+      sum <= sum ^ position_syndrome(position);
     end
   end
 
