@@ -107,7 +107,7 @@ module ecc_frame_input
   assign in_ready = ready_q;
   assign head_valid = count_q != 3'd0;
   // the read pointer never reaches 3
-  assign head_data = read_ptr_q[1] ? entry_data[2] : entry_data[read_ptr_q[0]];
-  assign head_last = read_ptr_q[1] ? entry_last[2] : entry_last[read_ptr_q[0]];
+  assign head_data = read_ptr_q[1] ? entry_data[2] : entry_data[{1'b0, read_ptr_q[0]}];
+  assign head_last = read_ptr_q[1] ? entry_last[2] : entry_last[{1'b0, read_ptr_q[0]}];
 
 endmodule
