@@ -25,6 +25,11 @@ set_dont_use {
   SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
+# flip-flops in the first flavour only, which the scan swap and the clock tree follow
+foreach vt [lrange $::env(SYNTH_VT) 1 end] {
+  set_dont_use DFF*_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} $vt]
+}
+
 # registers as written
 # Registers keep their names and polarity, and constant or equal ones stay, so that the sign-off
 # comparison against the RTL pairs every register.

@@ -18,23 +18,24 @@ endef
 # equivalence of the lane's last netlist with its RTL
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
 # real build folder with its inputs one folder below. The scan outputs are taken off both designs and
-# scan_en is held at 0.
+# scan_en is held at 0. Layout repair may take any flavour, so all three are read.
 EQUIV_LANE_DIR = build/ecc_lane/equiv
-EQUIV_LIBS = $(foreach vt,$(VT_FLAVOURS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
              $(foreach macro,$(MACROS_ecc_lane),$(LIB_DIR)/$(macro).lib)
 
 define equiv_lane
-	rm -rf $(EQUIV_LANE_DIR) && mkdir -p $(EQUIV_LANE_DIR)/in
-	gatesyn ref --top ecc_lane $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	@echo "equivalence of $(1) with the RTL"
+	@rm -rf $(EQUIV_LANE_DIR) && mkdir -p $(EQUIV_LANE_DIR)/in
+	@gatesyn ref --top ecc_lane $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_LANE_DIR)/in/ref_findings.txt -o $(EQUIV_LANE_DIR)/in/ref.v $(RTL_ecc_lane) \
 	  > $(EQUIV_LANE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LANE_DIR)/ref.log; exit 1; }
-	python3 tools/remove_ports.py ecc_lane scan_out $(1) $(EQUIV_LANE_DIR)/in/net.v
-	cp -r build/ecc_lane/stages $(EQUIV_LANE_DIR)/in/stages
-	sed -e 's|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|' -e 's|,\]|]|' tools/equiv_lane.yaml \
+	@python3 tools/remove_ports.py ecc_lane scan_out $(1) $(EQUIV_LANE_DIR)/in/net.v
+	@cp -r build/ecc_lane/stages $(EQUIV_LANE_DIR)/in/stages
+	@sed -e 's|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|' -e 's|,\]|]|' tools/equiv_lane.yaml \
 	  > $(EQUIV_LANE_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_LANE_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	@cd $$(realpath $(EQUIV_LANE_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
 	  || { tail -30 run.log; echo "equivalence failed or gave no answer"; exit 1; }
-	grep -i "equivalent" $(EQUIV_LANE_DIR)/run.log | tail -2
+	@grep -i "verdict" $(EQUIV_LANE_DIR)/run.log | tail -1
 endef
 
 eqcheck-lane: equiv-lane
