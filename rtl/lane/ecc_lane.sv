@@ -63,37 +63,27 @@ module ecc_lane
   logic [47:0] xb_in_index_q;
   logic xb_hold_q;
 
+  // plain flops, so no gate stands between a port and its register; they are
+  // reloaded every cycle and the top holds the ports idle while in reset
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     lane <= lane_id;
+    syn_valid_q <= syn_valid;
     syn_slot_q <= syn_slot;
     syn_column_q <= syn_column;
     syn_addr_q <= syn_addr;
     syn_data_q <= syn_data;
+    flag_req_q <= flag_req;
     flag_req_slot_q <= flag_req_slot;
     flag_req_addr_q <= flag_req_addr;
+    fill_start_q <= fill_start;
     fill_slot_q <= fill_slot;
+    pass_start_q <= pass_start;
     pass_slot_q <= pass_slot;
     pass_column_q <= pass_column;
+    xb_in_valid_q <= xb_in_valid;
     xb_in_index_q <= xb_in_index;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      syn_valid_q <= 1'b0;
-      flag_req_q <= 1'b0;
-      fill_start_q <= 1'b0;
-      pass_start_q <= 1'b0;
-      xb_in_valid_q <= '0;
-      xb_hold_q <= 1'b0;
-    end else begin
-      syn_valid_q <= syn_valid;
-      flag_req_q <= flag_req;
-      fill_start_q <= fill_start;
-      pass_start_q <= pass_start;
-      xb_in_valid_q <= xb_in_valid;
-      xb_hold_q <= xb_hold;
-    end
+    xb_hold_q <= xb_hold;
   end
 
   assign scan_out = '0;
