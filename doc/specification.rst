@@ -81,6 +81,8 @@ An update for the decoding lane itself stays inside the lane. An update for anot
 
 Each lane's crossing syndrome SRAM does one read-modify-write at a time: the read, then in the next cycle the write of the read data XOR the merged delta. Pending updates wait in a merge buffer keyed by address, so updates to one word merge into one write, and the write cycle's XOR compares the incoming address with the address being written to forward it. Flag flips of a column pass go through their own read-modify-write queue on the flag SRAM, and flips into one row word merge there. When either the merge buffer or the flag queue can no longer absorb every update that might still be in flight (four sources over the busy and hold round trip), the lane raises xb_busy. The top ORs the lanes' xb_busy into xb_hold for every lane, and a lane with xb_hold high commits nothing. Uncontended, a correction reaches the crossing SRAM's write within 6 cycles of its own commit: commit, lane output register, crossbar register, lane input register, SRAM read, write.
 
+In each lane the merge buffer is a queue of 32 entries, each holding the local address of the crossing word and the position whose contribution is added. In a column pass an entry also stands for the flag flip at that row and position, so the flag queue shares the merge buffer's entries and both SRAMs of the row are updated in the same cycles. The read-modify-write takes the oldest entry and keeps its word open while the next entries are for the same word, so a run of updates to one word, and the flips of one committed row in a row pass, cost one read and one write. xb_busy is the registered result of the queue's entries plus the valid input registers reaching 14. After that decision, and beyond the input registers, at most 18 more updates can enter (the three remote sources for five cycles, the local source for three) while at least three entries leave, so the queue never holds more than 32.
+
 Pass completion
 ---------------
 
@@ -111,7 +113,7 @@ Lane flag read
   flag_req asks for flag word flag_req_addr of slot flag_req_slot. flag_valid is high exactly 3 and 4 cycles after flag_req at the lane's ports, with columns 0 to 127 of the row on the first cycle and 128 to 255 on the second. At most one request every two cycles. Requests only address a slot in DRAIN, whose flag SRAM nothing else uses.
 
 Lane pass control
-  fill_start with fill_slot starts the flag clear of that slot. pass_start is a one-cycle pulse with pass_slot and pass_column (0 for rows). pass_done, pass_nonzero (some word was read nonzero), pass_failed (some word failed verification) and pass_corrections (corrections committed, at most 192) are levels that hold until the next pass_start.
+  fill_start with fill_slot starts the flag clear of that slot. pass_start is a one-cycle pulse with pass_slot and pass_column (0 for rows). pass_done, pass_nonzero (some word was read nonzero), pass_failed (some word failed verification) and pass_corrections (corrections committed, at most 192) are levels that hold until the next pass_start. pass_done is low while the lane is in reset and high from the second cycle after rst_n rises at the lane's port, with the other three zero, until the first pass_start.
 
 Frame unit slot handshakes
   fill_start and fill_slot pulse on a frame's first beat. fill_done pulses with fill_done_slot and fill_error when the last column syndrome of the slot has left. drain_start pulses with drain_slot and drain_error (the frame is uncorrectable); the sequencer sends it only while no drain is in progress. drain_done pulses after the last beat has been taken by the sink, and the slot is then free for FILL.
