@@ -128,8 +128,7 @@ set_io_pin_constraint -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 
   -pin_names [concat rst_n [ports_matching {in_*}]]
 set_io_pin_constraint -region top:10-[expr {$spine_west - 2}] \
   -pin_names [ports_matching {h* irq}]
-set_io_pin_constraint -region top:[expr {$spine_east + 2}]-[expr {$die_width - 10}] \
-  -pin_names [ports_matching {scan_* test_mode}]
+set_io_pin_constraint -region top:* -pin_names [ports_matching {scan_* test_mode}]
 set_io_pin_constraint -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}] \
   -pin_names [ports_matching {out_*}]
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 4 -min_distance_in_tracks

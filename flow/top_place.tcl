@@ -6,16 +6,23 @@ set_wire_estimates
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # first placement, timing-driven at the slow corner
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow 0.03
 
 # scan chains by location, then port buffers for every port that switches
 source $flow_dir/top_scan_stitch.tcl
 buffer_ports -inputs -outputs
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -overflow 0.03
 
 # electrical repair and legal places
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Cells that the placer leaves over a partition move far when legalized, so
+# slews and the worst paths are mended again on the legal places.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
