@@ -46,7 +46,11 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $level {*}$blackboxes {*}$::env(SYNTH_FILES)
 
 # constraints, functional mode
+# Port budgets count from the mean clock arrival at the registers, while this tool counts port delays
+# from the clock source and adds its estimate of the tree to the registers. A zero latency puts both
+# at the registers' clock.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set_clock_latency 0 [all_clocks]
 
 # build
 file delete -force $build/stages
@@ -56,6 +60,7 @@ synthesize -stages $build/stages
 report_results
 report_cell_usage > $build/synth_cells.txt
 report_checks -path_count 5 > $build/synth_paths.txt
+report_estimate -path_count 5 > $build/synth_estimate.txt
 write_netlist $build/synth.v
 
 # counts by kind and threshold voltage
@@ -87,4 +92,9 @@ dict for {name number} $counts {
 puts $out "logic_cells [expr {[dict get $counts cells] - [dict get $counts buffers]}]"
 puts $out "slvt_percent [format %.1f [expr {100.0 * [dict get $counts SLVT] / max(1, [dict get $counts cells])}]]"
 puts $out "worst_slack_ps [format %.1f [worst_slack -max]]"
+set estimate [open $build/synth_estimate.txt]
+if {[regexp {is needed at [-\d.]+, slack ([-\d.]+)} [read $estimate] -> slack]} {
+  puts $out "estimated_slack_ps [format %.1f $slack]"
+}
+close $estimate
 close $out
