@@ -75,6 +75,12 @@ set pin_layer M5
 # joins the partitions' M6 pairs and carries M8, M8 carries the M9 straps, on
 # which the feed points stand about 40 um apart on each rail.
 set partition_clock clk
+
+# The channels hold rows about 10 um long between halos. M5 straps at half
+# the partitions' pitch keep every rail within 1.4 um of one, where the M2
+# rail's own resistance would otherwise give the channels' cells the worst drop.
+set m5_strap_pitch 2.7
+
 set m7_strap_width 0.288
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
