@@ -79,6 +79,16 @@ module ecc_lane_chien
   logic block_valid;
   logic [CHIEN_WIDTH-1:0] block_roots;
   logic [BLOCK_BITS-1:0] block_index;
+  logic [CHIEN_WIDTH-1:0] below;
+  logic [CHIEN_WIDTH-1:0] above;
+  logic [CHIEN_WIDTH-1:0] lowest;
+  logic [CHIEN_WIDTH-1:0] highest;
+  logic [CHIEN_WIDTH-1:0] middle;
+  logic has_one;
+  logic has_two;
+  logic has_three;
+  logic [2:0][7:0] block_positions;
+  logic [1:0] block_count;
 
   // decoded block: up to three positions
   logic decoded_valid;
@@ -87,6 +97,10 @@ module ecc_lane_chien
   logic [2:0][7:0] decoded_positions;
 
   // positions found in the word
+  logic decoded_first;
+  logic decoded_last;
+  logic [1:0] base_count;
+  logic [2:0][7:0] merged_positions;
   logic found_done;
   logic [1:0] found_count;
   logic [2:0][7:0] found_positions;
@@ -114,6 +128,26 @@ module ecc_lane_chien
       roots[k] = (CUBES[{block, OFFSET_BITS'(k)}] ^ gf_mul(term2, alpha_power(2 * k)) ^ gf_mul(term1, alpha_power(k))
                   ^ constant) == '0;
     end
+  end
+
+  // lowest, highest and middle root of the block; a cubic has at most three
+  always_comb begin
+    below = block_roots;
+    above = block_roots;
+    for (int step = 1; step < CHIEN_WIDTH; step = step * 2) begin
+      below = below | (below << step);
+      above = above | (above >> step);
+    end
+    lowest = block_roots & ~(below << 1);
+    highest = block_roots & ~(above >> 1);
+    middle = block_roots & ~lowest & ~highest;
+    has_one = below[CHIEN_WIDTH-1];
+    has_two = |(block_roots & ~lowest);
+    has_three = |middle;
+    block_positions[0] = {block_index, encode(lowest)};
+    block_positions[1] = {block_index, encode(has_three ? middle : highest)};
+    block_positions[2] = {block_index, encode(highest)};
+    block_count = {1'b0, has_one} + {1'b0, has_two} + {1'b0, has_three};
   end
 
   always_ff @(posedge gated_clk) begin
@@ -148,45 +182,9 @@ module ecc_lane_chien
     end
   end
 
-  // lowest, highest and middle root of the block; a cubic has at most three
-  logic [CHIEN_WIDTH-1:0] below;
-  logic [CHIEN_WIDTH-1:0] above;
-  logic [CHIEN_WIDTH-1:0] lowest;
-  logic [CHIEN_WIDTH-1:0] highest;
-  logic [CHIEN_WIDTH-1:0] middle;
-  logic has_one;
-  logic has_two;
-  logic has_three;
-  logic [2:0][7:0] block_positions;
-  logic [1:0] block_count;
-  logic [1:0] base_count;
-  logic [2:0][7:0] merged_positions;
-  logic block_first;
-  logic block_last;
-
-  always_comb begin
-    below = block_roots;
-    above = block_roots;
-    for (int step = 1; step < CHIEN_WIDTH; step = step * 2) begin
-      below = below | (below << step);
-      above = above | (above >> step);
-    end
-    lowest = block_roots & ~(below << 1);
-    highest = block_roots & ~(above >> 1);
-    middle = block_roots & ~lowest & ~highest;
-    has_one = below[CHIEN_WIDTH-1];
-    has_two = |(block_roots & ~lowest);
-    has_three = |middle;
-    block_positions[0] = {block_index, encode(lowest)};
-    block_positions[1] = {block_index, encode(has_three ? middle : highest)};
-    block_positions[2] = {block_index, encode(highest)};
-    block_count = {1'b0, has_one} + {1'b0, has_two} + {1'b0, has_three};
-  end
-
-  // the search is two blocks ahead of the decoded one and still on the same word
-  assign block_first = decoded_index == '0;
-  assign block_last = decoded_index == BLOCK_BITS'(BLOCKS - 1);
-  assign base_count = block_first ? 2'd0 : found_count;
+  assign decoded_first = decoded_index == '0;
+  assign decoded_last = decoded_index == BLOCK_BITS'(BLOCKS - 1);
+  assign base_count = decoded_first ? 2'd0 : found_count;
 
   // earlier blocks keep their places, this block's roots follow
   always_comb begin
@@ -202,7 +200,7 @@ module ecc_lane_chien
     if (!reset_n) begin
       found_done <= 1'b0;
     end else if (advance && decoded_valid) begin
-      found_done <= block_last;
+      found_done <= decoded_last;
     end else if (out_take) begin
       found_done <= 1'b0;
     end
@@ -212,7 +210,8 @@ module ecc_lane_chien
     if (advance && decoded_valid) begin
       found_count <= base_count + decoded_count;
       found_positions <= merged_positions;
-      if (block_first) begin
+      // the search is two blocks ahead and still on the same word
+      if (decoded_first) begin
         found_syndrome <= syndrome;
         found_addr <= addr;
       end
