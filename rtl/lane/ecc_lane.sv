@@ -256,6 +256,7 @@ module ecc_lane
   logic [FRAME_SIZE-1:0] flag_engine_wdata;
   logic [FRAME_SIZE-1:0] flag_engine_rdata;
   logic busy_next;
+  logic queue_empty;
   logic merger_empty;
 
   ecc_lane_merger u_merger (
@@ -281,6 +282,7 @@ module ecc_lane
     .flag_wdata(flag_engine_wdata),
     .flag_rdata(flag_engine_rdata),
     .busy_next(busy_next),
+    .queue_empty(queue_empty),
     .empty(merger_empty)
   );
 
@@ -536,7 +538,7 @@ module ecc_lane
 
   property update_latency;
     @(posedge clk) disable iff (!reset_n)
-    $past(update_count == 3'd1 && merger_empty && !xb_busy) && update_count == 3'd0 |=> cross_write;
+    $past(update_count == 3'd1 && queue_empty && !xb_busy) && update_count == 3'd0 |=> cross_write;
   endproperty
   assert property (update_latency);
 

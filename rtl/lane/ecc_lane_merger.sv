@@ -32,6 +32,7 @@ module ecc_lane_merger
   input  logic [FRAME_SIZE-1:0] flag_rdata,
 
   output logic busy_next,
+  output logic queue_empty,
   output logic empty
 );
 
@@ -189,7 +190,8 @@ module ecc_lane_merger
     end
   end
 
-  assign empty = !head_valid & syn_idle & flag_idle;
+  assign queue_empty = !head_valid & syn_idle;
+  assign empty = queue_empty & flag_idle;
 
   // in a column pass both engines see the same queue head and move together
   property engines_in_step;
