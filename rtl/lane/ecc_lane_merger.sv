@@ -39,10 +39,9 @@ module ecc_lane_merger
   localparam int DEPTH = 32;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  // Derivation of the busy level: once busy is decided, up to 18 more
-  // updates can enter after the input registers drain (three remote
-  // sources over six edges, the local one over three) while the engine
-  // retires at least one entry every second cycle.
+  // busy level: the deciding cycle holds at most the level plus three, then up
+  // to 18 more updates enter past the input registers (three remote sources
+  // for five cycles, the local one for three) while at least three leave
   localparam int BUSY_LEVEL = DEPTH - 18;
 
   logic [3:0] in_valid;
