@@ -1,7 +1,7 @@
 package ecc_pkg;
 
   // sizing parameter: positions that a lane's Chien search tests per cycle
-  localparam int CHIEN_WIDTH = 32;
+  localparam int CHIEN_WIDTH = 64;
 
   // frame geometry
   localparam int FRAME_SIZE = 256;
