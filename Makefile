@@ -1,4 +1,6 @@
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 LEVELS = ecc_lane ecc_frame ecc_top
 PARTITIONS = ecc_lane ecc_frame
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -143,7 +145,7 @@ test:
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
 	  echo "== $$part"; \
-	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); echo "PASS $$part"; \
+	  if $(MAKE) -k --no-print-directory $$part; then passed=$$((passed + 1)); echo "PASS $$part"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$part"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -24,9 +24,12 @@ set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # between the clocks
-# clk and hclk have no phase relation. Configuration and status cross only in the handshake loop, whose
-# toggles pass two-stage synchronizers and whose data is held still until the far side has seen the toggle,
-# so each path is bounded to the faster period for skew against its toggle, and has no hold check.
+# clk and hclk come from unrelated sources. The group marks them asynchronous and keeps their paths for
+# the bounds below.
+set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks hclk]
+# Configuration and status cross only in the handshake loop, whose toggles pass two-stage synchronizers
+# and whose data is held still until the far side has seen the toggle. Each path is bounded to the faster
+# period for skew against its toggle, and has no hold check.
 set crossing_bound [expr {min($core_period, $fabric_period)}]
 # the handshake loop's data and toggles from the core to the fabric
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
