@@ -1,5 +1,3 @@
-set scan_masters [dict values [dict create {*}$scan_flops]]
-
 # the port at the root of a clock net, through clock gates and buffers
 proc clock_root {net} {
   while {1} {
@@ -28,10 +26,12 @@ proc clock_root {net} {
   }
 }
 
-# the top's flops by clock, one chain for each clock
+# The top's flops by clock, one chain for each clock. Timing-driven
+# placement may have sized a flop to a drive that has no plain twin, so every
+# flop with a scan input counts.
 set domains [dict create]
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
     dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
   }
 }
