@@ -8,11 +8,11 @@ define synthesize
 endef
 
 # layout stage: one process per stage, on flow/STAGE.tcl
-# $(call layout_stage,LEVEL,STAGE)
+# $(call layout_stage,LEVEL,STAGE[,LOG,ENVIRONMENT])
 define layout_stage
-	@echo "$(2) of $(1)"; LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc \
-	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
-	  || { tail -40 build/$(1)/$(2).log; exit 1; }
+	@echo "$(2) of $(1) $(4)"; LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(4) \
+	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > build/$(1)/$(or $(3),$(2)).log 2>&1 \
+	  || { tail -40 build/$(1)/$(or $(3),$(2)).log; exit 1; }
 endef
 
 # equivalence of the lane's last netlist with its RTL
