@@ -33,13 +33,14 @@ PREVIOUS_floorplan = synth.v
 PREVIOUS_pdn = floorplan.odb
 PREVIOUS_place = pdn.odb
 PREVIOUS_checks = place.odb
-FLOW_HELPERS = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(LEVELS:%=flow/%.tcl) flow/checks.tcl,$(sort $(wildcard flow/*.tcl)))
+# A stage's inputs include the flow scripts that it and flow/common.tcl source.
+sourced = $(filter-out flow/$(1).tcl,$(sort $(wildcard $(addprefix flow/,$(shell sed -n 's/^[[:space:]]*source .*[/ ]\([A-Za-z0-9_]*\.tcl\).*/\1/p' flow/$(1).tcl flow/common.tcl 2>/dev/null)))))
 
 include tools/tools.mk
 
 .PHONY: all synth test check early signoff equiv-lane clean FORCE
 .PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
-.PHONY: $(LEVELS:%=%-early) test-bench check-size check-floorplan
+.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan
 
 all: synth
 
@@ -77,7 +78,7 @@ define stage_rules
 $(1)-$(2): build/$(1)/$(2).odb
 
 build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) FORCE
-	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) flow/$(2).tcl flow/$(1).tcl $$(FLOW_HELPERS) constraints/$(1).sdc,$$(THREADS))
+	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) flow/$(2).tcl flow/$(1).tcl $$(call sourced,$(2)) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	$$(call layout_stage,$(1),$(2))
@@ -89,13 +90,32 @@ define checks_rules
 $(1)-checks: build/$(1)/checks.rpt
 
 build/$(1)/checks.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$(1),checks,build/$(1)/place.odb flow/checks.tcl flow/$(1).tcl $$(FLOW_HELPERS) constraints/$(1).sdc,$$(THREADS))
+	$$(call inputs,$(1),checks,build/$(1)/place.odb flow/checks.tcl flow/$(1).tcl $$(call sourced,checks) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/checks.rpt: build/$(1)/checks.inputs
 	$$(call layout_stage,$(1),checks)
 	@tail -12 build/$(1)/checks.rpt
 endef
 $(foreach level,$(LEVELS),$(eval $(call checks_rules,$(level))))
+
+# timing views and abstract of a partition, one corner a session, from its last stage
+VIEW_STAGE = place
+define views_rules
+$(1)-views: build/$(1)/$(1).lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
+
+build/$(1)/views.inputs: build/$(1)/$(VIEW_STAGE).odb FORCE
+	$$(call inputs,$(1),views,build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $$(call sourced,views) constraints/$(1).sdc,$(VIEW_STAGE))
+
+build/$(1)/$(1).lib: build/$(1)/views.inputs
+	$$(call layout_stage,$(1),views,views_ss,VIEW_CORNER=ss VIEW_STAGE=$(VIEW_STAGE))
+
+build/$(1)/$(1)_tt.lib: build/$(1)/views.inputs
+	$$(call layout_stage,$(1),views,views_tt,VIEW_CORNER=tt VIEW_STAGE=$(VIEW_STAGE))
+
+build/$(1)/$(1)_ff.lib: build/$(1)/views.inputs
+	$$(call layout_stage,$(1),views,views_ff,VIEW_CORNER=ff VIEW_STAGE=$(VIEW_STAGE))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
 
 # equivalence of the lane's placed netlist with the RTL
 equiv-lane: build/ecc_lane/checks.rpt build/ecc_lane/synth.v

@@ -21,13 +21,13 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "ecc_lane"
 lef = "build/ecc_lane/ecc_lane.lef"
 gds = "build/ecc_lane/finish.gds"
-lib = { slow = "build/ecc_lane/ecc_lane_SS.lib", typical = "build/ecc_lane/ecc_lane_TT.lib", fast = "build/ecc_lane/ecc_lane_FF.lib" }
+lib = { slow = "build/ecc_lane/ecc_lane.lib", typical = "build/ecc_lane/ecc_lane_tt.lib", fast = "build/ecc_lane/ecc_lane_ff.lib" }
 
 [[macro]]
 name = "ecc_frame"
 lef = "build/ecc_frame/ecc_frame.lef"
 gds = "build/ecc_frame/finish.gds"
-lib = { slow = "build/ecc_frame/ecc_frame_SS.lib", typical = "build/ecc_frame/ecc_frame_TT.lib", fast = "build/ecc_frame/ecc_frame_FF.lib" }
+lib = { slow = "build/ecc_frame/ecc_frame.lib", typical = "build/ecc_frame/ecc_frame_tt.lib", fast = "build/ecc_frame/ecc_frame_ff.lib" }
 
 # memories inside the partitions
 [[macro]]
