@@ -33,6 +33,11 @@ PREVIOUS_floorplan = synth.v
 PREVIOUS_pdn = floorplan.odb
 PREVIOUS_place = pdn.odb
 PREVIOUS_checks = place.odb
+# The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views.
+stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
+VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib)
+VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib build/$(partition)/$(partition).lef)
+
 # A stage's inputs include the flow scripts that it and flow/common.tcl source.
 sourced = $(filter-out flow/$(1).tcl,$(sort $(wildcard $(addprefix flow/,$(shell sed -n 's/^[[:space:]]*source .*[/ ]\([A-Za-z0-9_]*\.tcl\).*/\1/p' flow/$(1).tcl flow/common.tcl 2>/dev/null)))))
 
@@ -77,11 +82,11 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 define stage_rules
 $(1)-$(2): build/$(1)/$(2).odb
 
-build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) FORCE
-	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) flow/$(2).tcl flow/$(1).tcl $$(call sourced,$(2)) constraints/$(1).sdc,$$(THREADS))
+build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) $(VIEWS_$(1)) FORCE
+	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $$(call sourced,$$(call stage_script,$(1),$(2))) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
-	$$(call layout_stage,$(1),$(2))
+	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -89,8 +94,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_r
 define checks_rules
 $(1)-checks: build/$(1)/checks.rpt
 
-build/$(1)/checks.inputs: build/$(1)/place.odb FORCE
-	$$(call inputs,$(1),checks,build/$(1)/place.odb flow/checks.tcl flow/$(1).tcl $$(call sourced,checks) constraints/$(1).sdc,$$(THREADS))
+build/$(1)/checks.inputs: build/$(1)/place.odb $(VIEWS_$(1)) FORCE
+	$$(call inputs,$(1),checks,build/$(1)/place.odb $(VIEW_FILES_$(1)) flow/checks.tcl flow/$(1).tcl $$(call sourced,checks) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/checks.rpt: build/$(1)/checks.inputs
 	$$(call layout_stage,$(1),checks)
