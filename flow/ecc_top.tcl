@@ -30,10 +30,17 @@ proc read_physical {} {
   }
 }
 
+# The partition flow writes one view for each corner, the slow one without a
+# suffix. The corner is the one that read_libraries is reading.
 proc macro_libs {} {
+  set corner [uplevel 1 {expr {[info exists corner] ? $corner : $corners}}]
   set libs {}
   foreach master $::partition_masters {
-    lappend libs [partition_file $master lib]
+    set view build/$master/${master}_$corner.lib
+    if {$corner eq "ss" || ![file exists $view]} {
+      set view [partition_file $master lib]
+    }
+    lappend libs $view
   }
   return $libs
 }
@@ -93,6 +100,9 @@ set feed_spacing 40.0
 set v6_cut_pitch 0.078
 set v7_cut_pitch 0.078
 set v8_cut_pitch 0.114
+
+# drop check: the die's planned power density, in W/mm2, on each partition
+set planned_power_density 1.3
 
 # scan: the top's core chain on bit 16 and its fabric chain on bit 17
 set scan_bits {clk 16 hclk 17}
