@@ -127,8 +127,10 @@ equiv-lane: build/ecc_lane/checks.rpt build/ecc_lane/synth.v
 	$(call equiv_lane,build/ecc_lane/place.v)
 
 # early sign-off: constraints and taps on the placed DEF where it exists, else on the netlist
+# The top is judged with the partitions' views of every corner, so that paths into them count.
+EARLY_NEEDS_ecc_top = $(PARTITIONS:%=%-views)
 define early_rules
-$(1)-early: build/$(1)/synth.v
+$(1)-early: build/$(1)/synth.v $(EARLY_NEEDS_$(1))
 	signoff run signoff/$(1).toml -j $(THREADS) --early $$(if $$(wildcard build/$(1)/place.def),build/$(1)/place.def,build/$(1)/synth.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
