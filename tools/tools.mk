@@ -15,6 +15,18 @@ define layout_stage
 	  || { tail -40 build/$(1)/$(or $(3),$(2)).log; exit 1; }
 endef
 
+# floorplan check of one level: a Tcl script runs in the layout tool, any other as a program
+# $(call floorplan_check,LEVEL,SCRIPT)
+define floorplan_check
+	@echo "floorplan check of $(1)"
+	@case $(2) in \
+	  *.tcl) LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) $(2) ;; \
+	  *.py) LEVEL=$(1) BUILD=build/$(1) python3 $(2) ;; \
+	  *) LEVEL=$(1) BUILD=build/$(1) ./$(2) ;; \
+	esac > build/$(1)/check_floorplan.log 2>&1 || { tail -30 build/$(1)/check_floorplan.log; exit 1; }
+	@tail -3 build/$(1)/check_floorplan.log
+endef
+
 # equivalence of the lane's last netlist with its RTL
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
 # real build folder with its inputs one folder below. The scan outputs are taken off both designs and
