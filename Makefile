@@ -45,7 +45,7 @@ include tools/tools.mk
 
 .PHONY: all synth test check early signoff equiv-lane clean FORCE
 .PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
-.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan
+.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level
 
 all: synth
 
@@ -162,12 +162,22 @@ check-size: $(LEVELS:%=build/%/synth.v)
 	done; \
 	exit $$status
 
+# floorplan and scan targets of every placed level, the lane at least
 check-floorplan: build/ecc_lane/place.odb
-	@if [ -z "$(wildcard scripts/check_floorplan*)" ]; then echo "check-floorplan: no floorplan check yet"; exit 1; fi
-	LEVEL=ecc_lane BUILD=build/ecc_lane $(firstword $(wildcard scripts/check_floorplan*))
+	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	if [ -z "$$script" ]; then echo "check-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
+	status=0; \
+	for level in $(LEVELS); do \
+	  [ -f build/$$level/place.odb ] || continue; \
+	  $(MAKE) --no-print-directory check-floorplan-level LEVEL_TO_CHECK=$$level SCRIPT=$$script || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan-level:
+	$(call floorplan_check,$(LEVEL_TO_CHECK),$(SCRIPT))
 
 # what CI runs: each part counts, and any failure fails the whole
-TEST_PARTS = test-bench ecc_lane-checks equiv-lane early check
+TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check
 test:
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
