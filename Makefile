@@ -28,11 +28,13 @@ RESETS_ecc_top = rst_n hresetn
 # layout
 # Each stage is one process on flow/STAGE.tcl, which reads build/LEVEL/<previous>.odb and writes
 # build/LEVEL/STAGE.odb and .def. flow/checks.tcl checks the placed design and writes its netlist.
-LAYOUT_STAGES = floorplan pdn place
+LAYOUT_STAGES = floorplan pdn place cts route finish
 PREVIOUS_floorplan = synth.v
 PREVIOUS_pdn = floorplan.odb
 PREVIOUS_place = pdn.odb
-PREVIOUS_checks = place.odb
+PREVIOUS_cts = place.odb
+PREVIOUS_route = cts.odb
+PREVIOUS_finish = route.odb
 # The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views.
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
 VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib)
@@ -104,7 +106,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call checks_rules,$(level))))
 
 # timing views and abstract of a partition, one corner a session, from its last stage
-VIEW_STAGE = place
+VIEW_STAGE = $(if $(wildcard flow/finish.tcl),finish,place)
 define views_rules
 $(1)-views: build/$(1)/$(1).lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
 
@@ -191,8 +193,8 @@ test:
 test-bench:
 	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bench
 
-# full sign-off, one level at a time, partitions first
-signoff:
+# full sign-off, one level at a time, partitions first, each on its finished layout
+signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views)
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
 
 clean:
