@@ -87,19 +87,21 @@ module ecc_frame
   logic open_next;
   logic head_valid;
   logic [BEAT_BITS-1:0] head_data;
+  logic [1:0][SYN_BITS-1:0] head_sum;
   logic head_last;
 
   logic beat_valid;
   logic beat_half;
   logic [7:0] beat_row;
   logic [BEAT_BITS-1:0] beat_data;
+  logic [1:0][SYN_BITS-1:0] beat_sum;
   logic fill_slot_now;
   logic write_valid;
   logic write_half;
   logic [7:0] write_row;
 
   logic [FRAME_SIZE-1:0] column_enable;
-  logic shift;
+  logic shift_next;
   logic [SYN_BITS-2:0] contribution;
   logic column_send;
   logic column_slot;
@@ -117,8 +119,7 @@ module ecc_frame
   logic [7:0] left_row;
   logic right_read;
   logic [7:0] right_row;
-  logic [BEAT_BITS-1:0] left_data;
-  logic [BEAT_BITS-1:0] right_data;
+  logic [3:0][BEAT_BITS-1:0] read_data;
   logic room;
   logic reserve;
   logic push;
@@ -157,6 +158,7 @@ module ecc_frame
     .open_next(open_next),
     .head_valid(head_valid),
     .head_data(head_data),
+    .head_sum(head_sum),
     .head_last(head_last)
   );
 
@@ -165,6 +167,7 @@ module ecc_frame
     .reset_n(reset_n_q),
     .head_valid(head_valid),
     .head_data(head_data),
+    .head_sum(head_sum),
     .head_last(head_last),
     .take(take),
     .open_next(open_next),
@@ -172,12 +175,13 @@ module ecc_frame
     .beat_half(beat_half),
     .beat_row(beat_row),
     .beat_data(beat_data),
+    .beat_sum(beat_sum),
     .slot(fill_slot_now),
     .write_valid(write_valid),
     .write_half(write_half),
     .write_row(write_row),
     .column_enable(column_enable),
-    .shift(shift),
+    .shift_next(shift_next),
     .contribution(contribution),
     .column_send(column_send),
     .column_slot(column_slot),
@@ -195,11 +199,10 @@ module ecc_frame
   // syndromes
   ecc_frame_row_syndrome u_row_syndrome (
     .clk(clk),
-    .reset_n(reset_n_q),
     .beat_valid(beat_valid),
     .beat_half(beat_half),
     .beat_row(beat_row),
-    .beat_data(beat_data),
+    .beat_sum(beat_sum),
     .row_valid(row_valid),
     .row_index(row_index),
     .row_syndrome(row_syndrome)
@@ -207,9 +210,10 @@ module ecc_frame
 
   ecc_frame_columns u_columns (
     .clk(clk),
+    .reset_n(reset_n_q),
     .scan_en(scan_en),
     .enable(column_enable),
-    .shift(shift),
+    .shift_next(shift_next),
     .contribution(contribution),
     .head(column_head)
   );
@@ -251,8 +255,7 @@ module ecc_frame
     .left_row(left_row),
     .right_read(right_read),
     .right_row(right_row),
-    .left_data(left_data),
-    .right_data(right_data)
+    .read_data(read_data)
   );
 
   // output stage
@@ -275,8 +278,7 @@ module ecc_frame
     .left_row(left_row),
     .right_read(right_read),
     .right_row(right_row),
-    .left_data(left_data),
-    .right_data(right_data),
+    .read_data(read_data),
     .room(room),
     .reserve(reserve),
     .push(push),

@@ -11,20 +11,18 @@ module ecc_frame_buffer
   input  logic [7:0] write_row,
   input  logic [BEAT_BITS-1:0] write_data,
 
-  // drain reads
+  // drain reads, data by slot and half
   input  logic read_slot,
   input  logic left_read,
   input  logic [7:0] left_row,
   input  logic right_read,
   input  logic [7:0] right_row,
-  output logic [BEAT_BITS-1:0] left_data,
-  output logic [BEAT_BITS-1:0] right_data
+  output logic [3:0][BEAT_BITS-1:0] read_data
 );
 
   logic [1:0][1:0] enable_q;
   logic [1:0][1:0] write_q;
   logic [1:0][1:0][7:0] addr_q;
-  logic [1:0][1:0][BEAT_BITS-1:0] read_data;
 
   // one memory per slot and half; a slot is never filled and drained at once
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -57,12 +55,9 @@ module ecc_frame_buffer
         .write(write_q[s][h]),
         .addr(addr_q[s][h]),
         .wdata(write_data),
-        .rdata(read_data[s][h])
+        .rdata(read_data[2 * s + h])
       );
     end
   end
-
-  assign left_data = read_data[read_slot][0];
-  assign right_data = read_data[read_slot][1];
 
 endmodule

@@ -25,8 +25,7 @@ module ecc_frame_drain
   output logic [7:0] left_row,
   output logic right_read,
   output logic [7:0] right_row,
-  input  logic [BEAT_BITS-1:0] left_data,
-  input  logic [BEAT_BITS-1:0] right_data,
+  input  logic [3:0][BEAT_BITS-1:0] read_data,
 
   // output buffer
   input  logic room,
@@ -38,10 +37,15 @@ module ecc_frame_drain
   input  logic last_taken
 );
 
+  // The beat is assembled in groups of 16 bits, each with its own copy of the source selects,
+  // because one select register for all 128 bits is too slow to buffer within the cycle.
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = BEAT_BITS / GROUPS;
+
   logic start_q;
   logic start_slot_q;
   logic start_error_q;
-  logic [LANES-1:0] flag_valid_q;
+  logic [GROUPS-1:0][LANES-1:0] flag_valid_q;
   logic [LANES-1:0][BEAT_BITS-1:0] flag_data_q;
 
   logic active_q;
@@ -56,7 +60,8 @@ module ecc_frame_drain
   logic [6:1] stage_q;
   logic [4:1][7:0] stage_row_q;
   logic [6:5] stage_last_q;
-  logic [BEAT_BITS-1:0] flags;
+  logic [3:0] source_next;
+  logic [GROUPS-1:0][3:0] source_q;
 
   logic [LANES-1:0] flag_req_q;
   logic [LANES-1:0] flag_req_slot_q;
@@ -74,7 +79,7 @@ module ecc_frame_drain
       start_q <= drain_start;
       start_slot_q <= drain_slot;
       start_error_q <= drain_error;
-      flag_valid_q <= flag_valid;
+      flag_valid_q <= {GROUPS{flag_valid}};
     end
   end
 
@@ -149,11 +154,32 @@ module ecc_frame_drain
     stage_row_q[4] <= stage_row_q[3];
   end
 
-  // correction
-  always_comb begin
-    flags = '0;
-    for (int l = 0; l < LANES; l++) begin
-      flags = flags | ({BEAT_BITS{flag_valid_q[l]}} & flag_data_q[l]);
+  // correction, from the memory read in the cycle before and the lane that answers
+  for (genvar m = 0; m < 4; m++) begin : g_source
+    assign source_next[m] = (slot_q == 1'(m / 2)) & ((m % 2 == 0) ? stage_q[4] : stage_q[5]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      source_q <= '0;
+    end else begin
+      source_q <= {GROUPS{source_next}};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_comb begin
+      logic [GROUP_BITS-1:0] memory_word;
+      logic [GROUP_BITS-1:0] flag_word;
+      memory_word = '0;
+      flag_word = '0;
+      for (int m = 0; m < 4; m++) begin
+        memory_word = memory_word | ({GROUP_BITS{source_q[g][m]}} & read_data[m][g * GROUP_BITS +: GROUP_BITS]);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        flag_word = flag_word | ({GROUP_BITS{flag_valid_q[g][l]}} & flag_data_q[l][g * GROUP_BITS +: GROUP_BITS]);
+      end
+      push_data[g * GROUP_BITS +: GROUP_BITS] = memory_word ^ flag_word;
     end
   end
 
@@ -171,7 +197,6 @@ module ecc_frame_drain
   assign right_row = stage_row_q[4];
   assign reserve = request;
   assign push = stage_q[5] | stage_q[6];
-  assign push_data = (stage_q[6] ? right_data : left_data) ^ flags;
   assign push_last = stage_last_q[6];
   assign frame_error = error_q;
   assign drained = finish;

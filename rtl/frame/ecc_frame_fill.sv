@@ -7,6 +7,7 @@ module ecc_frame_fill
   // input buffer
   input  logic head_valid,
   input  logic [BEAT_BITS-1:0] head_data,
+  input  logic [1:0][SYN_BITS-1:0] head_sum,
   input  logic head_last,
   output logic take,
   output logic open_next,
@@ -16,6 +17,7 @@ module ecc_frame_fill
   output logic beat_half,
   output logic [7:0] beat_row,
   output logic [BEAT_BITS-1:0] beat_data,
+  output logic [1:0][SYN_BITS-1:0] beat_sum,
   output logic slot,
 
   // frame buffer write, one cycle ahead of the beat stage
@@ -25,7 +27,7 @@ module ecc_frame_fill
 
   // column accumulators
   output logic [FRAME_SIZE-1:0] column_enable,
-  output logic shift,
+  output logic shift_next,
   output logic [SYN_BITS-2:0] contribution,
   output logic column_send,
   output logic column_slot,
@@ -48,7 +50,6 @@ module ecc_frame_fill
     MODE_CLEAR,
     MODE_FILL,
     MODE_PAD,
-    MODE_FLUSH,
     MODE_SEND,
     MODE_DROP
   } mode_t;
@@ -61,6 +62,7 @@ module ecc_frame_fill
   logic slot_next;
   logic [1:0] held_q;
   logic [1:0] held_next;
+  logic accept_q;
   logic error_q;
   logic drop_q;
   logic [1:0] slot_error_q;
@@ -69,7 +71,6 @@ module ecc_frame_fill
   logic loading;
   logic last_beat;
   logic send_end;
-  logic shift_next;
   logic [BEAT_BITS-1:0] data_next;
   logic [FRAME_SIZE-1:0] enable_next;
 
@@ -77,8 +78,8 @@ module ecc_frame_fill
   logic beat_half_q;
   logic [7:0] beat_row_q;
   logic [BEAT_BITS-1:0] beat_data_q;
+  logic [1:0][SYN_BITS-1:0] beat_sum_q;
   logic [FRAME_SIZE-1:0] column_enable_q;
-  logic shift_q;
   logic [SYN_BITS-2:0] contribution_q;
   logic column_send_q;
   logic column_slot_q;
@@ -94,7 +95,8 @@ module ecc_frame_fill
   logic fill_error_q;
 
   // beat selection
-  assign take = head_valid & !held_q[slot_q] & ((mode_q == MODE_FILL) | (mode_q == MODE_DROP));
+  // accept_q holds open_next of the cycle before, so that take is quick to compute
+  assign take = head_valid & accept_q;
   assign taking = take & (mode_q == MODE_FILL);
   assign loading = taking | (mode_q == MODE_PAD);
   assign last_beat = &beat_q;
@@ -112,18 +114,15 @@ module ecc_frame_fill
       end
       MODE_FILL: begin
         if (taking & last_beat) begin
-          mode_next = MODE_FLUSH;
+          mode_next = MODE_SEND;
         end else if (taking & head_last) begin
           mode_next = MODE_PAD;
         end
       end
       MODE_PAD: begin
         if (last_beat) begin
-          mode_next = MODE_FLUSH;
+          mode_next = MODE_SEND;
         end
-      end
-      MODE_FLUSH: begin
-        mode_next = MODE_SEND;
       end
       MODE_SEND: begin
         if (send_end & drop_q) begin
@@ -159,6 +158,7 @@ module ecc_frame_fill
       count_q <= '0;
       slot_q <= 1'b0;
       held_q <= '0;
+      accept_q <= 1'b0;
       error_q <= 1'b0;
       drop_q <= 1'b0;
       slot_error_q <= '0;
@@ -166,6 +166,7 @@ module ecc_frame_fill
       mode_q <= mode_next;
       slot_q <= slot_next;
       held_q <= held_next;
+      accept_q <= open_next;
       if (loading) begin
         beat_q <= beat_q + 9'd1;
       end
@@ -196,6 +197,9 @@ module ecc_frame_fill
     beat_half_q <= beat_q[0];
     beat_row_q <= beat_q[8:1];
     beat_data_q <= data_next;
+    for (int g = 0; g < 2; g++) begin
+      beat_sum_q[g] <= {SYN_BITS{taking}} & head_sum[g];
+    end
   end
 
   // contribution of the beat stage's row, stepped by alpha, alpha^3 and alpha^5 per row
@@ -222,13 +226,11 @@ module ecc_frame_fill
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       column_enable_q <= '1;
-      shift_q <= 1'b1;
       column_send_q <= 1'b0;
       column_slot_q <= 1'b0;
       column_addr_q <= '0;
     end else begin
       column_enable_q <= enable_next | {FRAME_SIZE{shift_next}};
-      shift_q <= shift_next;
       column_send_q <= mode_q == MODE_SEND;
       column_slot_q <= slot_q;
       column_addr_q <= count_q;
@@ -264,12 +266,12 @@ module ecc_frame_fill
   assign beat_half = beat_half_q;
   assign beat_row = beat_row_q;
   assign beat_data = beat_data_q;
+  assign beat_sum = beat_sum_q;
   assign slot = slot_q;
   assign write_valid = loading;
   assign write_half = beat_q[0];
   assign write_row = beat_q[8:1];
   assign column_enable = column_enable_q;
-  assign shift = shift_q;
   assign contribution = contribution_q;
   assign column_send = column_send_q;
   assign column_slot = column_slot_q;

@@ -16,6 +16,7 @@ module ecc_frame_input
   input  logic open_next,
   output logic head_valid,
   output logic [BEAT_BITS-1:0] head_data,
+  output logic [1:0][SYN_BITS-1:0] head_sum,
   output logic head_last
 );
 
@@ -26,6 +27,7 @@ module ecc_frame_input
   logic port_valid_q;
   logic [BEAT_BITS-1:0] port_data_q;
   logic port_last_q;
+  logic [1:0][SYN_BITS-1:0] port_sum;
   logic offered_q;
   logic ready_q;
   logic push;
@@ -38,6 +40,7 @@ module ecc_frame_input
 
   logic [DEPTH-1:0] entry_enable;
   logic [BEAT_BITS-1:0] entry_data [DEPTH];
+  logic [1:0][SYN_BITS-1:0] entry_sum [DEPTH];
   logic entry_last [DEPTH];
 
   // port registers
@@ -57,6 +60,12 @@ module ecc_frame_input
 
   assign push = port_valid_q & offered_q;
 
+  // the half syndrome is summed on the way into the buffer, a cycle ahead of the beat stage
+  ecc_frame_half_syndrome u_half_syndrome (
+    .data(port_data_q),
+    .sum(port_sum)
+  );
+
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -71,14 +80,17 @@ module ecc_frame_input
     );
 
     logic [BEAT_BITS-1:0] data_q;
+    logic [1:0][SYN_BITS-1:0] sum_q;
     logic last_q;
 
     always_ff @(posedge entry_clk) begin
       data_q <= port_data_q;
+      sum_q <= port_sum;
       last_q <= port_last_q;
     end
 
     assign entry_data[i] = data_q;
+    assign entry_sum[i] = sum_q;
     assign entry_last[i] = last_q;
   end
 
@@ -108,6 +120,7 @@ module ecc_frame_input
   assign head_valid = count_q != 3'd0;
   // the read pointer never reaches 3
   assign head_data = read_ptr_q[1] ? entry_data[2] : entry_data[{1'b0, read_ptr_q[0]}];
+  assign head_sum = read_ptr_q[1] ? entry_sum[2] : entry_sum[{1'b0, read_ptr_q[0]}];
   assign head_last = read_ptr_q[1] ? entry_last[2] : entry_last[{1'b0, read_ptr_q[0]}];
 
 endmodule

@@ -24,9 +24,9 @@ module ecc_frame_output
   output logic out_error
 );
 
-  // A row's beats land six and seven cycles after its request and leave the reservation
-  // two cycles after they are loaded into the port register, so eight entries keep a
-  // ready sink busy every cycle.
+  // A row's two beats are reserved at its request and released seven and eight cycles later,
+  // when the port register is known to have taken them. With a request every second cycle,
+  // six beats are still reserved at each request, so eight entries keep a ready sink busy.
   localparam int DEPTH = 8;
 
   logic [2:0] write_ptr_q;
@@ -113,8 +113,8 @@ module ecc_frame_output
   end
 
   // port register
-  // out_ready cannot pass through a register here: a full-rate stream must know in the same
-  // cycle whether the beat moved, so out_ready drives only the enable of this clock gate.
+  // A stream at one beat per cycle must know in the same cycle whether the beat moved, so
+  // out_ready drives the enable of this clock gate instead of passing through a register.
   assign port_enable = out_ready | !out_valid_q | !reset_n;
 
   ecc_clock_gate u_port_gate (
