@@ -56,7 +56,7 @@ Each frame moves through one of two slots, in the order 0, 1, 0, 1 and so on. A 
 Lane L owns rows and columns 64L to 64L + 63. An index's owner is its bits 7:6 and its local address is bits 5:0. Row r's flags are word r[5:0] of lane r[7:6]'s flag SRAM, bit c for column c.
 
 FILL
-  The frame unit accepts 512 beats of 128 bits. Beat 2r holds columns 0 to 127 of row r and beat 2r + 1 columns 128 to 255, with in_data bit k the column 128 (beat mod 2) + k. Beats go to the slot's left and right SRAM at address r. After each odd beat the row syndrome goes to lane r[7:6]. Every beat also XORs the row's contribution into the column accumulators of the columns whose bits are set. After the last beat the 256 column syndromes go to the lanes, one per lane per cycle, in 64 cycles, and the accumulators are cleared. The input is not ready during that transfer. On the first beat of a frame the frame unit raises fill_start, and each lane clears its flag SRAM of that slot (64 writes of zero). The first column syndrome leaves in the cycle after the last row syndrome, and fill_done leaves with the last column syndrome, so a frame whose beats arrive every cycle holds the input for 577 cycles. After rst_n the input stays not ready for 64 cycles while the same shift clears the accumulators.
+  The frame unit accepts 512 beats of 128 bits. Beat 2r holds columns 0 to 127 of row r and beat 2r + 1 columns 128 to 255, with in_data bit k the column 128 (beat mod 2) + k. Beats go to the slot's left and right SRAM at address r. After each odd beat the row syndrome goes to lane r[7:6]. Every beat also XORs the row's contribution into the column accumulators of the columns whose bits are set. After the last beat the 256 column syndromes go to the lanes, one per lane per cycle, in 64 cycles, and the accumulators are cleared. The input is not ready during that transfer. On the first beat of a frame the frame unit raises fill_start, and each lane clears its flag SRAM of that slot (64 writes of zero). The first column syndrome leaves in the cycle after the last row syndrome, and fill_done leaves with the last column syndrome, so a frame whose beats arrive every cycle holds the input for 576 cycles. After rst_n the input stays not ready for 64 cycles while the same shift clears the accumulators.
 
 DECODE
   The sequencer starts passes in all lanes at once. In a pass the lane's word reader reads its 64 words of the pass's direction, one per cycle, and drops zero words. A nonzero word goes through the locator, the Chien search (CHIEN_WIDTH positions per cycle, so 256 / CHIEN_WIDTH cycles a word) and the verifier. A verified word commits its corrections one per cycle and writes its own syndrome as zero.
