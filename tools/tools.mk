@@ -51,5 +51,6 @@ define equiv_lane
 endef
 
 eqcheck-lane: equiv-lane
+eqcheck-lane-synth: equiv-lane-synth
 
-.PHONY: eqcheck-lane
+.PHONY: eqcheck-lane eqcheck-lane-synth
