@@ -45,7 +45,7 @@ sourced = $(filter-out flow/$(1).tcl,$(sort $(wildcard $(addprefix flow/,$(shell
 
 include tools/tools.mk
 
-.PHONY: all synth test check early signoff equiv-lane clean FORCE
+.PHONY: all synth test check early signoff equiv-lane equiv-lane-synth clean FORCE
 .PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
 .PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level
 
@@ -124,9 +124,12 @@ build/$(1)/$(1)_ff.lib: build/$(1)/views.inputs
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
 
-# equivalence of the lane's placed netlist with the RTL
+# equivalence of the lane's placed netlist, or of its synthesized one, with the RTL
 equiv-lane: build/ecc_lane/checks.rpt build/ecc_lane/synth.v
 	$(call equiv_lane,build/ecc_lane/place.v)
+
+equiv-lane-synth: build/ecc_lane/synth.v
+	$(call equiv_lane,build/ecc_lane/synth.v)
 
 # early sign-off: constraints and taps on the placed DEF where it exists, else on the netlist
 # The top is judged with the partitions' views of every corner, so that paths into them count.
