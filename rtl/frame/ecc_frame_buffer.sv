@@ -24,7 +24,7 @@ module ecc_frame_buffer
   logic [1:0][1:0] write_q;
   logic [1:0][1:0][7:0] addr_q;
 
-  // one memory per slot and half; a slot is never filled and drained at once
+  // one memory per slot and half, never filled and drained at once
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic writing;

@@ -94,8 +94,7 @@ module ecc_frame_fill
   logic fill_done_slot_q;
   logic fill_error_q;
 
-  // beat selection
-  // accept_q holds open_next of the cycle before, so that take is quick to compute
+  // beat selection, with the mode and slot checks taken a cycle early into accept_q
   assign take = head_valid & accept_q;
   assign taking = take & (mode_q == MODE_FILL);
   assign loading = taking | (mode_q == MODE_PAD);
@@ -107,6 +106,7 @@ module ecc_frame_fill
   always_comb begin
     mode_next = mode_q;
     case (mode_q)
+      // the accumulators have no reset, so a full shift clears them before the first frame
       MODE_CLEAR: begin
         if (&count_q) begin
           mode_next = MODE_FILL;
