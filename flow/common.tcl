@@ -1,0 +1,174 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $threads
+
+# technology
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDFL*}
+
+# corners: the slow one times placement, the fast one joins for hold later
+array set corner_tag {ss SS ff FF tt TT}
+proc stdcell_libs {corner} {
+  global platform corner_tag
+  set tag $corner_tag($corner)
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    }
+    lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  }
+  return $libs
+}
+
+# the fakeram views have no corners; sign-off derates them as typical-only
+proc macro_libs {} {
+  global platform macro_masters
+  set libs {}
+  foreach master $macro_masters {
+    lappend libs $platform/lib/NLDM/$master.lib
+  }
+  return $libs
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs platform macro_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+proc read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [stdcell_libs $corner] [macro_libs]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat [stdcell_libs $corners] [macro_libs]] {
+      read_liberty $lib
+    }
+  }
+  suppress_message STA 1212
+  set_dont_use $::dont_use
+}
+
+proc load_stage {stage corners} {
+  read_libraries $corners
+  read_db $::build/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}
+
+# constraints by mode: flow leaves scan_en and test_mode free for repair,
+# func holds them at 0 as sign-off does
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$level.sdc"}]
+proc read_constraints {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::sdc_file
+}
+
+# wire estimates: signal nets as on M3, clock nets as on M5
+proc set_wire_estimates {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -signal -layer M3
+  set_wire_rc -clock -layer M5
+}
+
+# routing: signals from M2 to M6, clocks from M4
+set min_layer M2
+set max_layer M6
+set min_clock_layer M4
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+
+# The top takes a third of the M6 tracks over a partition. They lie in
+# stripes of 28 tracks, one every 5.4 um, centred on the partition's middle
+# so that mirrored copies keep them; each supply pair sits halfway between.
+set m6_period 5.4
+set m6_track_pitch 0.064
+set m6_reserved_tracks 28
+set m6_reserved_width [expr {$m6_reserved_tracks * $m6_track_pitch}]
+
+# scan
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable scan_en
+set synchronizer_first_stage {*_sync.stage?0?*}
+
+# odb helpers
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# the partition's middle on the nearest M7 and M6 tracks
+proc middle {} {
+  set x [expr {0.016 + [snap [expr {$::die_width / 2 - 0.016}] 0.064]}]
+  set y [expr {0.016 + [snap [expr {$::die_height / 2 - 0.016}] 0.064]}]
+  return [list $x $y]
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+source $flow_dir/$level.tcl
