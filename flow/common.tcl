@@ -15,6 +15,7 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set tap_cell TAPCELL_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDFL*}
 
 # corners: the slow one times placement, the fast one joins for hold later
@@ -131,6 +132,8 @@ set scan_flops {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_enable scan_en
+set test_ports {scan_en test_mode}
+set scan_fanout_limit 64
 set synchronizer_first_stage {*_sync.stage?0?*}
 
 # odb helpers

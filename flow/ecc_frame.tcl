@@ -1,7 +1,9 @@
 # outline: the spine's frame unit, twice as tall as wide
 set die_width 98.28
 set die_height 196.56
+set outline_aspect 2.0
 set utilization_target 54
+set utilization_tolerance 10
 set macro_masters {fakeram_256x128}
 
 # keep-outs

@@ -1,9 +1,11 @@
 # outline: drawn as the north-west copy, ports on the east edge
 # The column of flag memories (93.6 um) sets the height of the square; the
 # cells of the first synthesis would need only about 90 um.
-set die_width 94.5
-set die_height 94.5
+set die_width 93.96
+set die_height 93.96
+set outline_aspect 1.0
 set utilization_target 52
+set utilization_tolerance 10
 set macro_masters {fakeram7_64x256 fakeram7_64x28}
 
 # keep-outs: no rows within this distance of a macro, and no row piece

@@ -8,13 +8,15 @@ add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $supply_net -ground $ground_net
 
-# Straps are placed symmetrically about the middle, so that the mirrored
-# copies at the top have the same grid. Offsets count to a pair's first edge.
-lassign [middle] middle_x middle_y
+# Straps and stripes are placed symmetrically about the centre lines, so
+# that the mirrored copies at the top have the same grid. Offsets count to a
+# pair's first edge.
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
 set m5_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
 set m6_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
-set m5_offset [expr {fmod($middle_x - $m5_pair / 2 + $m5_strap_pitch / 2, $m5_strap_pitch)}]
-set m6_offset [expr {fmod($middle_y - $m6_pair / 2 + $m6_period / 2, $m6_period)}]
+set m5_offset [expr {fmod($centre_x - $m5_pair / 2 + $m5_strap_pitch / 2, $m5_strap_pitch)}]
+set m6_offset [expr {fmod($centre_y - $m6_pair / 2 + $m6_period / 2, $m6_period)}]
 
 # core grid, pins on the M6 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M6
@@ -38,10 +40,11 @@ pdngen
 # M6 tracks kept for the top, open only around the clock pin
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set clock_window 1.0
-for {set y [expr {fmod($middle_y, $m6_period)}]} {$y < $die_height} {set y [expr {$y + $m6_period}]} {
+lassign [middle] middle_x middle_y
+for {set y [expr {fmod($centre_y, $m6_period)}]} {$y < $die_height} {set y [expr {$y + $m6_period}]} {
   set bottom [expr {max(0.0, $y - $m6_reserved_width / 2)}]
   set top [expr {min($die_height, $y + $m6_reserved_width / 2)}]
-  if {abs($y - $middle_y) < 0.001} {
+  if {abs($y - $centre_y) < 0.001} {
     odb::dbObstruction_create [block] $m6 0 [dbu $bottom] [dbu [expr {$middle_x - $clock_window}]] [dbu $top]
     odb::dbObstruction_create [block] $m6 [dbu [expr {$middle_x + $clock_window}]] [dbu $bottom] [dbu $die_width] [dbu $top]
   } else {

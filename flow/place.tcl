@@ -1,38 +1,32 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn ss
-read_constraints flow
+read_constraints func
 set_wire_estimates
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
-# first placement, timing-driven at the slow corner
+# first placement, timing-driven at the slow corner in functional mode
 global_placement -timing_driven -density $place_density
 
 # scan chains by location, then port buffers for every port that switches
 source $flow_dir/scan_stitch.tcl
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -incremental -timing_driven -density $place_density
 
-# electrical repair and legal places
+# Electrical repair with the test ports free, so that scan_en gets a buffer
+# tree; held at 0 they would keep all their loads.
+unset_case_analysis [get_ports $test_ports]
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
 
-# report, scan_en free and then held in functional mode
+# report in functional mode
+read_constraints func
 estimate_parasitics -placement
 report_design_area
 set report $build/place_timing.rpt
-set out [open $report w]
-puts $out "mode flow"
-close $out
-report_worst_slack -max >> $report
-read_constraints func
-estimate_parasitics -placement
-set out [open $report a]
-puts $out "mode func"
-close $out
-report_worst_slack -max >> $report
+report_worst_slack -max > $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

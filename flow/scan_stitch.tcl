@@ -53,30 +53,81 @@ dict for {root flops} $domains {
   incr remaining -[llength $flops]
 }
 
-# Each domain is walked in bands 5 um high, alternately west and east, and
-# the walk is cut into chains of equal length, so every chain keeps to a
-# band of the partition.
-set band 5.0
-set chains {}
-dict for {root flops} $domains {
+# the edge that a port stands on, and a point's distance along it and from it
+proc port_edge {name} {
+  set box [[[block] findBTerm $name] getBBox]
+  set die [[block] getDieArea]
+  set gaps [list \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  return [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+}
+
+proc along_edge {edge x y} {
+  return [expr {$edge in {north south} ? $x : $y}]
+}
+
+proc from_edge {edge x y} {
+  set die [[block] getDieArea]
+  switch $edge {
+    north { return [expr {[$die yMax] - $y}] }
+    south { return [expr {$y - [$die yMin]}] }
+    east { return [expr {[$die xMax] - $x}] }
+    west { return [expr {$x - [$die xMin]}] }
+  }
+}
+
+# a half strip walked in bands 5 um deep, alternately one way and the other
+proc walk_bands {flops edge descending} {
+  set band [dbu 5.0]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set row [expr {int([microns $y] / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    set depth [expr {[from_edge $edge $x $y] / $band}]
+    set along [along_edge $edge $x $y]
+    lappend keyed [list $depth [expr {$depth % 2 ? -$along : $along}] $inst]
   }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
   set walk {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach item [lsort -integer $order -index 0 [lsort -integer -index 1 $keyed]] {
     lappend walk [lindex $item 2]
   }
+  return $walk
+}
+
+# Each domain is cut into strips across the edge of its scan ports, one strip
+# a chain with equal counts of flops. A chain runs away from the edge in one
+# half of its strip and back in the other, so that both of its ends lie near
+# its ports; strips go to the ports in their order along the edge.
+set chains [dict create]
+set first_port 0
+dict for {root flops} $domains {
   set count [dict get $shares $root]
-  set size [llength $walk]
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $size / $count}]
-    set last [expr {($i + 1) * $size / $count - 1}]
-    lappend chains [lrange $walk $first $last]
+  set edge [port_edge "scan_in\[$first_port\]"]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [along_edge $edge $x $y] $inst]
   }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set ports {}
+  for {set i $first_port} {$i < $first_port + $count} {incr i} {
+    set box [[[block] findBTerm "scan_in\[$i\]"] getBBox]
+    lappend ports [list [along_edge $edge [$box xCenter] [$box yCenter]] $i]
+  }
+  set ports [lsort -integer -index 0 $ports]
+  set size [llength $sorted]
+  for {set i 0} {$i < $count} {incr i} {
+    set strip [lrange $sorted [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set chain [concat [walk_bands [lrange $strip 0 [expr {$half - 1}]] $edge 0] \
+      [walk_bands [lrange $strip $half end] $edge 1]]
+    dict set chains [lindex $ports $i 1] $chain
+  }
+  incr first_port $count
 }
 
 # A synchronizer's first stage never ends a chain: it takes the place of the
@@ -143,8 +194,8 @@ proc remove_constant_driver {net} {
 }
 
 # stitch: scan_in[i], each flop's SI from the QN before it, scan_out[i]
-set index 0
-foreach chain $chains {
+foreach index [lsort -integer [dict keys $chains]] {
+  set chain [dict get $chains $index]
   set chain [move_synchronizer_from_end $chain]
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $chain {
@@ -160,8 +211,7 @@ foreach chain $chains {
   odb::dbNet_destroy $out
   $bterm connect $previous
   puts "scan: chain $index has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
-  incr index
 }
-if {$index != $scan_chains} {
-  error "scan: $index chains stitched, $scan_chains planned"
+if {[dict size $chains] != $scan_chains} {
+  error "scan: [dict size $chains] chains stitched, $scan_chains planned"
 }
