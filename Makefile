@@ -47,7 +47,7 @@ include tools/tools.mk
 
 .PHONY: all synth test check early signoff equiv-lane equiv-lane-synth clean FORCE
 .PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
-.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level
+.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level check-cases
 
 all: synth
 
@@ -142,8 +142,15 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(LEVELS:%=%-early)
 
-# the project's own checks
-check: check-size check-floorplan
+# the project's own checks, and the cases that show each of them failing on a bad input
+check: check-size check-floorplan check-cases
+
+check-cases: build/ecc_lane/place.odb
+	@status=0; \
+	for case in $(sort $(wildcard tests/cases/check_*.sh)); do \
+	  bash $$case || status=1; \
+	done; \
+	exit $$status
 
 # synthesized size against the requirements' estimates, buffers and ties aside
 PLANNED_CELLS_ecc_lane = 19000
