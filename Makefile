@@ -72,7 +72,7 @@ define synth_rules
 $(1)-synth: build/$(1)/synth.v
 
 build/$(1)/synth.inputs: FORCE
-	$$(call inputs,$(1),synth,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).sdc,$$(VT_FLAVOURS) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)) $$(THREADS))
+	$$(call inputs,$(1),synth,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).sdc,$$(VT_FLAVOURS) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)))
 
 build/$(1)/synth.v: build/$(1)/synth.inputs
 	$$(call synthesize,$(1))
@@ -207,8 +207,11 @@ test-bench:
 signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views)
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
 
+# build products only: each level's scratch folder stays
 clean:
-	rm -rf $(LEVELS:%=build/%)
+	for level in $(LEVELS); do \
+	  (cd build/$$level 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
+	done
 
 FORCE:
 .DELETE_ON_ERROR:
