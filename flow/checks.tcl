@@ -89,6 +89,23 @@ foreach net [list $supply_net $ground_net] {
   }
 }
 
+# SLVT share of the standard cells, which the specification holds to 28%
+set flavours [dict create R 0 L 0 SL 0]
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set standard_cells [tcl::mathop::+ {*}[dict values $flavours]]
+set slvt_share [expr {100.0 * [dict get $flavours SL] / max(1, $standard_cells)}]
+if {$slvt_share > 28.0} {
+  lappend failures [format "SLVT is %.1f%% of %d cells, over 28%%" $slvt_share $standard_cells]
+}
+
 # netlist for the equivalence check, without physical cells
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/place.v
 
@@ -101,5 +118,7 @@ if {[llength $failures]} {
 }
 set report [open $build/checks.rpt w]
 puts $report "placed $level: constraints, placement, [llength $macros] macros and supplies checked"
+puts $report [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $standard_cells \
+  [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $slvt_share]
 close $report
 puts "placed $level: every check passed"
