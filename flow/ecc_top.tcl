@@ -1,15 +1,18 @@
 # partitions
-# The top holds no SRAM of its own. Each partition is read from the view that
-# its flow writes, and from a planning abstract in the scratch folder until then.
+# The top holds no SRAM of its own. Each partition is read from the views
+# that its flow writes, from a folder named by PARTITION_VIEWS in their place,
+# or from a planning abstract in the scratch folder until they exist.
 set macro_masters {}
 set partition_masters {ecc_lane ecc_frame}
 
 proc partition_file {master ext} {
-  set built build/$master/$master.$ext
-  if {[file exists $built]} {
-    return $built
+  foreach folder [list [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}] \
+      build/$master build/ecc_top/scratch] {
+    if {$folder ne "" && [file exists $folder/$master.lef]} {
+      return $folder/$master.$ext
+    }
   }
-  return build/ecc_top/scratch/$master.$ext
+  error "no views of $master"
 }
 
 proc lef_size {file master} {
@@ -36,9 +39,10 @@ proc macro_libs {} {
   set corner [uplevel 1 {expr {[info exists corner] ? $corner : $corners}}]
   set libs {}
   foreach master $::partition_masters {
-    set view build/$master/${master}_$corner.lib
-    if {$corner eq "ss" || ![file exists $view]} {
-      set view [partition_file $master lib]
+    set view [partition_file $master lib]
+    set corner_view [file rootname $view]_$corner.lib
+    if {$corner ne "ss" && [file exists $corner_view]} {
+      set view $corner_view
     }
     lappend libs $view
   }
@@ -110,3 +114,25 @@ set scan_bits {clk 16 hclk 17}
 # placement: the top's cells are few for the die, so density bounds only
 # their clusters at the partition pins
 set place_density 0.6
+
+# clock
+# The H-tree's buffers; the frame unit's branch has as many stages as a
+# lane's, and its first stages are sized to delay it to the lanes' taps.
+set htree_buffer BUFx12f_ASAP7_75t_R
+set htree_leg_buffer BUFx16f_ASAP7_75t_R
+set htree_frame_buffers {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Sizes that evening out the taps may give each group of H-tree buffers. The
+# partitions' own trees take about 300 ps from their clock pins, and the top's
+# registers are delayed by that much more than the taps.
+set htree_size_groups {
+  {htree_west_3 htree_east_3} {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  htree_frame_3 {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  {htree_west_1 htree_east_1} {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  htree_frame_1 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  htree_frame_2 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+}
+set partition_insertion 300.0
+set htree_delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tap_buffer BUFx12f_ASAP7_75t_R
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -54,22 +54,47 @@ proc port_net {name} {
   return $net
 }
 
-# Each chain walks its flops in bands 5 um high, alternately west and east,
-# as in the partitions. A synchronizer's first stage never ends a chain.
+# Each chain takes the flops of one clock gate after another, so that a
+# shift path seldom joins two branches of the tree, whose late and early
+# variation would need hold buffers. Within a gate's group the walk goes in
+# bands 5 um high, alternately west and east, as in the partitions.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
 set band 5.0
 dict for {root bit} $scan_bits {
   if {![dict exists $domains $root]} {
     error "scan: no flops on $root for chain $bit"
   }
-  set keyed {}
+  set groups {}
   foreach inst [dict get $domains $root] {
-    lassign [$inst getLocation] x y
-    set row [expr {int([microns $y] / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set ordered {}
+  dict for {gate flops} $groups {
+    set sum 0
+    foreach inst $flops {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    lappend ordered [list [expr {-$sum / [llength $flops]}] $gate]
   }
   set chain {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend chain [lindex $item 2]
+  foreach item [lsort -integer -index 0 $ordered] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $item 1]] {
+      lassign [$inst getLocation] x y
+      set row [expr {int([microns $y] / $band)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend chain [lindex $entry 2]
+    }
   }
   for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
     if {![string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
