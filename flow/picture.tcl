@@ -8,4 +8,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M5 Layers/M6} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(PICTURE)
+save_image -resolution 0.25 {*}$hidden $::env(PICTURE)

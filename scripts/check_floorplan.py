@@ -286,7 +286,7 @@ def main():
     if not low <= utilization <= high:
         problems.append(f"{utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2), planned "
                         f"{low:.0f}% to {high:.0f}% before the clock tree and hold repair")
-    check("utilization", f"utilization {utilization:.1f}%", problems)
+    check("utilization", f"utilization {utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2)", problems)
 
     # keep-outs: no row or cell within the halo of a macro, no short row piece
     halo = settings["macro_halo"]
