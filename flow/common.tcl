@@ -111,9 +111,11 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 
-# The top takes a third of the M6 tracks over a partition. They lie in
-# stripes of 28 tracks, one every 5.4 um, centred on the partition's middle
-# so that mirrored copies keep them; each supply pair sits halfway between.
+# The top takes a third of the M6 tracks over a partition, in stripes of 28
+# tracks every 5.4 um, symmetric about the centre line so that mirrored copies
+# keep them. Signals may use the rest of M6, which the SRAM pin escape needs
+# more than the top does. The stripes are routing blockages of the partition
+# alone and are left out of its abstract. Supply pairs sit between them.
 set m6_period 5.4
 set m6_track_pitch 0.064
 set m6_reserved_tracks 28

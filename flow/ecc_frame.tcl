@@ -3,6 +3,7 @@ set die_width 98.28
 set die_height 196.56
 set outline_aspect 2.0
 set utilization_target 54
+# placed, before the clock tree and hold buffers, up to 10 points lower
 set utilization_tolerance 10
 set macro_masters {fakeram_256x128}
 

@@ -1,15 +1,16 @@
 # outline: drawn as the north-west copy, ports on the east edge
-# The column of flag memories (93.6 um) sets the height of the square; the
-# cells of the first synthesis would need only about 90 um.
+# The column of flag memories (93.6 um) sets the side of the square, since
+# the cells of the first synthesis would fill only about 90 um at 52%.
 set die_width 93.96
 set die_height 93.96
 set outline_aspect 1.0
 set utilization_target 52
+# placed, before the clock tree and hold buffers, up to 10 points lower
 set utilization_tolerance 10
 set macro_masters {fakeram7_64x256 fakeram7_64x28}
 
 # keep-outs: no rows within this distance of a macro, and no row piece
-# narrower than a tap pitch, which would get no tap
+# under 14 um, which would get no tap
 set macro_halo 1.0
 set row_min_width 14.0
 

@@ -14,6 +14,10 @@ source flow/common.tcl
 if {$argv ne ""} {
   source [lindex $argv 0]
 }
+if {![info exists macro_places] || ![info exists utilization_target]} {
+  puts stderr "flow/$level.tcl gives no partition floorplan (macro_places, utilization_target)"
+  exit 1
+}
 foreach name {die_width die_height outline_aspect utilization_target utilization_tolerance
     macro_halo row_min_width macro_masters clock_port scan_chains scan_enable
     synchronizer_first_stage scan_fanout_limit min_layer max_layer m6_period
@@ -284,8 +288,7 @@ def main():
     high = settings["utilization_target"]
     problems = [f"cells of unknown size: {sorted(unknown)[:3]}"] if unknown else []
     if not low <= utilization <= high:
-        problems.append(f"{utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2), planned "
-                        f"{low:.0f}% to {high:.0f}% before the clock tree and hold repair")
+        problems.append(f"planned {low:.0f}% to {high:.0f}% before the clock tree and hold repair")
     check("utilization", f"utilization {utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2)", problems)
 
     # keep-outs: no row or cell within the halo of a macro, no short row piece
