@@ -196,11 +196,11 @@ Utilization is standard-cell area, taps and clock tree included and fill and dec
 
 The outlines follow from the cell and SRAM areas:
 
-* Lane: the six SRAMs take 3,460 um2 and their keep-outs and pin-escape channel about 1,400 um2, so a 100 um square leaves about 5,100 um2. At 52% that holds 2,650 um2 of cells, or 0.14 um2 for each of the 19,000 cells.
+* Lane: the six SRAMs take 3,460 um2 and their keep-outs and pin-escape channel about 1,400 um2, so a 100 um square leaves about 5,100 um2. At 52% that holds 2,650 um2 of cells, or 0.14 um2 for each of the 19,000 cells. The column of flag SRAMs, 93.6 um high, sets the least side of the square.
 * Frame unit: the 2:1 outline of 99 x 198 um is 19,600 um2. The four SRAMs take 5,620 um2 and their keep-outs and pin-escape strips about 1,900 um2, which leaves 12,000 um2 for the expected 6,500 um2 of cells at 54%.
 * Die: across, two lanes, the spine and two channels make 2 x 100 + 99 + 2 x 12 = 323 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 212 um, fit beside the spine.
 
-The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 10 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
+The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 16 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. It is 16 um rather than 10 so that the rows between it and the syndrome SRAMs are at least 14 um long, since shorter rows beside a macro get no tap. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
 
 In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
 
