@@ -116,23 +116,28 @@ set scan_bits {clk 16 hclk 17}
 set place_density 0.6
 
 # clock
-# The H-tree's buffers; the frame unit's branch has as many stages as a
-# lane's, and its first stages are sized to delay it to the lanes' taps.
+# H-tree buffers as first built. The frame unit's branch has as many stages
+# as a lane's.
 set htree_buffer BUFx12f_ASAP7_75t_R
 set htree_leg_buffer BUFx16f_ASAP7_75t_R
 set htree_frame_buffers {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
-# Sizes that evening out the taps may give each group of H-tree buffers. The
-# partitions' own trees take about 300 ps from their clock pins, and the top's
-# registers are delayed by that much more than the taps.
+# sizes that the taps' balance may give each group of H-tree buffers
 set htree_size_groups {
   {htree_west_3 htree_east_3} {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   htree_frame_3 {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   {htree_west_1 htree_east_1} {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-  htree_frame_1 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-  htree_frame_2 {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  {htree_west_2 htree_east_2} {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  htree_frame_1 {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  htree_frame_2 {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 }
+
+# The partitions' own trees take about 300 ps from their clock pins, and the
+# top's core registers are delayed by that much more than the taps, with
+# delay cells ahead of each branch, the largest first.
 set partition_insertion 300.0
-set htree_delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set tap_buffer BUFx12f_ASAP7_75t_R
+set htree_delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# hold repair may use the delay cells, which the kit's list bars
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -108,15 +108,22 @@ clock_buffer htree_top $htree_buffer [expr {$clock_x + 4}] [expr {$strip_y + $ro
 clock_net htree_top_tap htree_top/Y $top_loads
 set root_loads [list htree_top/A htree_frame_1/A]
 
-# frame unit: delay stages down the strip, then the run over the frame unit
-set stages [llength $htree_frame_buffers]
-for {set i 1} {$i <= $stages} {incr i} {
-  set y [expr {$i == $stages ? $frame_top : $strip_y - $i * $row_height}]
-  clock_buffer htree_frame_$i [lindex $htree_frame_buffers [expr {$i - 1}]] $frame_pin_x $y
+# The frame unit's branch runs out along the strip to the west channel and
+# back before it drops onto the frame unit, so that it has about as much wire
+# as a lane's branch, and their delays track over the corners.
+set lane_box [[lindex [dict get $sides west] 0] getBBox]
+set detour_x [expr {([microns [$lane_box xMax]] + [microns [$frame_box xMin]]) / 2}]
+set places [list $detour_x [expr {$strip_y - $row_height}] \
+  $frame_pin_x [expr {$strip_y - $row_height}] $frame_pin_x $frame_top]
+set i 0
+foreach master $htree_frame_buffers {x y} $places {
+  incr i
+  clock_buffer htree_frame_$i $master $x $y
   if {$i > 1} {
     clock_net htree_frame_[expr {$i - 1}] htree_frame_[expr {$i - 1}]/Y [list htree_frame_$i/A]
   }
 }
+set stages $i
 clock_net htree_frame_tap htree_frame_$stages/Y [list [$frame getName]/$partition_clock]
 
 # each side: the channel's top, the channel at the lanes' middle, the lanes'
