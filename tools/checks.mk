@@ -1,0 +1,11 @@
+# commands of the project's own checks (scripts/checks.mk)
+
+# Four-state simulation of a bench, netlists without timing. RTL assertions are
+# left to the testbench: they are disabled by a reset that is itself unknown at
+# the start, and fire before it has acted.
+# $(call check_simulate,TOP,SOURCES,CELL_LIBRARIES,LOG)
+check_simulate = timeout 900 poppy sim --no-assert -nospecify $(2) $(addprefix -v ,$(3)) --top $(1) > $(4) 2>&1
+
+# an OpenROAD Tcl script in the layout tool
+# $(call check_layout_script,SCRIPT,LOG,ENVIRONMENT)
+check_layout_script = $(3) timeout 900 laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
