@@ -1,0 +1,68 @@
+include tools/checks.mk
+
+THREADS ?= 4
+CHECKS_DIR = build/checks
+CHECK_LEVELS = ecc_lane ecc_frame ecc_top
+
+.PHONY: check-xprop check-xprop-netlist check-bad-inputs
+.PHONY: check-xprop-case
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level))
+
+check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
+check-xprop-netlist: $(CHECK_LEVELS:%=check-xprop-netlist-%)
+check-bad-inputs: check-xprop-case
+
+# A check that fails stops make unless signoff/pending lists its target, so
+# that a known miss can stand open with its figure.
+# $(call check_open,TARGET)
+check_open = grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null && echo "OPEN $(1): listed in signoff/pending"
+
+# sources
+CHECK_RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+CHECK_RTL_ecc_lane = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+CHECK_RTL_ecc_frame = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/frame/*.sv))
+CHECK_RTL_ecc_top = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/frame/*.sv rtl/top/*.sv))
+SRAM_MODELS = $(sort $(wildcard models/*.v))
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/cell_models.py $@
+
+# netlists as the flow writes them, stitched chains included; the placed one
+# comes with the checks of the placed design
+CHECK_STAGE ?= place
+CHECK_NETLIST_ecc_lane = build/ecc_lane/$(CHECK_STAGE).v
+CHECK_NETLIST_ecc_frame = build/ecc_frame/$(CHECK_STAGE).v
+CHECK_NETLIST_ecc_top = build/ecc_top/$(CHECK_STAGE).v $(CHECK_NETLIST_ecc_lane) $(CHECK_NETLIST_ecc_frame)
+CHECK_NETLIST_LEVELS_ecc_lane = ecc_lane
+CHECK_NETLIST_LEVELS_ecc_frame = ecc_frame
+CHECK_NETLIST_LEVELS_ecc_top = ecc_top ecc_lane ecc_frame
+check_netlist_needs = $(if $(filter place,$(CHECK_STAGE)),$(foreach level,$(CHECK_NETLIST_LEVELS_$(1)),build/$(level)/checks.rpt))
+
+# four-state reset: from X everywhere, both resets at their minimum length,
+# then idle and one frame, every control output known
+define xprop_rules
+check-xprop-rtl-$(1): $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@echo "four-state reset check of $(1), RTL"
+	@status=0; $$(call check_simulate,xprop_$(1),$$(CHECK_RTL_$(1)) $$(SRAM_MODELS) scripts/xprop_$(1).sv,$$(CELL_MODELS),$(CHECKS_DIR)/xprop/$(1)_rtl.log) || status=$$$$?; \
+	python3 scripts/verdict.py xprop-$(1) $$$$status $(CHECKS_DIR)/xprop/$(1)_rtl.log || { $$(call check_open,$$@) || exit 1; }
+
+check-xprop-netlist-$(1): $(CELL_MODELS) $$(call check_netlist_needs,$(1))
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@echo "four-state reset check of $(1), netlist $$(CHECK_NETLIST_$(1))"
+	@status=0; $$(call check_simulate,xprop_$(1),rtl/common/ecc_pkg.sv $$(CHECK_NETLIST_$(1)) $$(SRAM_MODELS) scripts/xprop_$(1).sv,$$(CELL_MODELS),$(CHECKS_DIR)/xprop/$(1)_netlist.log) || status=$$$$?; \
+	python3 scripts/verdict.py xprop-$(1) $$$$status $(CHECKS_DIR)/xprop/$(1)_netlist.log || { $$(call check_open,$$@) || exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call xprop_rules,$(level))))
+
+# bad input: the top with the output slice's valid left without reset
+XPROP_CASE_DIR = $(CHECKS_DIR)/xprop_case
+check-xprop-case: $(CELL_MODELS)
+	@rm -rf $(XPROP_CASE_DIR) && mkdir -p $(XPROP_CASE_DIR) && cp -r rtl $(XPROP_CASE_DIR)/rtl
+	@patch -s -p1 -d $(XPROP_CASE_DIR) < tests/cases/xprop_slice_reset_removed.patch
+	@echo "four-state reset check of ecc_top with tests/cases/xprop_slice_reset_removed.patch"
+	@status=0; $(call check_simulate,xprop_ecc_top,$(CHECK_RTL_ecc_top:%=$(XPROP_CASE_DIR)/%) $(SRAM_MODELS) scripts/xprop_ecc_top.sv,$(CELL_MODELS),$(XPROP_CASE_DIR)/sim.log) || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(XPROP_CASE_DIR)/sim.log
+
