@@ -4,13 +4,14 @@ THREADS ?= 4
 CHECKS_DIR = build/checks
 CHECK_LEVELS = ecc_lane ecc_frame ecc_top
 
-.PHONY: check-xprop check-xprop-netlist check-bad-inputs
-.PHONY: check-xprop-case
-.PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level))
+.PHONY: check-xprop check-xprop-netlist check-cells check-bad-inputs
+.PHONY: check-xprop-case check-cells-case
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level) check-cells-$(level))
 
 check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
 check-xprop-netlist: $(CHECK_LEVELS:%=check-xprop-netlist-%)
-check-bad-inputs: check-xprop-case
+check-cells: $(CHECK_LEVELS:%=check-cells-%)
+check-bad-inputs: check-xprop-case check-cells-case
 
 # A check that fails stops make unless signoff/pending lists its target, so
 # that a known miss can stand open with its figure.
@@ -65,4 +66,24 @@ check-xprop-case: $(CELL_MODELS)
 	@echo "four-state reset check of ecc_top with tests/cases/xprop_slice_reset_removed.patch"
 	@status=0; $(call check_simulate,xprop_ecc_top,$(CHECK_RTL_ecc_top:%=$(XPROP_CASE_DIR)/%) $(SRAM_MODELS) scripts/xprop_ecc_top.sv,$(CELL_MODELS),$(XPROP_CASE_DIR)/sim.log) || status=$$?; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(XPROP_CASE_DIR)/sim.log
+
+# cell figures of each level's latest layout, or of its synthesized netlist
+# before layout
+cells_layout = $(or $(lastword $(wildcard $(foreach stage,place cts route finish,build/$(1)/$(stage).def))),build/$(1)/synth.v)
+
+define cells_rules
+check-cells-$(1): build/$(1)/synth.v
+	@mkdir -p $(CHECKS_DIR)/cells
+	@status=0; python3 scripts/cell_figures.py $$(call cells_layout,$(1)) > $(CHECKS_DIR)/cells/$(1).log 2>&1 || status=$$$$?; \
+	python3 scripts/verdict.py cells-$(1) $$$$status $(CHECKS_DIR)/cells/$(1).log || { $$(call check_open,$$@) || exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call cells_rules,$(level))))
+
+# bad input: a third of the cells SLVT, a quarter of the area in hold buffers,
+# against a plan of four cells
+check-cells-case:
+	@mkdir -p $(CHECKS_DIR)/cells
+	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_small_plan.rst tests/cases/cells_over_limits.def \
+	  > $(CHECKS_DIR)/cells/case.log 2>&1 || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/case.log
 
