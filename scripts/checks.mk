@@ -4,14 +4,15 @@ THREADS ?= 4
 CHECKS_DIR = build/checks
 CHECK_LEVELS = ecc_lane ecc_frame ecc_top
 
-.PHONY: check-xprop check-xprop-netlist check-cells check-bad-inputs
-.PHONY: check-xprop-case check-cells-case
-.PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level) check-cells-$(level))
+.PHONY: check-xprop check-xprop-netlist check-cells check-scan check-bad-inputs
+.PHONY: check-xprop-case check-cells-case check-scan-case
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level) check-cells-$(level) check-scan-$(level))
 
 check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
 check-xprop-netlist: $(CHECK_LEVELS:%=check-xprop-netlist-%)
 check-cells: $(CHECK_LEVELS:%=check-cells-%)
-check-bad-inputs: check-xprop-case check-cells-case
+check-scan: $(CHECK_LEVELS:%=check-scan-%)
+check-bad-inputs: check-xprop-case check-cells-case check-scan-case
 
 # A check that fails stops make unless signoff/pending lists its target, so
 # that a known miss can stand open with its figure.
@@ -86,4 +87,30 @@ check-cells-case:
 	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_small_plan.rst tests/cases/cells_over_limits.def \
 	  > $(CHECKS_DIR)/cells/case.log 2>&1 || status=$$?; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/case.log
+
+# scan shift: every chain traced from scan_in to scan_out, then shifted at
+# 10 ns with scan_en and test_mode at 1
+define scan_rules
+check-scan-$(1): $(CELL_MODELS) $$(call check_netlist_needs,$(1))
+	@rm -rf $(CHECKS_DIR)/scan/$(1) && mkdir -p $(CHECKS_DIR)/scan/$(1)
+	@echo "scan shift check of $(1), netlist $$(CHECK_NETLIST_$(1))"
+	@status=0; log=$(CHECKS_DIR)/scan/$(1)/judge.log; \
+	if python3 scripts/scan_shift.py bench --top $(1) --out $(CHECKS_DIR)/scan/$(1) $$(CHECK_NETLIST_$(1)) > $$$$log 2>&1; then \
+	  $$(call check_simulate,scan_shift_bench,$$(CHECK_NETLIST_$(1)) $$(SRAM_MODELS) $(CHECKS_DIR)/scan/$(1)/bench.sv,$$(CELL_MODELS),$(CHECKS_DIR)/scan/$(1)/sim.log) || status=$$$$?; \
+	  python3 scripts/scan_shift.py judge --out $(CHECKS_DIR)/scan/$(1) $(CHECKS_DIR)/scan/$(1)/sim.log >> $$$$log 2>&1 || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	python3 scripts/verdict.py scan-$(1) $$$$status $$$$log || { $$(call check_open,$$@) || exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# bad input: a stitched chain whose second flop has its scan enable tied low
+SCAN_CASE_DIR = $(CHECKS_DIR)/scan/case
+check-scan-case: $(CELL_MODELS)
+	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)
+	@python3 scripts/scan_shift.py bench --top scan_case --out $(SCAN_CASE_DIR) tests/cases/scan_stuck_enable.v > $(SCAN_CASE_DIR)/judge.log
+	@status=0; $(call check_simulate,scan_shift_bench,tests/cases/scan_stuck_enable.v $(SCAN_CASE_DIR)/bench.sv,$(CELL_MODELS),$(SCAN_CASE_DIR)/sim.log) || status=$$?; \
+	python3 scripts/scan_shift.py judge --out $(SCAN_CASE_DIR) $(SCAN_CASE_DIR)/sim.log >> $(SCAN_CASE_DIR)/judge.log 2>&1 || status=1; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(SCAN_CASE_DIR)/judge.log
 
