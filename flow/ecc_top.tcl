@@ -114,6 +114,7 @@ set scan_bits {clk 16 hclk 17}
 # placement: the top's cells are few for the die, so density bounds only
 # their clusters at the partition pins
 set place_density 0.6
+set place_overflow 0.03
 
 # clock
 # H-tree buffers as first built. The frame unit's branch has as many stages
