@@ -4,8 +4,8 @@ THREADS ?= 4
 CHECKS_DIR = build/checks
 CHECK_LEVELS = ecc_lane ecc_frame ecc_top
 
-.PHONY: check-xprop check-xprop-netlist check-cells check-scan check-bad-inputs
-.PHONY: check-xprop-case check-cells-case check-scan-case
+.PHONY: check-xprop check-xprop-netlist check-cells check-scan check-clock check-bad-inputs
+.PHONY: check-xprop-case check-cells-case check-scan-case check-clock-case
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level) check-cells-$(level) check-scan-$(level))
 
 check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
@@ -114,3 +114,29 @@ check-scan-case: $(CELL_MODELS)
 	python3 scripts/scan_shift.py judge --out $(SCAN_CASE_DIR) $(SCAN_CASE_DIR)/sim.log >> $(SCAN_CASE_DIR)/judge.log 2>&1 || status=1; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(SCAN_CASE_DIR)/judge.log
 
+# clock figures of the assembled decoder, flat, at each corner, from the
+# levels' final netlists and parasitics
+CLOCK_STAGE ?= finish
+CLOCK_CORNERS = ss ff tt
+CLOCK_LIMITS ?= scripts/clock_limits.txt
+CLOCK_NETLISTS = build/ecc_top/$(CLOCK_STAGE).v build/ecc_lane/$(CLOCK_STAGE).v build/ecc_frame/$(CLOCK_STAGE).v
+CLOCK_SPEF = $(foreach level,$(CHECK_LEVELS),$(level) build/$(level)/$(CLOCK_STAGE).spef)
+clock_environment = CLOCK_CORNER=$(1) CLOCK_LIMITS=$(2) CLOCK_NETLISTS="$(CLOCK_NETLISTS)" CLOCK_SPEF="$(CLOCK_SPEF)"
+
+check-clock: $(CLOCK_CORNERS:%=check-clock-%)
+
+define clock_rules
+.PHONY: check-clock-$(1)
+check-clock-$(1):
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; $$(call check_layout_script,scripts/clock_figures.tcl,$(CHECKS_DIR)/clock/$(1).log,$$(call clock_environment,$(1),$$(CLOCK_LIMITS))) || status=$$$$?; \
+	python3 scripts/verdict.py clock-$(1) $$$$status $(CHECKS_DIR)/clock/$(1).log || { $$(call check_open,$$@) || exit 1; }
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rules,$(corner))))
+
+# bad input: a skew bound of 1 ps, which no tree meets
+check-clock-case:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; $(call check_layout_script,scripts/clock_figures.tcl,$(CHECKS_DIR)/clock/case.log,$(call clock_environment,ss,tests/cases/clock_limits_tight.txt)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL $@: the clock check did not run to a verdict (exit $$status)"; tail -5 $(CHECKS_DIR)/clock/case.log; exit 1; fi; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/clock/case.log
