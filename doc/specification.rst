@@ -136,6 +136,8 @@ rst_n is synchronized to clk on both edges by a two-stage synchronizer in the to
 
 hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. While it is low, hreadyout is high, hresp is OKAY and transfers are ignored. hresetn must stay low for at least 4 hclk cycles.
 
+Control outputs are never unknown once their reset has acted, even from an unknown state. At the top, in_ready and out_valid are known from the fourth clk edge after rst_n falls, out_last and out_error from the sixth (the output slice loads them from the frame unit), and hreadyout, hresp and irq from the first hclk edge after hresetn falls. A partition's control outputs are known from the second clk edge after its own rst_n port falls, which is the fifth after rst_n falls at the top.
+
 Configuration and status cross between the clocks in a handshake loop that runs all the time. The fabric side holds the configuration stable and toggles a request. The core side, two stages after seeing it, takes the configuration, loads its status snapshot and toggles an acknowledgement. The fabric side, two stages after seeing that, takes the snapshot, loads the configuration again and toggles the next request. The core applies a configuration only when two successive transfers agree. A reset of either side alone therefore ends with the configuration sent again and the snapshot refreshed within two loops, with no write needed.
 
 A reset of one domain alone:
