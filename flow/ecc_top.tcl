@@ -56,11 +56,13 @@ set max_layer M7
 # Lanes stand two to a side of a north-south spine: the frame unit, with a
 # strip for the output slice below it and the top logic above it. Channels
 # are the widest that the specification allows, on the site and row grid.
-# Core and die are alike, as in the partitions.
+# The core stands a row inside the die's north and south edges, so that the
+# rails along them stay inside the die.
 lassign [lef_size [partition_file ecc_lane lef] ecc_lane] lane_width lane_height
 lassign [lef_size [partition_file ecc_frame lef] ecc_frame] frame_width frame_height
-set channel_width [expr {floor(12.0 / $site_width) * $site_width}]
-set channel_height [expr {floor(12.0 / $row_height) * $row_height}]
+set channel_limit 12.0
+set channel_width [expr {floor($channel_limit / $site_width) * $site_width}]
+set channel_height [expr {floor($channel_limit / $row_height) * $row_height}]
 set macro_halo 1.0
 set row_min_width 4.0
 
@@ -75,11 +77,20 @@ set top_logic_height [expr {ceil(10000 * 0.12 / 0.5 / $spine_width / $row_height
 set spine_height [expr {$out_slice_height + $frame_height + $top_logic_height}]
 set side_height [expr {2 * $lane_height + $channel_height}]
 set die_width [expr {2 * $lane_width + 2 * $channel_width + $spine_width}]
-set die_height [expr {max($spine_height, $side_height)}]
-set frame_y $out_slice_height
+set core_margin $row_height
+set die_height [expr {max($spine_height, $side_height) + 2 * $core_margin}]
+set frame_y [expr {$core_margin + $out_slice_height}]
 
-# pins: stream, fabric, clocks, resets and test north; corrected data south
+# Pins: stream, fabric, clocks, resets and test north; corrected data south.
+# Each group keeps to a stretch of its edge: above the spine, above the west
+# lanes, or anywhere along the edge. clk stands over the spine's middle.
 set pin_layer M5
+set pin_groups {
+  top spine {clk rst_n in_*}
+  top west {h* irq}
+  top edge {scan_* test_mode}
+  bottom spine {out_*}
+}
 
 # power grid
 # M5 and M6 straps as in the partitions, over the top's own rows only. M7

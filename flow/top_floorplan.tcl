@@ -10,7 +10,7 @@ set_wire_estimates
 # die, core and rows
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # partitions
@@ -100,12 +100,12 @@ set down {0 -1 -2 -3 -4 -5 -6 -7 -8}
 set either {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8}
 
 # west column from the south edge, then the spine, then the east column
-set box [place_partition $lane_sw 0 0 MX $up $up]
+set box [place_partition $lane_sw 0 $core_margin MX $up $up]
 set box [place_partition $lane_nw 0 [expr {[microns [$box yMax]] + $channel_height}] R0 $up $down]
 set west_edge [microns [$box xMax]]
 set box [place_partition $frame [expr {$west_edge + $channel_width}] $frame_y R0 $down $either]
 set east_edge [microns [$box xMax]]
-set box [place_partition $lane_se [expr {$east_edge + $channel_width}] 0 R180 $down $up]
+set box [place_partition $lane_se [expr {$east_edge + $channel_width}] $core_margin R180 $down $up]
 place_partition $lane_ne [expr {$east_edge + $channel_width}] [expr {[microns [$box yMax]] + $channel_height}] MY $down $down
 
 foreach name [concat $lanes $frames] {
@@ -124,13 +124,15 @@ set spine_west [microns [$frame_box xMin]]
 set spine_east [microns [$frame_box xMax]]
 set centre [expr {($spine_west + $spine_east) / 2}]
 place_pin -pin_name clk -layer $pin_layer -location [list $centre $die_height] -force_to_die_boundary
-set_io_pin_constraint -region top:[expr {$spine_west + 1}]-[expr {$spine_east - 1}] \
-  -pin_names [concat rst_n [ports_matching {in_*}]]
-set_io_pin_constraint -region top:10-[expr {$spine_west - 2}] \
-  -pin_names [ports_matching {h* irq}]
-set_io_pin_constraint -region top:* -pin_names [ports_matching {scan_* test_mode}]
-set_io_pin_constraint -region bottom:[expr {$spine_west + 1}]-[expr {$spine_east - 1}] \
-  -pin_names [ports_matching {out_*}]
+set stretches [list spine [expr {$spine_west + 1}]-[expr {$spine_east - 1}] \
+  west 10-[expr {$spine_west - 2}] edge *]
+foreach {edge stretch patterns} $pin_groups {
+  set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk]
+  if {[llength $names] == 0} {
+    error "no port matches $patterns"
+  }
+  set_io_pin_constraint -region $edge:[dict get $stretches $stretch] -pin_names $names
+}
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 4 -min_distance_in_tracks
 
 # scan flops
@@ -161,7 +163,7 @@ if {[llength $slice] == 0} {
   error "no output slice registers found"
 }
 set region [odb::dbRegion_create [block] out_slice]
-odb::dbBox_create $region [dbu $spine_west] 0 [dbu $spine_east] [dbu [expr {$frame_y - $macro_halo}]]
+odb::dbBox_create $region [dbu $spine_west] [dbu $core_margin] [dbu $spine_east] [dbu [expr {$frame_y - $macro_halo}]]
 set group [odb::dbGroup_create $region out_slice]
 foreach inst $slice {
   $group addInst $inst
