@@ -93,7 +93,10 @@ module ecc_lane
   logic column;
 
   always_ff @(posedge clk) begin
-    if (pass_start_q) begin
+    if (!reset_n) begin
+      slot <= 1'b0;
+      column <= 1'b0;
+    end else if (pass_start_q) begin
       slot <= pass_slot_q;
       column <= pass_column_q;
     end
