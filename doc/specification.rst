@@ -6,17 +6,17 @@ Spurfowl-ECC decodes product-code frames for an enterprise SSD controller. A fra
 Levels and names
 ----------------
 
-==========  =========  ==================  =============  ===================================
-level       module     instances           planned cells  SRAMs
-==========  =========  ==================  =============  ===================================
-lane        ecc_lane   u_lane0 to u_lane3  19,000 each    4 fakeram7_64x28, 2 fakeram7_64x256
-frame unit  ecc_frame  u_frame             24,000         4 fakeram_256x128
-top         ecc_top    one                 10,000 own     none of its own
-==========  =========  ==================  =============  ===================================
+==========  =========  ==================  ==============  =============  ===================================
+level       module     instances           first estimate  planned cells  SRAMs
+==========  =========  ==================  ==============  =============  ===================================
+lane        ecc_lane   u_lane0 to u_lane3  19,000 each     13,400 each    4 fakeram7_64x28, 2 fakeram7_64x256
+frame unit  ecc_frame  u_frame             24,000          35,300         4 fakeram_256x128
+top         ecc_top    one                 10,000 own      3,200 own      none of its own
+==========  =========  ==================  ==============  =============  ===================================
 
-Lane L is instance u_laneL, with lane_id tied to L. The frame unit's planned count is exceeded by its column accumulators alone: 256 x 28 = 7,168 scan flip-flops, each with an XOR and a select, come to about 21,500 cells and 4,400 um2. The frame unit is therefore expected near 30,000 cells and 6,500 um2 of cells after routing, and its outline is sized for that. As placed, the decoder holds about 116,000 cells and 28 SRAMs.
+Lane L is instance u_laneL, with lane_id tied to L. The planned cells are the first synthesis at the SS corner, which corrected the first estimates. The lane came to 10,160, 11,153 and 12,502 cells at CHIEN_WIDTH 16, 32 and 64, so the sizing parameter is set to 64, the value nearest the first estimate, and the lane is still 30% below it. The frame unit is above its estimate because its column accumulators alone are 256 x 28 = 7,168 scan flip-flops, and each bit synthesizes to a flip-flop and three small cells, since the kit's flip-flops have only an inverted output and synthesis keeps each register's polarity. The top's own logic is the reset synchronizer, the register file, the crossings, the sequencer, the crossbar register and the stream slices, about 3,200 cells. Together the unique logic is about 52,000 cells against the first estimate of 53,000, and as placed, with taps, port buffers and scan, the decoder holds about 107,000 cells and 28 SRAMs.
 
-CHIEN_WIDTH, a constant in ecc_pkg, is the number of positions that a lane's Chien search tests per cycle. It can be 16, 32 or 64 and is 32. It is a package constant rather than a module parameter because a hardened partition takes no parameter override. A nonzero word holds the Chien search for 256 / CHIEN_WIDTH cycles (the word time, 8 cycles at 32), and a zero word costs the reader one cycle.
+CHIEN_WIDTH, a constant in ecc_pkg, is the number of positions that a lane's Chien search tests per cycle. It can be 16, 32 or 64 and is 64. It is a package constant rather than a module parameter because a hardened partition takes no parameter override. A nonzero word holds the Chien search for 256 / CHIEN_WIDTH cycles (the word time, 4 cycles at 64), and a zero word costs the reader one cycle.
 
 Code
 ----
@@ -99,7 +99,7 @@ A slot spends 576 cycles in FILL (512 beats and the 64-cycle column syndrome tra
 
 for D up to 1,088 cycles, beyond which decoding alone would set the period. A frame carries 65,536 bits, so the sustained rate of 64 Gb/s is a period of 1,024 cycles at 1.0 GHz, which allows D up to 960 cycles.
 
-With 48 random errors a lane sees about 12 errored rows in the first row pass, and the busiest lane about 16. At CHIEN_WIDTH = 32, D is then near 8 x 16 + 48 + 64 + 60 = 300 cycles: the Chien search of the busiest lane's errored rows, one commit cycle for each correction, the column pass that reads all 64 words as zero, and about 60 cycles of pipeline and pass-end latency. The period is then near 700 cycles. At CHIEN_WIDTH = 16, D is near 430 cycles. These are estimates. The testbench's sustained workload (+test=workload, 16 frames of 48 random errors with the sink always ready) measures the period as the mean spacing of the frames' last output beats from the fifth frame to the sixteenth, and the limit of 1,024 cycles applies to that figure.
+With 48 random errors a lane sees about 12 errored rows in the first row pass, and the busiest lane about 16. At CHIEN_WIDTH = 32, D would be near 8 x 16 + 48 + 64 + 60 = 300 cycles: the Chien search of the busiest lane's errored rows, one commit cycle for each correction, the column pass that reads all 64 words as zero, and about 60 cycles of pipeline and pass-end latency, so the period would be near 700 cycles. At the chosen CHIEN_WIDTH = 64 the Chien term halves and D is near 4 x 16 + 48 + 64 + 60 = 240 cycles, with the period still set by FILL and DRAIN near 670 cycles. At CHIEN_WIDTH = 16, D is near 430 cycles. These are estimates. The testbench's sustained workload (+test=workload, 16 frames of 48 random errors with the sink always ready) measures the period as the mean spacing of the frames' last output beats from the fifth frame to the sixteenth, and the limit of 1,024 cycles applies to that figure.
 
 Partition interfaces
 --------------------
