@@ -90,6 +90,28 @@ A lane's internal done is true when its reader has read all 64 words of the pass
 
 The sequencer registers each lane's pass_done once more, and registers the crossbar register's emptiness twice, so that both describe the same cycle. It ends the pass at the first cycle, at least six cycles after pass_start, in which all four lanes are done and the crossbar was empty in that same cycle. No update of a pass can then still be in flight, since only a lane that is not done can create one.
 
+Frame sequencer
+---------------
+
+The sequencer keeps two queues of at most two entries. fill_done appends fill_done_slot to the decode queue. When no frame is in decode, the sequencer takes the oldest slot of that queue, latches the pass limit that the core holds (2 when it is below 2) and starts the frame's first pass. A pass starts with a registered one-cycle pulse of pass_start, with pass_slot and pass_column, to all four lanes. The next pass of a frame starts in the cycle after the end of the pass before it. The first pass of the next frame starts at the earliest two cycles after the end of the last pass of the frame before, and the lanes are then still done, since nothing has started them.
+
+The lanes' pass_nonzero, pass_failed and pass_corrections are registered together with pass_done, and the stop rules of the section on decoding of a frame are applied at the end of each pass. When a frame stops, its slot goes to the drain queue, marked uncorrectable unless the clean rule stopped it. The oldest entry leaves the drain queue as a registered pulse of drain_start, with drain_slot and drain_error (uncorrectable), in a cycle in which no drain is in progress. A drain is in progress from drain_start until drain_done, which frees the slot.
+
+The crossbar holds one register per source lane, valid and index, loaded every cycle from xb_out_valid and xb_out_index. Its destination is index bits 7:6 in a row pass and bits 15:14 in a column pass. xb_hold is the OR of the four xb_busy, registered once in the top.
+
+The sequencer checks by an assertion that at every pass_start after the first since reset, every crossbar register is empty and every lane holds pass_done.
+
+============================  ========================================================================
+counter or event              counts or sets when
+============================  ========================================================================
+FRAMES                        a beat with out_last is taken at the output port
+UNCORRECTABLE, event bit 0    such a beat belongs to a frame drained with drain_error
+FRAMING, event bit 1          fill_done comes with fill_error
+CORRECTED                     a pass ends, by the sum of the four pass_corrections, two cycles later
+============================  ========================================================================
+
+STATUS busy is high while some slot lies between its fill_start and its drain_done.
+
 Throughput
 ----------
 
@@ -132,13 +154,31 @@ The clocks are asynchronous. Modes are func (scan_en = 0, test_mode = 0) and shi
 
 Both resets are active low and synchronous in use; no flip-flop has an asynchronous clear or set.
 
-rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. in_ready and out_valid are low from the first clk edge at which the logic behind them is in reset until it has left reset and the core holds a configuration received after that reset. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. rst_n must stay low for at least 16 clk cycles.
+rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. in_ready and out_valid are low from the first clk edge at which the logic behind them is in reset until it has left reset and the core holds a configuration received after that reset. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles. This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
 
-hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. While it is low, hreadyout is high, hresp is OKAY and transfers are ignored. hresetn must stay low for at least 4 hclk cycles.
+hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. From the first hclk edge at which it is low, hreadyout is high, hresp is OKAY and transfers are ignored. A transfer whose address phase is in the first cycle after it rises completes normally. hresetn must stay low for at least 4 hclk cycles. When both resets fall together, as at power-up, that is also long enough for the core's acknowledge, known from the fourth clk edge, to pass the fabric side's synchronizer before the fabric side leaves reset.
 
 Control outputs are never unknown once their reset has acted, even from an unknown state. At the top, in_ready and out_valid are known from the fourth clk edge after rst_n falls, out_last and out_error from the sixth (the output slice loads them from the frame unit), and hreadyout, hresp and irq from the first hclk edge after hresetn falls. A partition's control outputs are known from the second clk edge after its own rst_n port falls, which is the fifth after rst_n falls at the top.
 
-Configuration and status cross between the clocks in a handshake loop that runs all the time. The fabric side holds the configuration stable and toggles a request. The core side, two stages after seeing it, takes the configuration, loads its status snapshot and toggles an acknowledgement. The fabric side, two stages after seeing that, takes the snapshot, loads the configuration again and toggles the next request. The core applies a configuration only when two successive transfers agree. A reset of either side alone therefore ends with the configuration sent again and the snapshot refreshed within two loops, with no write needed.
+Configuration and status cross between the clocks in a handshake loop that runs all the time. The fabric side holds a request toggle and the core side an acknowledge toggle. Each reaches the other clock through a two-stage synchronizer, and both reset to 0.
+
+* The fabric side steps in the cycle in which the synchronized acknowledge equals its request. It takes the core's status copy into the snapshot registers and ORs the copied event bits into IRQ_STATUS, loads CTRL bits 3:0 into the configuration that it holds for the core, and toggles the request. The held configuration does not change again until the next step.
+* The core side steps in the cycle in which the synchronized request differs from its acknowledge, but never while it is in reset. It samples the held configuration, loads its status copy and sets the acknowledge equal to the request. The copy holds busy, the applied pass limit, the configured bit, the four counters and the two event bits (uncorrectable frame sent, framing error). The event bits are sticky in the core, and a step copies and clears them, so an event in the step's own cycle goes into that copy.
+* The core applies a configuration, and counts as configured, in the second cycle after a step whose sample equals the sample of the step before it.
+
+The status copy has no reset, so that a core reset never changes it while the fabric side may be taking it, and its clock gate opens for a load alone. Its event bits do clear with rst_n, so that a copy that the fabric side takes again after a core reset repeats no event. The fabric side takes no snapshot at its first step after hresetn, because that step answers no request of its own and the copy may be older than the reset. A configuration that hresetn changes without a request toggle can be sampled half-changed by the core, and the rule of two agreeing samples discards it.
+
+One loop takes 3 to 5 hclk cycles (6 to 10 ns), the last cycle only when a synchronizer stage resolves late. A reset of either side alone therefore ends with the configuration sent again and the snapshot refreshed within two loops, with no write needed.
+
+=========================================  ==========================  ========
+after                                      the core holds              at most
+=========================================  ==========================  ========
+rst_n rises, rst_n alone                   the configuration of CTRL   25 ns
+hresetn rises, hresetn alone               the default configuration   22 ns
+both resets, counted from the later rise   the default configuration   25 ns
+=========================================  ==========================  ========
+
+The bounds count the reset path (3 clk cycles for rst_n), two loops and the 2 clk cycles of the agreement. in_ready rises in the cycle after the core is configured.
 
 A reset of one domain alone:
 
