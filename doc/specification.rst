@@ -225,24 +225,24 @@ The frame unit and the top logic form a spine from north to south in the middle 
 ==========  ==================  ===========  ===========  ==========================
 block       outline             utilization  orientation  place
 ==========  ==================  ===========  ===========  ==========================
-u_lane0     about 100 x 100 um  52%          R0           north-west
-u_lane1     about 100 x 100 um  52%          MX           south-west
-u_lane2     about 100 x 100 um  52%          MY           north-east
-u_lane3     about 100 x 100 um  52%          R180         south-east
+u_lane0     about 90 x 90 um    52%          R0           north-west
+u_lane1     about 90 x 90 um    52%          MX           south-west
+u_lane2     about 90 x 90 um    52%          MY           north-east
+u_lane3     about 90 x 90 um    52%          R180         south-east
 u_frame     about 99 x 198 um   54%          R0           spine, below the top logic
 top logic   about 95 x 25 um                              north end of the spine
-die         about 325 x 235 um
+die         about 305 x 235 um
 ==========  ==================  ===========  ===========  ==========================
 
 Utilization is standard-cell area, taps and clock tree included and fill and decap not, over the core area that the macros and their keep-outs leave, measured on the routed partition. The outlines are the first estimate. They are set from the first synthesis and frozen with the RTL. Every channel, between a lane and the spine and between the two lanes of a side, is plain and at most 12 um wide.
 
 The outlines follow from the cell and SRAM areas:
 
-* Lane: the six SRAMs take 3,460 um2 and their keep-outs and pin-escape channel about 1,400 um2, so a 100 um square leaves about 5,100 um2. At 52% that holds 2,650 um2 of cells, or 0.14 um2 for each of the 19,000 cells. The column of flag SRAMs, 93.6 um high, sets the least side of the square.
+* Lane: the placed cells and taps of the first synthesis take about 2,000 um2, and the clock tree, hold buffers and timing repair are expected to add about 12%, so about 2,250 um2 at 52% needs 4,330 um2 of rows. The six SRAMs take 3,460 um2 and their keep-outs about 240 um2, which gives a square of 89.6 um. The flag SRAMs side by side, 66.5 um, fit across it with their channel.
 * Frame unit: the 2:1 outline of 99 x 198 um is 19,600 um2. The four SRAMs take 5,620 um2 and their keep-outs and pin-escape strips about 1,900 um2, which leaves 12,000 um2 for the expected 6,500 um2 of cells at 54%.
-* Die: across, two lanes, the spine and two channels make 2 x 100 + 99 + 2 x 12 = 323 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 212 um, fit beside the spine.
+* Die: across, two lanes, the spine and two channels make 2 x 90 + 99 + 2 x 12 = 303 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 192 um, fit beside the spine.
 
-The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in a column on the west edge, mirrored so that their pins, which all lie on one side on M4, face east. East of them a channel of about 16 um takes the pin escape and the hold buffers that the SRAM inputs need at every corner. It is 16 um rather than 10 so that the rows between it and the syndrome SRAMs are at least 14 um long, since shorter rows beside a macro get no tap. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand beside that channel at mid-height, mirrored the same way, with their pins toward the decoder. The decoder fills the rest of the lane up to the east edge.
+The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in the north-west and north-east corners. Their pins all lie on one side on M4, and the west one is mirrored so that the pins of both face each other across a channel of about 23 um. The same bit of the two SRAMs then has its read and write pins at the same height, so the slot muxes of the read data and the shared write data sit in the channel beside their pins, and only the selected read word, the flag output and the write data leave it, about 640 wires instead of the 1,024 pins. The channel's rows, 21 um long, also take the hold buffers that the SRAM inputs need at every corner. With both SRAMs facing east instead, all 1,024 pins escape through two strips of 10 to 16 um, and global routing overflows there. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand in a column on the west edge under the west flag SRAM, mirrored the same way, with their pins toward the decoder and the merger. The decoder and the merger fill the rest of the lane. Every port lies on the east edge below the flag SRAMs, whose east one stands at that edge.
 
 In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
 
@@ -252,8 +252,8 @@ edge                   pins
 die, north             clk, rst_n, hclk, hresetn, in_*, AHB-Lite, irq, scan_en, test_mode,
                        scan_in, scan_out
 die, south             out_*
-lane (R0), east        every port, with the crossbar and pass control at the south end,
-                       toward the die's centre line
+lane (R0), east        every port, below the flag SRAMs, with the crossbar and pass
+                       control at the south end, toward the die's centre line
 frame unit, north      in_*, slot handshakes, fill_start, fill_slot, test ports
 frame unit, south      out_*
 frame unit, west       lane 0 ports on the north half, lane 1 ports on the south half
