@@ -410,6 +410,12 @@ module ecc_top
     .corrections(corrections)
   );
 
+  // Every lane done and the crossbar empty whenever a pass starts. The check
+  // rests on the rst_n port, because registers behind the synchronizer hold
+  // any value until the reset has passed through it.
+  pass_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    pass_start |-> crossbar_empty && (&pass_done));
+
   // configuration and status, core side
   ecc_top_link u_link (
     .clk(clk),

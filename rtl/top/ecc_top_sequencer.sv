@@ -232,9 +232,4 @@ module ecc_top_sequencer
 
   assign busy = |slot_busy;
 
-  // every lane done and the crossbar empty whenever a pass starts, but for
-  // the first pass after reset
-  pass_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-    pass_start |-> crossbar_empty && ((&pass_done) || $past(pass_number) == '0));
-
 endmodule
