@@ -99,7 +99,7 @@ The lanes' pass_nonzero, pass_failed and pass_corrections are registered togethe
 
 The crossbar holds one register per source lane, valid and index, loaded every cycle from xb_out_valid and xb_out_index. Its destination is index bits 7:6 in a row pass and bits 15:14 in a column pass. xb_hold is the OR of the four xb_busy, registered once in the top.
 
-The sequencer checks by an assertion that at every pass_start after the first since reset, every crossbar register is empty and every lane holds pass_done.
+An assertion in the top checks that at every pass_start every crossbar register is empty and every lane holds pass_done. It is off while the rst_n port is low, because the registers behind the synchronizer hold any value until the reset has reached them.
 
 ============================  ========================================================================
 counter or event              counts or sets when
