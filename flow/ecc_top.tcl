@@ -144,12 +144,12 @@ set htree_size_groups {
   htree_frame_2 {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 }
 
-# The partitions' own trees take about 300 ps from their clock pins, and the
-# top's core registers are delayed by that much more than the taps, with
-# delay cells ahead of each branch, the largest first.
-set partition_insertion 300.0
+# The top's core registers are delayed to the partitions' registers, a
+# partition tree behind the taps. Until the partitions' views have their trees,
+# those are taken at the planned 300 ps at SS, and 200 ps at FF.
+set planned_insertion {ss 300.0 ff 200.0}
 set tap_buffer BUFx12f_ASAP7_75t_R
-set htree_delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set htree_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # hold repair may use the delay cells, which the kit's list bars
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

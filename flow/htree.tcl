@@ -2,7 +2,7 @@
 # in the channels beside it and in the channel between the lanes of a side.
 # The runs over the partitions have none.
 
-proc instances_of {master} {
+proc blocks_of {master} {
   set found {}
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
@@ -90,11 +90,11 @@ foreach iterm [[$clock_port getNet] getITerms] {
   disconnect_pin $clock_net [pin_name $iterm]
 }
 
-set frame [lindex [instances_of ecc_frame] 0]
+set frame [lindex [blocks_of ecc_frame] 0]
 set frame_box [$frame getBBox]
 lassign [centre [[$frame findITerm $partition_clock] getBBox]] frame_pin_x frame_pin_y
 set sides {}
-foreach lane [instances_of ecc_lane] {
+foreach lane [blocks_of ecc_lane] {
   lassign [centre [$lane getBBox]] x y
   dict lappend sides [expr {$x < [microns [$frame_box xMin]] ? "west" : "east"}] $lane
 }

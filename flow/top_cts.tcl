@@ -132,25 +132,36 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Delay cells go ahead of the given pins, the largest first, until the
-# registers behind them come as late as the target. The last takes the size
-# that lands nearest it, or goes again if none comes nearer than without it.
-proc delay_branch {name pins sinks target clock} {
+# how far the registers behind some pins are from a target at each corner,
+# early being negative, and the worse miss of the two
+proc branch_gaps {sinks targets clock} {
+  return [lmap scene {ss ff} {expr {[mean_arrival $sinks $scene $clock] - [dict get $targets $scene]}}]
+}
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+# Buffers go ahead of the given pins one at a time, each of the size that
+# brings the registers behind them nearest the targets at both corners, while
+# one still comes nearer than the branch without it. The kit's delay cells
+# would take fewer, but they slow down far more than the partitions' trees at
+# the slow corner, and the branch would miss at the fast one.
+proc delay_branch {name pins sinks targets clock} {
   set count 0
   lassign [centre [[[block] findInst [lindex [split [lindex $pins 0] /] 0]] getBBox]] x y
-  while {[set late [mean_arrival $sinks ss $clock]] < $target - 2.0 && $count < 20} {
+  set best [worst_gap [branch_gaps $sinks $targets $clock]]
+  while {[tcl::mathfunc::min {*}[branch_gaps $sinks $targets $clock]] < -2.0 && $count < 60} {
     set feed [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     incr count
     set cell [get_full_name [insert_buffer -load_pins $pins -buffer_cell [lindex $::htree_delay_cells 0] \
       -location [list $x $y] -buffer_name ${name}_delay_$count -net_name ${name}_delay_$count]]
-    set best [expr {abs($late - $target)}]
     set keep ""
     foreach size $::htree_delay_cells {
       replace_cell $cell $size
       estimate_parasitics -placement
-      set gap [expr {abs([mean_arrival $sinks ss $clock] - $target)}]
-      if {$gap < $best} {
-        set best $gap
+      set miss [worst_gap [branch_gaps $sinks $targets $clock]]
+      if {$miss < $best} {
+        set best $miss
         set keep $size
       }
     }
@@ -169,16 +180,33 @@ proc delay_branch {name pins sinks target clock} {
     replace_cell $cell $keep
     estimate_parasitics -placement
     set pins [list $cell/A]
-    if {$keep ne [lindex $::htree_delay_cells 0]} {
-      break
-    }
   }
   return $count
 }
 
-# Each root's plain registers and gated groups are delayed to one target: for
-# the core clock the partitions' registers, a partition tree behind the taps,
-# and for the fabric clock its latest group.
+# A partition's own tree, from its clock pin to its registers, as its view
+# gives it at a corner; the planned figure before the view has a tree.
+proc partition_insertion {scene} {
+  set worst 0.0
+  foreach master $::partition_masters {
+    set view [partition_file $master lib]
+    if {$scene ne "ss" && [file exists [file rootname $view]_$scene.lib]} {
+      set view [file rootname $view]_$scene.lib
+    }
+    set text [read [set channel [open $view]]]
+    close $channel
+    set at [string first "pin(\"$::partition_clock\")" $text]
+    set at [string first "max_clock_tree_path" $text $at]
+    if {$at >= 0 && [regexp -start $at {values\("([^"]*)"} $text -> values]} {
+      set worst [expr {max($worst, [tcl::mathfunc::max {*}[split $values ,]])}]
+    }
+  }
+  return [expr {$worst > 0 ? $worst : [dict get $::planned_insertion $scene]}]
+}
+
+# Each root's plain registers and gated groups are delayed to one target at
+# each corner: for the core clock the partitions' registers, a partition tree
+# behind the taps, and for the fabric clock its latest group.
 foreach {clock root} $roots {
   set groups {}
   if {[dict exists $tap_buffers $clock flops]} {
@@ -196,20 +224,22 @@ foreach {clock root} $roots {
       lappend groups [$inst getName] [list [pin_name $clock_pin]] $sinks
     }
   }
-  if {$clock eq "clk"} {
-    set target [expr {[mean_arrival $taps ss] + $partition_insertion}]
-  } else {
-    set target 0.0
-    foreach {group pins sinks} $groups {
-      set target [expr {max($target, [mean_arrival $sinks ss $clock])}]
+  set targets {}
+  foreach scene {ss ff} {
+    if {$clock eq "clk"} {
+      dict set targets $scene [expr {[mean_arrival $taps $scene] + [partition_insertion $scene]}]
+    } else {
+      dict set targets $scene [tcl::mathfunc::max {*}[lmap {group pins sinks} $groups {mean_arrival $sinks $scene $clock}]]
     }
   }
   foreach {group pins sinks} $groups {
-    set before [mean_arrival $sinks ss $clock]
-    set count [delay_branch [string map {. _ / _ \[ _ \] _} $group] $pins $sinks $target $clock]
-    puts [format "clock %s: %-40s %4d registers %3d delay cells, %.1f to %.1f ps, target %.1f ps" \
-      $clock $group [llength $sinks] $count $before [mean_arrival $sinks ss $clock] $target]
+    set before [branch_gaps $sinks $targets $clock]
+    set count [delay_branch [string map {. _ / _ \[ _ \] _} $group] $pins $sinks $targets $clock]
+    set after [branch_gaps $sinks $targets $clock]
+    puts [format "clock %s: %-40s %4d registers %3d delay cells, off by %.1f and %.1f ps at ss and ff, from %.1f and %.1f" \
+      $clock $group [llength $sinks] $count {*}$after {*}$before]
   }
+  puts "clock $clock: targets $targets"
 }
 
 # the H stays as built through repair
