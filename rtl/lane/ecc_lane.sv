@@ -528,7 +528,7 @@ module ecc_lane
 
   // a pass starts with every update of the pass before retired
   property start_empty;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     pass_start_q |-> merger_empty && !local_valid && !xb_valid && xb_in_valid_q == '0;
   endproperty
   assert property (start_empty);
@@ -540,7 +540,7 @@ module ecc_lane
                       + {2'b0, xb_in_valid_q[2]};
 
   property update_latency;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     $past(update_count == 3'd1 && queue_empty && !xb_busy) && update_count == 3'd0 |=> cross_write;
   endproperty
   assert property (update_latency);

@@ -194,13 +194,13 @@ module ecc_lane_merger
 
   // in a column pass both engines see the same queue head and move together
   property engines_in_step;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     column |-> flag_pop == syn_pop;
   endproperty
   assert property (engines_in_step);
 
   property queue_bounded;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     count <= (POINTER_BITS+1)'(DEPTH);
   endproperty
   assert property (queue_bounded);
