@@ -95,7 +95,8 @@ set pin_groups {
 # power grid
 # M5 and M6 straps as in the partitions, over the top's own rows only. M7
 # joins the partitions' M6 pairs and carries M8, M8 carries the M9 straps, on
-# which the feed points stand about 40 um apart on each rail.
+# which the feed points stand about 40 um apart on each rail. The M9 pitch
+# divides the die's width, so that both rails get as many straps.
 set partition_clock clk
 
 # The channels hold rows about 10 um long between halos. M5 straps at half
@@ -109,9 +110,9 @@ set m8_strap_width 1.6
 set m8_strap_pitch 21.6
 set m8_strap_offset 4.0
 set m9_strap_width 1.6
-set m9_strap_pitch 40.0
-set m9_strap_offset 4.0
 set feed_spacing 40.0
+set m9_strap_pitch [expr {$die_width / round($die_width / $feed_spacing)}]
+set m9_strap_offset [expr {$m9_strap_pitch / 4}]
 set v6_cut_pitch 0.078
 set v7_cut_pitch 0.078
 set v8_cut_pitch 0.114
