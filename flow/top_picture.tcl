@@ -3,16 +3,19 @@ source [file join [file dirname [info script]] common.tcl]
 read_physical
 read_def $build/$::env(STAGE).def
 
-# Only the layers named in LAYERS are drawn, all of them without it; taps
-# and fill stay out of the picture.
+# Only the metal and cut layers named in LAYERS are drawn, all of them
+# without it. The partitions' abstracts carry implant obstructions, which
+# would cover them in a pattern of cells, and fill stays out too.
 set options {}
 if {[info exists ::env(LAYERS)]} {
   foreach layer [[[ord::get_db] getTech] getLayers] {
     set name [$layer getName]
-    if {[$layer getType] ni {ROUTING CUT}} {
-      continue
+    set type [$layer getType]
+    if {$type in {ROUTING CUT}} {
+      lappend options -display_option [list Layers/$name [expr {$name in $::env(LAYERS)}]]
+    } elseif {$type eq "IMPLANT"} {
+      lappend options -display_option [list Layers/Implant/$name false]
     }
-    lappend options -display_option [list Layers/$name [expr {$name in $::env(LAYERS)}]]
   }
 }
 lappend options -display_option {Instances/Physical/Fill\ cell false}
