@@ -129,6 +129,8 @@ set place_density 0.6
 set place_overflow 0.03
 
 # clock
+set clock_port clk
+
 # H-tree buffers as first built. The frame unit's branch has as many stages
 # as a lane's.
 set htree_buffer BUFx12f_ASAP7_75t_R

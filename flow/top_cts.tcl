@@ -51,10 +51,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # latest rising arrival of a clock at a pin, in ps
-proc clock_arrival {pin scene {clock clk}} {
-  sta::redirect_string_begin
-  report_arrival -scene $scene -digits 2 $pin
-  set text [sta::redirect_string_end]
+proc late_arrival {pin scene {clock clk}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
   if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
     error "no $clock arrival at $pin"
   }
@@ -64,7 +62,7 @@ proc clock_arrival {pin scene {clock clk}} {
 proc mean_arrival {pins scene {clock clk}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $scene $clock]}]
+    set sum [expr {$sum + [late_arrival $pin $scene $clock]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -77,7 +75,7 @@ foreach inst [[block] getInsts] {
 }
 
 proc tap_spread {scene} {
-  set arrivals [lmap pin $::taps {clock_arrival $pin $scene}]
+  set arrivals [lmap pin $::taps {late_arrival $pin $scene}]
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
