@@ -79,11 +79,11 @@ proc clock_net {name driver loads} {
 }
 
 # the clock port's loads: partition pins for the H, the rest for the top's tap
-set clock_port [[block] findBTerm clk]
-set clock_net [[$clock_port getNet] getName]
-lassign [centre [$clock_port getBBox]] clock_x clock_y
+set clock_bterm [[block] findBTerm $clock_port]
+set clock_net [[$clock_bterm getNet] getName]
+lassign [centre [$clock_bterm getBBox]] clock_x clock_y
 set top_loads {}
-foreach iterm [[$clock_port getNet] getITerms] {
+foreach iterm [[$clock_bterm getNet] getITerms] {
   if {![[[$iterm getInst] getMaster] isBlock]} {
     lappend top_loads [pin_name $iterm]
   }
