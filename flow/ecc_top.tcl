@@ -67,12 +67,13 @@ set macro_halo 1.0
 set row_min_width 4.0
 
 # The output slice's strip holds 150 flops (SDFHx1) with a BUFx4 each at a
-# quarter of its rows, beside the halo. The top logic's 10,000 cells of about
-# 0.12 um2 stand at half density across the spine.
+# quarter of its rows, beside the halo. The top logic's planned 3,200 cells of
+# about 0.12 um2 stand at half density across the spine; the channels and the
+# strips north of the lanes take what the trees and repairs add.
 set spine_width [expr {max($frame_width, 95.0)}]
 set out_slice_rows [expr {int(ceil(150 * (0.3645 + 0.102) / 0.25 / $spine_width / $row_height))}]
 set out_slice_height [expr {$out_slice_rows * $row_height + ceil($macro_halo / $row_height) * $row_height}]
-set top_logic_height [expr {ceil(10000 * 0.12 / 0.5 / $spine_width / $row_height) * $row_height}]
+set top_logic_height [expr {ceil(3200 * 0.12 / 0.5 / $spine_width / $row_height) * $row_height}]
 
 set spine_height [expr {$out_slice_height + $frame_height + $top_logic_height}]
 set side_height [expr {2 * $lane_height + $channel_height}]
@@ -95,8 +96,9 @@ set pin_groups {
 # power grid
 # M5 and M6 straps as in the partitions, over the top's own rows only. M7
 # joins the partitions' M6 pairs and carries M8, M8 carries the M9 straps, on
-# which the feed points stand about 40 um apart on each rail. The M9 pitch
-# divides the die's width, so that both rails get as many straps.
+# which the feed points stand at most 40 um apart on each rail. The M9 pitch
+# divides the die's width, so that both rails get as many straps, and is
+# kept to whole pairs of M9 tracks.
 set partition_clock clk
 
 # The channels hold rows about 10 um long between halos. M5 straps at half
@@ -111,7 +113,7 @@ set m8_strap_pitch 21.6
 set m8_strap_offset 4.0
 set m9_strap_width 1.6
 set feed_spacing 40.0
-set m9_strap_pitch [expr {$die_width / round($die_width / $feed_spacing)}]
+set m9_strap_pitch [expr {floor($die_width / ceil($die_width / $feed_spacing) / 0.16) * 0.16}]
 set m9_strap_offset [expr {$m9_strap_pitch / 4}]
 set v6_cut_pitch 0.078
 set v7_cut_pitch 0.078

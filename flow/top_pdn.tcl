@@ -81,7 +81,7 @@ foreach net [list $supply_net $ground_net] {
       set bottom [microns [$box yMin]]
       set top [microns [$box yMax]]
       set length [expr {$top - $bottom}]
-      set count [expr {max(1, round($length / $feed_spacing))}]
+      set count [expr {max(1, int(ceil($length / $feed_spacing)))}]
       for {set i 0} {$i < $count} {incr i} {
         set y [expr {$bottom + ($i + 0.5) * $length / $count}]
         lappend points [format {["M9", %.3f, %.3f]} $x $y]
