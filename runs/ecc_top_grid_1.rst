@@ -1,19 +1,19 @@
 Top power grid and static drop
 ==============================
 
-The top's grid has M1 and M2 rails in its own rows, M5 and M6 straps over those rows, and M7, M8 and M9 straps over the whole die. The partitions' M6 supply pairs join the M7 straps that cross them. Feed points stand on the M9 straps, one strap pitch apart across (the width of the die divided into about 40 um steps, 37.7 um on the die of 301.536 um) and about 37.5 um apart along each strap, 48 for each rail (build/ecc_top/power_sources.toml, written by the grid stage).
+The top's grid has M1 and M2 rails in its own rows, M5 and M6 straps over those rows, and M7, M8 and M9 straps over the whole die. The partitions' M6 supply pairs join the M7 straps that cross them. Feed points stand on the M9 straps, one strap pitch apart across (the width of the die divided into steps of at most 40 um) and at most 40 um apart along each strap, 48 for each rail on the last die (build/ecc_top/power_sources.toml, written by the grid stage).
 
-==========  ======  =========  ======================  ===================
-layer       width   pitch      spacing of the pair     where
-==========  ======  =========  ======================  ===================
-M5          0.12    2.7        0.072                   top rows
-M6          0.288   5.4        0.096                   top rows
-M7          0.288   10.8       5.4 between the rails   die
-M8          1.6     21.6       10.8 between the rails  die
-M9          1.6     37.7       18.8 between the rails  die
-==========  ======  =========  ======================  ===================
+==========  ======  =========  =======================  ===================
+layer       width   pitch      spacing of the pair      where
+==========  ======  =========  =======================  ===================
+M5          0.12    2.7        0.072                    top rows
+M6          0.288   5.4        0.096                    top rows
+M7          0.288   10.8       5.4 between the rails    die
+M8          1.6     21.6       10.8 between the rails   die
+M9          1.6     37.12      18.56 between the rails  die
+==========  ======  =========  =======================  ===================
 
-The vias from M6 to M9 take cut pitches of 78, 78 and 114 nm, wider than the grid generator's own, which break the sign-off deck's cut spacing. The M7 straps keep at least 2.4 um from every partition's clock pin, where the clock tree drops from M7.
+The vias from M6 to M9 take cut pitches of 78, 78 and 114 nm, wider than the grid generator's own, which break the sign-off deck's cut spacing. The M7 straps keep as far as their pitch allows from every partition's clock pin, where the clock tree drops from M7 (1.1 um on the last die).
 
 .. image:: ecc_top_grid.png
    :width: 600
@@ -31,9 +31,10 @@ M5 at 2.7 um                               0.92%      0.91%      83 mW
 M5 at 2.7 um, partitions' first views      0.90%      0.89%      74 mW
 M5 at 2.7 um, partitions at 2.0 W/mm2      1.41%      1.21%      127 mW
 M9 pitch dividing the die, lanes of 89.64  0.86%      1.05%      70 mW
+die 297.216 x 208.98, feeds at most 40 um  1.30%      0.98%      68 mW
 =========================================  =========  =========  ==========
 
-The first rows had M9 straps at 40 um from 4 um, which on the narrower die left seven VDD straps against eight VSS. The pitch now divides the die's width, so that both rails get eight.
+The first rows had M9 straps at 40 um from 4 um, which on the narrower die left seven VDD straps against eight VSS. The pitch now divides the die's width, so that both rails get as many, and feed points stand at most 40 um apart (37.12 um across and 34.7 um along on the last die). On the last die the worst VDD cells are the input slice's clock gates in the 7.83 um strip north of the frame unit, and at 1.6 W/mm2 over the partitions (83 mW) VDD drops 1.41%, at the limit.
 
 The top's share of the limit is 1.4% per rail, so the grid holds about 125 mW over the die at this feed pitch, more than the 95 mW that the specification plans for.
 

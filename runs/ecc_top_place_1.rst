@@ -8,7 +8,7 @@ The die came out at 329.616 x 225.18 um. Timing is the functional mode at SS wit
 .. image:: ecc_top_place.png
    :width: 600
 
-The picture is the placement on the lanes of 89.64 um.
+The picture is the placement on the lanes of 87.48 um.
 
 Cause and fix
 -------------
@@ -33,9 +33,12 @@ overflow 0.03, repair again on legal   -48.5      -217       52 um, 0 after
 scan pins free on the north edge       +1.6       0          52 um, 0 after
 the partitions' first views            +96.9      0
 lanes of 89.64 um, core inset a row    +134.2     0
+lanes of 87.48 um, top strip 7.83 um   +78.1      0
 =====================================  =========  =========  ============
 
 The fourth row is the same flow on the views that the partition flow wrote after its first placement (lanes of 94.5 x 94.5 um, the frame unit unchanged), which made the die 311.256 x 225.18 um. Its worst path was the scan input of the core chain, and the worst path between the top and a partition had 152 ps to spare. The last row is on the lanes' later outline of 89.64 um, with the core a row inside the north and south edges, so that no rail leaves the die: the die is 301.536 x 225.72 um, and the worst paths are the lanes' scan outputs and the corrected data, with 134 ps to spare. It has 4,415 cells (716.7 um2).
+
+The last row is on the lanes' outline of 87.48 um, with the top logic's strip north of the frame unit cut from 24.57 to 7.83 um after the specification's plan of the top fell from 10,000 to 3,200 cells. The die is 297.216 x 208.98 um, 4,406 cells (732.9 um2) are placed, the worst paths are the lanes' scan inputs with 78 ps to spare, and a global route of the placed top ends without overflow, its tightest spot at 99% of what the detailed router can fill.
 
 Placed cells: 3,915 (642.5 um2), of which 1,159 scan flip-flops in two chains (971 on clk to scan_out[16], 188 on hclk to scan_out[17]). The output slice's 131 registers stand in their strip below the frame unit.
 
