@@ -225,26 +225,26 @@ The frame unit and the top logic form a spine from north to south in the middle 
 ==========  ==================  ===========  ===========  ==========================
 block       outline             utilization  orientation  place
 ==========  ==================  ===========  ===========  ==========================
-u_lane0     about 90 x 90 um    52%          R0           north-west
-u_lane1     about 90 x 90 um    52%          MX           south-west
-u_lane2     about 90 x 90 um    52%          MY           north-east
-u_lane3     about 90 x 90 um    52%          R180         south-east
+u_lane0     about 88 x 88 um    52%          R0           north-west
+u_lane1     about 88 x 88 um    52%          MX           south-west
+u_lane2     about 88 x 88 um    52%          MY           north-east
+u_lane3     about 88 x 88 um    52%          R180         south-east
 u_frame     about 99 x 198 um   54%          R0           spine, below the top logic
 top logic   about 95 x 25 um                              north end of the spine
-die         about 305 x 235 um
+die         about 300 x 235 um
 ==========  ==================  ===========  ===========  ==========================
 
 Utilization is standard-cell area, taps and clock tree included and fill and decap not, over the core area that the macros and their keep-outs leave, measured on the routed partition. The outlines are the first estimate. They are set from the first synthesis and frozen with the RTL. Every channel, between a lane and the spine and between the two lanes of a side, is plain and at most 12 um wide.
 
 The outlines follow from the cell and SRAM areas:
 
-* Lane: the placed cells and taps of the first synthesis take about 2,000 um2, and the clock tree, hold buffers and timing repair are expected to add about 12%, so about 2,250 um2 at 52% needs 4,330 um2 of rows. The six SRAMs take 3,460 um2 and their keep-outs about 240 um2, which gives a square of 89.6 um. The flag SRAMs side by side, 66.5 um, fit across it with their channel.
+* Lane: the placed cells and taps of the first synthesis take about 2,000 um2, and the clock tree, hold buffers and timing repair add about 3%, so the routed lane's 2,060 um2 at 52% needs 3,960 um2 of rows. The six SRAMs take 3,460 um2 and their keep-outs about 260 um2, which gives a square of 87.5 um. The flag SRAMs side by side, 66.5 um, fit across it with their channel.
 * Frame unit: the 2:1 outline of 99 x 198 um is 19,600 um2. The four SRAMs take 5,620 um2 and their keep-outs and pin-escape strips about 1,900 um2, which leaves 12,000 um2 for the expected 6,500 um2 of cells at 54%.
-* Die: across, two lanes, the spine and two channels make 2 x 90 + 99 + 2 x 12 = 303 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 192 um, fit beside the spine.
+* Die: across, two lanes, the spine and two channels make 2 x 87.5 + 99 + 2 x 12 = 298 um. Down, the top logic, the frame unit and about 12 um for the output register slice and the core margins make 25 + 198 + 12 = 235 um. The two lanes of a side and their channel, 187 um, fit beside the spine.
 
-The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in the north-west and north-east corners. Their pins all lie on one side on M4, and the west one is mirrored so that the pins of both face each other across a channel of about 23 um. The same bit of the two SRAMs then has its read and write pins at the same height, so the slot muxes of the read data and the shared write data sit in the channel beside their pins, and only the selected read word, the flag output and the write data leave it, about 640 wires instead of the 1,024 pins. The channel's rows, 21 um long, also take the hold buffers that the SRAM inputs need at every corner. With both SRAMs facing east instead, all 1,024 pins escape through two strips of 10 to 16 um, and global routing overflows there. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand in a column on the west edge under the west flag SRAM, mirrored the same way, with their pins toward the decoder and the merger. The decoder and the merger fill the rest of the lane. Every port lies on the east edge below the flag SRAMs, whose east one stands at that edge.
+The lane is described in its R0 orientation, in which u_lane0 stands. The two flag SRAMs (fakeram7_64x256, 33.25 x 46.8 um) stand in the north-west and north-east corners. Their pins all lie on one side on M4, and the west one is mirrored so that the pins of both face each other across a channel of about 21 um. The same bit of the two SRAMs then has its read and write pins at the same height, so the slot muxes of the read data and the shared write data sit in the channel beside their pins, and only the selected read word, the flag output and the write data leave it, about 640 wires instead of the 1,024 pins. The channel's rows, 19 um long, also take the hold buffers that the SRAM inputs need at every corner. With both SRAMs facing east instead, all 1,024 pins escape through two strips of 10 to 16 um, and global routing overflows there. The four syndrome SRAMs (fakeram7_64x28, 14.63 x 6 um) stand in a column on the west edge under the west flag SRAM, 0.48 um apart, mirrored the same way, with their pins toward the decoder and the merger. Stacked without a gap, the wire to the lowest read pin of one would come too near the metal of the next. The decoder and the merger fill the rest of the lane. Every port lies on the east edge below the flag SRAMs, whose east one stands at that edge.
 
-In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
+In the frame unit the four fakeram_256x128 (16.72 x 84 um) form a 2 x 2 block of about 33 x 168 um in the middle, slot 0 to the north and the left halves to the west, with 0.48 um between the slots for the same reason as in the lane's column. The west pair stands R0 and the east pair is mirrored, so that every SRAM's pins face outward. The column accumulators for columns 0 to 127 lie west of the block, beside lanes 0 and 1, and those for columns 128 to 255 east of it, beside lanes 2 and 3. The input stage and the row syndrome unit lie at the north edge and the output stage at the south edge.
 
 =====================  ====================================================================
 edge                   pins
@@ -288,7 +288,7 @@ skew over the whole decoder                  at most 100 ps
 
 The insertion of 250 + 300 = 550 ps stays 40 ps below its limit. The skew over the decoder adds up to at most 20 + 2 x 10 + 50 = 90 ps, which leaves 10 ps for the difference between flat extraction and each level's own. The frame unit's column accumulators load its tree far more than a lane's registers load a lane's, so the frame unit's own tree sets the common insertion and the lanes' trees are padded to it.
 
-SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. The top's own core registers hang on a branch of the H that is balanced to the partitions' registers. hclk has an ordinary tree in the top and is not balanced to clk.
+SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. Each SRAM then gets a clock buffer of its own beside its clock pin, fed from the input of the nearest ungated leaf buffer, since its clock pin loads 25 fF, as much as a whole leaf of registers. The top's own core registers hang on a branch of the H that is balanced to the partitions' registers. hclk has an ordinary tree in the top and is not balanced to clk.
 
 Clock gates are ICG cells behind ecc_clock_gate, with scan_en on the test enable. There is one for each group of column accumulators in the frame unit, one for the Chien search and one for the locator in each lane, and one for each register group in the top.
 

@@ -19,16 +19,17 @@ set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDFL*}
 
 # corners: the slow one times placement, the fast one joins for hold later
+# One release of each group, as sign-off reads: the fast RVT simple cells
+# come in two, whose later one lacks some arcs.
 array set corner_tag {ss SS ff FF tt TT}
 proc stdcell_libs {corner} {
   global platform corner_tag
   set tag $corner_tag($corner)
   set libs {}
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
     }
-    lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
   }
   return $libs
 }
@@ -100,6 +101,27 @@ proc set_wire_estimates {} {
 set min_layer M2
 set max_layer M6
 set min_clock_layer M4
+# global routing keeps a quarter of every layer's tracks for the detailed
+# router's pin access and vias
+set routing_adjustment 0.25
+set extraction_rules $platform/rcx_patterns.rules
+
+# clock tree
+# Flops and clock buffers are RVT, so that the partitions' trees and the
+# top's H-tree scale alike between corners. Every partition pads its tree to
+# one mean insertion at SS, the figure on which the top's taps are balanced.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_insertion 305.0
+set memory_clock_pin clk
+
+# hold: delay cells, which the kit's list bars, serve hold repair only; the
+# registers behind the input ports keep 30 ps more for the clocks' variation
+# between partitions
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_uncertainty 10.0
+set boundary_hold_margin 30.0
 
 # power grid
 set supply_net VDD
@@ -110,6 +132,13 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
+
+# offset of the first M5 strap pair, which stand symmetric about the
+# vertical centre line
+proc m5_offset {} {
+  set pair [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
+  return [expr {fmod($::die_width / 2 - $pair / 2 + $::m5_strap_pitch / 2, $::m5_strap_pitch)}]
+}
 
 # The top takes a third of the M6 tracks over a partition, in stripes of 28
 # tracks every 5.4 um, symmetric about the centre line so that mirrored copies
@@ -160,6 +189,61 @@ proc middle {} {
   set x [expr {0.016 + [snap [expr {$::die_width / 2 - 0.016}] 0.064]}]
   set y [expr {0.016 + [snap [expr {$::die_height / 2 - 0.016}] 0.064]}]
   return [list $x $y]
+}
+
+# rising clock arrival at a pin in ps, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($::clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $::clock_port arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# mean, least and latest clock arrival over the registers
+proc register_arrivals {corner} {
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+      lappend arrivals [clock_arrival "[$inst getName]/CLK" $corner]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# timing in the loaded mode at both corners, with the clock arrivals, into a
+# file and the log
+proc timing_report {file {heading ""}} {
+  with_output_to_variable summary {
+    if {$heading ne ""} {
+      puts $heading
+    }
+    foreach corner {ss ff} {
+      lassign [register_arrivals $corner] mean least latest
+      puts [format "corner %s: registers clocked %.1f ps after the clock pin on average, %.1f to %.1f, spread %.1f" \
+        $corner $mean $least $latest [expr {$latest - $least}]]
+      foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          set pin "[$inst getName]/$::memory_clock_pin"
+          puts [format "corner %s: memory %s clocked at %.1f ps" $corner $pin [clock_arrival $pin $corner]]
+        }
+      }
+      report_checks -path_delay max -scene $corner -format slack_only
+      report_checks -path_delay min -scene $corner -format slack_only
+      report_clock_skew -scene $corner
+    }
+    report_tns
+    report_design_area
+    report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set handle [open $file w]
+  puts $handle $summary
+  close $handle
+  puts $summary
 }
 
 proc ports_matching {patterns} {

@@ -17,14 +17,17 @@ set buffer_width 16.72
 set buffer_height 84.0
 set block_left [snap [expr {$die_width / 2 - $buffer_width}] $site_width]
 set block_middle [snap [expr {$die_height / 2}] 0.048]
+# Slot 0 stands 0.48 um above slot 1: abutting, a wire to the lowest read pin
+# of one comes too near the M4 obstruction of the other.
+set slot_gap 0.48
 
 # each entry: instance name pattern, orientation, lower-left corner of the
 # placed outline, edge that the pins face
 set macro_places [list \
-  u_buffer.g_slot*0*.g_half*0* R0 $block_left $block_middle west \
-  u_buffer.g_slot*0*.g_half*1* MY [expr {$block_left + $buffer_width}] $block_middle east \
-  u_buffer.g_slot*1*.g_half*0* R0 $block_left [expr {$block_middle - $buffer_height}] west \
-  u_buffer.g_slot*1*.g_half*1* MY [expr {$block_left + $buffer_width}] [expr {$block_middle - $buffer_height}] east]
+  u_buffer.g_slot*0*.g_half*0* R0 $block_left [expr {$block_middle + $slot_gap / 2}] west \
+  u_buffer.g_slot*0*.g_half*1* MY [expr {$block_left + $buffer_width}] [expr {$block_middle + $slot_gap / 2}] east \
+  u_buffer.g_slot*1*.g_half*0* R0 $block_left [expr {$block_middle - $slot_gap / 2 - $buffer_height}] west \
+  u_buffer.g_slot*1*.g_half*1* MY [expr {$block_left + $buffer_width}] [expr {$block_middle - $slot_gap / 2 - $buffer_height}] east]
 
 # pins: frame input and sequencer handshakes north, corrected output south,
 # lanes 0 and 1 west and lanes 2 and 3 east, the lower lane number upper

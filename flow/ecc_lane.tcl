@@ -1,8 +1,8 @@
 # outline: drawn as the north-west copy, ports on the east edge
 # The flag memories stand side by side along the north edge, so the cells
 # set the side of the square rather than a column of flag memories.
-set die_width 89.64
-set die_height 89.64
+set die_width 87.48
+set die_height 87.48
 set outline_aspect 1.0
 set utilization_target 52
 # placed, before the clock tree and hold buffers, up to 10 points lower
@@ -22,18 +22,21 @@ set flag_width 33.25
 set flag_height 46.8
 set syndrome_width 14.63
 set syndrome_height 6.0
+# The stacked syndrome memories stand 0.48 um apart: abutting, a wire to the
+# lowest read pin of one comes too near the M4 obstruction of the next.
+set syndrome_pitch 6.48
 set flag_bottom [format %.3f [expr {floor(($die_height - $flag_height) / 0.048) * 0.048}]]
 set flag_east_left [format %.3f [expr {floor(($die_width - $flag_width) / $site_width) * $site_width}]]
-set syndrome_bottom [snap [expr {$flag_bottom - 2 * $macro_halo - 4 * $syndrome_height}] 0.048]
+set syndrome_bottom [snap [expr {$flag_bottom - 2 * $macro_halo - 3 * $syndrome_pitch - $syndrome_height}] 0.048]
 
 # each entry: instance name pattern, orientation, lower-left corner of the
 # placed outline, edge that the pins face
 set macro_places [list \
   u_flag0.* MY 0 $flag_bottom east \
   u_flag1.* R0 $flag_east_left $flag_bottom west \
-  u_row_syn0.* MY 0 [expr {$syndrome_bottom + 3 * $syndrome_height}] east \
-  u_col_syn0.* MY 0 [expr {$syndrome_bottom + 2 * $syndrome_height}] east \
-  u_row_syn1.* MY 0 [expr {$syndrome_bottom + $syndrome_height}] east \
+  u_row_syn0.* MY 0 [expr {$syndrome_bottom + 3 * $syndrome_pitch}] east \
+  u_col_syn0.* MY 0 [expr {$syndrome_bottom + 2 * $syndrome_pitch}] east \
+  u_row_syn1.* MY 0 [expr {$syndrome_bottom + $syndrome_pitch}] east \
   u_col_syn1.* MY 0 $syndrome_bottom east]
 
 # pins: all below the flag memories, crossbar and pass control at the south

@@ -37,8 +37,9 @@ foreach inst [[block] getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# clock pin in the middle, on an M6 track, where the top's tree ends
-place_pin -pin_name $clock_port -layer M6 -location [middle] -pin_size {0.192 0.064}
+# clock pin in the middle, on an M6 track, where the top's tree ends; one
+# track wide, since M6 takes no width between 0.032 and 0.16 um
+place_pin -pin_name $clock_port -layer M6 -location [middle] -pin_size {0.192 0.032}
 
 # other pins by group
 foreach {side begin end patterns} $pin_groups {
@@ -49,7 +50,17 @@ foreach {side begin end patterns} $pin_groups {
   }
   set_io_pin_constraint -pin_names $names -region $side:$begin-$end
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Pins on the north and south edges, on M5, keep clear of the M5 strap pairs
+# that the power grid puts there later.
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set excluded {}
+for {set x [m5_offset]} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  foreach edge {top bottom} {
+    lappend excluded -exclude $edge:[expr {max(0.0, $x - 0.1)}]-[expr {min($die_width, $x + $strap_pair + 0.1)}]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # scan flops
 source $flow_dir/scan_swap.tcl

@@ -13,9 +13,8 @@ set_voltage_domain -name CORE -power $supply_net -ground $ground_net
 # pair's first edge.
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height / 2}]
-set m5_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
 set m6_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
-set m5_offset [expr {fmod($centre_x - $m5_pair / 2 + $m5_strap_pitch / 2, $m5_strap_pitch)}]
+set m5_offset [m5_offset]
 set m6_offset [expr {fmod($centre_y - $m6_pair / 2 + $m6_period / 2, $m6_period)}]
 
 # core grid, pins on the M6 straps
@@ -37,7 +36,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
-# M6 tracks kept for the top, open only around the clock pin
+# M6 tracks kept for the top, open only on the clock pin's own track for a
+# micron either side of the pin, where the top's tree ends. The obstruction
+# counts as wide metal, so it stays a track and a half from the pin.
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set clock_window 1.0
 lassign [middle] middle_x middle_y
@@ -45,8 +46,12 @@ for {set y [expr {fmod($centre_y, $m6_period)}]} {$y < $die_height} {set y [expr
   set bottom [expr {max(0.0, $y - $m6_reserved_width / 2)}]
   set top [expr {min($die_height, $y + $m6_reserved_width / 2)}]
   if {abs($y - $centre_y) < 0.001} {
-    odb::dbObstruction_create [block] $m6 0 [dbu $bottom] [dbu [expr {$middle_x - $clock_window}]] [dbu $top]
-    odb::dbObstruction_create [block] $m6 [dbu [expr {$middle_x + $clock_window}]] [dbu $bottom] [dbu $die_width] [dbu $top]
+    set left [expr {$middle_x - $clock_window}]
+    set right [expr {$middle_x + $clock_window}]
+    odb::dbObstruction_create [block] $m6 0 [dbu $bottom] [dbu $left] [dbu $top]
+    odb::dbObstruction_create [block] $m6 [dbu $right] [dbu $bottom] [dbu $die_width] [dbu $top]
+    odb::dbObstruction_create [block] $m6 [dbu $left] [dbu $bottom] [dbu $right] [dbu [expr {$middle_y - 1.5 * $m6_track_pitch}]]
+    odb::dbObstruction_create [block] $m6 [dbu $left] [dbu [expr {$middle_y + 1.5 * $m6_track_pitch}]] [dbu $right] [dbu $top]
   } else {
     odb::dbObstruction_create [block] $m6 0 [dbu $bottom] [dbu $die_width] [dbu $top]
   }

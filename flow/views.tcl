@@ -8,10 +8,21 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}
 set suffix [expr {$corner eq "ss" ? "" : "_$corner"}]
 
 load_stage $stage $corner
+
+# A routed partition is timed on its extracted wires and built tree, so that
+# the port budgets count from its registers' mean clock arrival.
+if {$stage in {route finish}} {
+  extract_parasitics -ext_model_file $extraction_rules
+  set ::clock_tree_built 1
+} else {
+  set_wire_estimates
+  estimate_parasitics -placement
+}
 set ::env(SDC_IDEAL_DRIVERS) 1
 read_constraints func
-set_wire_estimates
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name $level$suffix -cell_name $level $build/$level$suffix.lib
 
 # The stripes kept for the top are blockages for this partition's own router
@@ -23,5 +34,5 @@ if {$corner eq "ss"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $build/$level.lef
+  write_abstract_lef -bloat_factor 0 $build/$level.lef
 }
