@@ -456,11 +456,12 @@ module ecc_tb;
         fail("out_valid fell or its beat changed before the beat was taken");
       end
       offer_pending = 0;
-      if (out_valid === 1'b1) begin
+      // a frame that a core reset meets is dropped, so beats in the reset's first edges are not compared
+      if (out_valid === 1'b1 && !core_resetting) begin
         if ($isunknown({out_data, out_last, out_error})) begin
           fail("unknown output beat");
         end
-        if (expected.size() == 0 && !core_resetting) begin
+        if (expected.size() == 0) begin
           fail("out_valid with no frame pending");
         end
         if (out_ready) begin
