@@ -189,12 +189,13 @@ check-floorplan-level:
 	$(call floorplan_check,$(LEVEL_TO_CHECK),$(SCRIPT))
 
 # what CI runs: each part counts, and any failure fails the whole
+# The test stops at placement, so the partitions' views come from their placed layouts.
 TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check
 test:
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
 	  echo "== $$part"; \
-	  if $(MAKE) -k --no-print-directory $$part; then passed=$$((passed + 1)); echo "PASS $$part"; \
+	  if $(MAKE) -k --no-print-directory VIEW_STAGE=place $$part; then passed=$$((passed + 1)); echo "PASS $$part"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$part"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
