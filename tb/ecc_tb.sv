@@ -28,6 +28,9 @@ module ecc_tb;
   // stages and the registered reset put the top's core logic into reset at the fourth edge
   localparam int ENTRY_EDGES = 4;
 
+  // in test_mode rst_n bypasses the synchronizer
+  localparam int TEST_MODE_ENTRY_EDGES = 2;
+
   // out_last and out_error come from the frame unit through the output slice
   localparam int OUTPUT_ENTRY_EDGES = 6;
 
@@ -47,8 +50,8 @@ module ecc_tb;
   localparam real HCLK_HALF_NS = 1.0;
   localparam real HCLK_PHASE_NS = 0.37;
 
-  // time for the configuration and status loop to settle, far above two loops
-  localparam int SETTLE_HCLK = 100;
+  // three times the two loops by which a snapshot may lag
+  localparam int SETTLE_HCLK = 30;
 
   logic clk;
   logic rst_n;
@@ -189,7 +192,6 @@ module ecc_tb;
   int limit_now;
   int limit_other;
   int ctrl_shadow;
-  bit [1:0] irq_enable_shadow;
   bit [1:0] irq_events;
 
   // reset tracking
@@ -200,9 +202,9 @@ module ecc_tb;
   realtime core_released_at;
   realtime fabric_released_at;
   bit core_resetting;
+  int entry_edges;
   int core_low_edges;
   int core_high_edges;
-  bit fabric_resetting;
   int fabric_low_edges;
 
   function automatic void fail(string text);
@@ -498,16 +500,17 @@ module ecc_tb;
       core_low_edges = 0;
     end
     begin
-      if (rst_n === 1'b0 && core_low_edges > ENTRY_EDGES && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+      if (rst_n === 1'b0 && core_low_edges > entry_edges && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail($sformatf("in_ready %b out_valid %b at clk edge %0d of a core reset", in_ready, out_valid, core_low_edges));
       end
       if (rst_n === 1'b1 && core_high_edges <= EXIT_EDGES && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail($sformatf("in_ready %b out_valid %b at clk edge %0d after a core reset", in_ready, out_valid, core_high_edges));
       end
-      if (!(rst_n === 1'b0 && core_low_edges <= ENTRY_EDGES) && $isunknown({in_ready, out_valid})) begin
+      if (!(rst_n === 1'b0 && core_low_edges <= entry_edges) && $isunknown({in_ready, out_valid})) begin
         fail($sformatf("in_ready %b out_valid %b unknown", in_ready, out_valid));
       end
-      if (!(rst_n === 1'b0 && core_low_edges <= OUTPUT_ENTRY_EDGES) && $isunknown({out_last, out_error})) begin
+      if (!(rst_n === 1'b0 && core_low_edges <= entry_edges + OUTPUT_ENTRY_EDGES - ENTRY_EDGES)
+          && $isunknown({out_last, out_error})) begin
         fail($sformatf("out_last %b out_error %b unknown", out_last, out_error));
       end
       if (ready_awaited && rst_n === 1'b1) begin
@@ -554,7 +557,6 @@ module ecc_tb;
 
   // frames that end their input this late after hresetn rises start decoding with the default limit
   function automatic void fabric_released();
-    fabric_resetting = 0;
     fabric_released_at = $realtime;
     settle_pending = 1;
     settle_time = $realtime + FABRIC_CONFIGURED_NS;
@@ -1268,7 +1270,19 @@ module ecc_tb;
         wait_cycles(source.below(400));
       end
     end
+    // resets in test_mode, where the core's logic enters reset two edges sooner
+    test_mode = 1'b1;
+    entry_edges = TEST_MODE_ENTRY_EDGES;
+    for (int k = 0; k < 3; k++) begin
+      keep_traffic(2);
+      wait_cycles(300 + 500 * k);
+      #(0.21 + 0.3 * k);
+      core_reset_pulse();
+      wait_limit(ctrl_shadow, core_released_at);
+    end
     drain();
+    test_mode = 1'b0;
+    entry_edges = ENTRY_EDGES;
     check_counters();
     ahb_expect(CTRL, ctrl_shadow);
   endtask
@@ -1277,9 +1291,7 @@ module ecc_tb;
   task automatic fabric_reset_pulse(int first_enable);
     next_hclk();
     hresetn = 1'b0;
-    fabric_resetting = 1;
     ctrl_shadow = 8;
-    irq_enable_shadow = 0;
     expect_limit_change(8);
     irq_events = 0;
     repeat (FABRIC_RESET_CYCLES - 1) begin
@@ -1300,7 +1312,6 @@ module ecc_tb;
     // transfers while hresetn is low are ignored
     next_hclk();
     hresetn = 1'b0;
-    fabric_resetting = 1;
     ctrl_shadow = 8;
     irq_events = 0;
     expect_limit_change(8);
@@ -1458,6 +1469,7 @@ module ecc_tb;
     mismatch_reports = 0;
     offer_pending = 0;
     core_resetting = 0;
+    entry_edges = ENTRY_EDGES;
     ready_awaited = 0;
     ready_deadline = 0;
     settle_pending = 0;
@@ -1466,7 +1478,6 @@ module ecc_tb;
     fabric_released_at = 0;
     core_low_edges = 0;
     core_high_edges = 0;
-    fabric_resetting = 0;
     fabric_low_edges = 0;
     count_frames = 0;
     count_uncorrectable = 0;
@@ -1474,7 +1485,6 @@ module ecc_tb;
     count_corrected = 0;
     corrected_known = 1;
     ctrl_shadow = 8;
-    irq_enable_shadow = 0;
     irq_events = 0;
     limit_now = 8;
     limit_other = 8;
@@ -1498,7 +1508,6 @@ module ecc_tb;
 
     // both resets at their minimum length
     core_resetting = 1;
-    fabric_resetting = 1;
     fork
       begin
         #(CORE_RESET_CYCLES * period_ns);
