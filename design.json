@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=review"
+      "+test=review",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1366,6 +1366,43 @@ module ecc_tb;
     check_counters();
   endtask
 
+  // a mix of frames, stalls and pass limits changed while frames are in flight
+  task automatic test_random();
+    gap_percent = 10;
+    gap_longest = 30;
+    ready_percent = 90;
+    ready_hold_longest = 40;
+    for (int f = 0; f < 14; f++) begin
+      int kind;
+      int count;
+      while (send_data.size() > 256) begin
+        @(posedge clk);
+      end
+      kind = source.below(10);
+      case (kind)
+        0: send(clean_frame());
+        1: send(random_frame(1 + source.below(8)));
+        2: send(random_frame(70 + source.below(50)));
+        3: send(many_pass_frame(3, 9));
+        4: send(stuck_frame(2, 8));
+        5: begin
+          count = 1 + source.below(511);
+          send_beats(random_frame(30), count, count - 1);
+        end
+        6: begin
+          count = 513 + source.below(60);
+          send_beats(random_frame(30), count, count - 1);
+        end
+        default: send(random_frame(48));
+      endcase
+      if (source.below(4) == 0) begin
+        set_limit(2 + source.below(14));
+      end
+    end
+    drain();
+    check_counters();
+  endtask
+
   // the review's failing cases
   task automatic test_review();
     frame_model frame;
@@ -1536,6 +1573,7 @@ module ecc_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "review": test_review();
+      "random": test_random();
       default: fail({"no test named ", test_name});
     endcase
 
