@@ -46,21 +46,20 @@ package ecc_model_pkg;
   function automatic void build_generator();
     field_t product [PARITY_BITS + 1];
     int degree;
-    int exponents [4];
-    exponents = '{-1, 1, 3, 5};
+    int exponents [3];
+    exponents = '{1, 3, 5};
     foreach (product[i]) begin
       product[i] = 0;
     end
     product[0] = 1;
-    degree = 0;
+    product[1] = 1;
+    degree = 1;
     foreach (exponents[j]) begin
       int conjugate;
-      int members;
       conjugate = exponents[j];
-      members = (conjugate < 0) ? 1 : 9;
-      for (int m = 0; m < members; m++) begin
+      for (int m = 0; m < 9; m++) begin
         field_t root;
-        root = (conjugate < 0) ? 9'd1 : power(conjugate);
+        root = power(conjugate);
         degree++;
         for (int i = degree; i >= 0; i--) begin
           field_t lower;
