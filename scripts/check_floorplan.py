@@ -18,7 +18,7 @@ if {![info exists macro_places] || ![info exists utilization_target]} {
   puts stderr "flow/$level.tcl gives no partition floorplan (macro_places, utilization_target)"
   exit 1
 }
-foreach name {die_width die_height outline_aspect utilization_target utilization_tolerance
+foreach name {die_width die_height outline_aspect utilization_target utilization_tolerance routed_tolerance
     macro_halo row_min_width macro_masters clock_port scan_chains scan_enable
     synchronizer_first_stage scan_fanout_limit min_layer max_layer m6_period
     m6_track_pitch m6_reserved_tracks m6_reserved_width row_height} {
@@ -290,6 +290,27 @@ def main():
     if not low <= utilization <= high:
         problems.append(f"planned {low:.0f}% to {high:.0f}% before the clock tree and hold repair")
     check("utilization", f"utilization {utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2)", problems)
+
+    # utilization of the routed partition, which the specification's figure
+    # is, where the finished layout exists
+    finished = f"{build}/finish.def"
+    if not args.def_file and os.path.exists(finished):
+        routed = read_def(finished)
+        routed_area = 0.0
+        for comp in routed["components"].values():
+            master = comp["master"]
+            if master in tcl_list(settings["macro_masters"]) or re.match(r"(FILLER|DECAP)", master):
+                continue
+            if master in masters:
+                cell_width, cell_height = masters[master]["size"]
+                routed_area += cell_width * cell_height
+        routed_rows = sum(um(length) * settings["row_height"] for _, _, length in routed["rows"])
+        routed_utilization = 100 * routed_area / routed_rows if routed_rows else 0.0
+        problems = []
+        if abs(routed_utilization - settings["utilization_target"]) > settings["routed_tolerance"]:
+            problems.append(f"planned {settings['utilization_target']:.0f}% within {settings['routed_tolerance']:.0f} points")
+        check("routed_utilization", f"routed utilization {routed_utilization:.1f}% "
+              f"({routed_area:.0f} over {routed_rows:.0f} um2)", problems)
 
     # keep-outs: no row or cell within the halo of a macro, no short row piece
     halo = settings["macro_halo"]
