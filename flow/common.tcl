@@ -108,12 +108,14 @@ set extraction_rules $platform/rcx_patterns.rules
 
 # clock tree
 # Flops and clock buffers are RVT, so that the partitions' trees and the
-# top's H-tree scale alike between corners. Every partition pads its tree to
-# one mean insertion at SS, the figure on which the top's taps are balanced.
+# top's H-tree scale alike between corners.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+# A clock net longer than this gets a repeater: the frame unit's upper
+# nets, left to run 190 um round its memories, came out 40 ps slower when
+# routed than the placement estimate that balanced them.
+set clock_buffer_distance 40
 set clock_pad_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_insertion 305.0
 set memory_clock_pin clk
 
 # hold: delay cells, which the kit's list bars, serve hold repair only; the

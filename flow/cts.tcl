@@ -17,7 +17,8 @@ foreach inst [[block] getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+  -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -116,25 +117,26 @@ set_propagated_clock [all_clocks]
 lassign [middle] pad_x pad_y
 set natural [mean_clock_arrival clk ss]
 set pads 0
-while {[set mean [mean_clock_arrival clk ss]] < $clock_insertion && $pads < 40} {
+set pad_target [expr {[info exists clock_pad_target] ? $clock_pad_target : 0.0}]
+while {[set mean [mean_clock_arrival clk ss]] < $pad_target && $pads < 40} {
   incr pads
   set pad [get_full_name [insert_buffer -net [get_nets -of_objects [get_ports clk]] \
     -buffer_cell [lindex $clock_pad_cells 0] -location [list $pad_x $pad_y] \
     -buffer_name clock_pad_$pads -net_name clock_pad_$pads]]
   estimate_parasitics -placement
-  if {[mean_clock_arrival clk ss] > $clock_insertion} {
+  if {[mean_clock_arrival clk ss] > $pad_target} {
     set best [lindex $clock_pad_cells 0]
-    set gap [expr {abs([mean_clock_arrival clk ss] - $clock_insertion)}]
+    set gap [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
     foreach size [lrange $clock_pad_cells 1 end] {
       replace_cell $pad $size
       estimate_parasitics -placement
-      set here [expr {abs([mean_clock_arrival clk ss] - $clock_insertion)}]
+      set here [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
       if {$here < $gap} {
         set best $size
         set gap $here
       }
     }
-    if {$gap < $clock_insertion - $mean} {
+    if {$gap < $pad_target - $mean} {
       replace_cell $pad $best
     } else {
       remove_buffers [get_cells $pad]
@@ -148,11 +150,11 @@ while {[set mean [mean_clock_arrival clk ss]] < $clock_insertion && $pads < 40} 
 # each stage in turn takes the size that brings the mean nearest the target
 foreach pad [lmap cell [get_cells -quiet clock_pad_*] {get_full_name $cell}] {
   set best [[[[block] findInst $pad] getMaster] getName]
-  set gap [expr {abs([mean_clock_arrival clk ss] - $clock_insertion)}]
+  set gap [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
   foreach size $clock_pad_cells {
     replace_cell $pad $size
     estimate_parasitics -placement
-    set here [expr {abs([mean_clock_arrival clk ss] - $clock_insertion)}]
+    set here [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
     if {$here < $gap} {
       set best $size
       set gap $here

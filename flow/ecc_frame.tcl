@@ -5,6 +5,8 @@ set outline_aspect 2.0
 set utilization_target 54
 # placed, before the clock tree and hold buffers, up to 10 points lower
 set utilization_tolerance 10
+# routed, clock tree and hold buffers included, within this many points
+set routed_tolerance 3
 set macro_masters {fakeram_256x128}
 
 # keep-outs
@@ -40,6 +42,12 @@ set pin_groups [list \
   right $half [expr {$die_height - 2}] {syn2_* flag2_*} \
   right 2 $half {syn3_* flag3_*}]
 set clock_port clk
+
+# power: the frame buffers' M4 supply pins join the core's M5 straps
+set memory_straps {}
+
+# clock: the frame unit's own tree, unpadded, sets the insertion that the
+# lanes' trees are padded to
 
 # scan
 set scan_chains 8

@@ -7,6 +7,8 @@ set outline_aspect 1.0
 set utilization_target 52
 # placed, before the clock tree and hold buffers, up to 10 points lower
 set utilization_tolerance 10
+# routed, clock tree and hold buffers included, within this many points
+set routed_tolerance 3
 set macro_masters {fakeram7_64x256 fakeram7_64x28}
 
 # keep-outs: no rows within this distance of a macro, and no row piece
@@ -47,6 +49,16 @@ set pin_groups [list \
   right 16 $pin_top {syn_* flag_*} \
   right 2 $pin_top {rst_n lane_id* scan_* test_mode}]
 set clock_port clk
+
+# power: each syndrome memory draws about 3 mW in a 14.6 x 6 um outline, and
+# its current reaches the M6 straps over M5 straps of its own, three times
+# as dense and over twice as wide as the core's
+set memory_straps {fakeram7_64x28 0.312 1.8}
+
+# clock: the tree is padded at its root to the frame unit's mean insertion,
+# 325 ps at SS once routed, which the top's taps are balanced on; the
+# placement estimate reads the lane's tree 3 ps slow
+set clock_pad_target 328.0
 
 # scan
 set scan_chains 2

@@ -52,12 +52,12 @@ foreach {side begin end patterns} $pin_groups {
 }
 
 # Pins on the north and south edges, on M5, keep clear of the M5 strap pairs
-# that the power grid puts there later.
+# that the power grid puts there later, with room for a via beside them.
 set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
 set excluded {}
 for {set x [m5_offset]} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
   foreach edge {top bottom} {
-    lappend excluded -exclude $edge:[expr {max(0.0, $x - 0.1)}]-[expr {min($die_width, $x + $strap_pair + 0.1)}]
+    lappend excluded -exclude $edge:[expr {max(0.0, $x - 0.3)}]-[expr {min($die_width, $x + $strap_pair + 0.3)}]
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded

@@ -29,10 +29,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: their M4 supply pins join the M5 straps that cross them
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+# memories: their M4 supply pins join the M5 straps that cross them, and
+# those listed get M5 straps of their own, of the width and pitch given,
+# which carry their current to the M6 straps in parallel
+set plain_memories $macro_masters
+foreach {master width pitch} $memory_straps {
+  set plain_memories [lsearch -all -inline -not -exact $plain_memories $master]
+  define_pdn_grid -name memories_$master -macro -cells $master -voltage_domains CORE
+  add_pdn_stripe -grid memories_$master -layer M5 -width $width -spacing $m5_strap_spacing \
+    -pitch $pitch -offset [expr {$pitch / 2}]
+  add_pdn_connect -grid memories_$master -layers {M4 M5}
+  add_pdn_connect -grid memories_$master -layers {M5 M6}
+}
+if {[llength $plain_memories]} {
+  define_pdn_grid -name memories -macro -cells $plain_memories -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
 
 pdngen
 
