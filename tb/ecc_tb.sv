@@ -575,6 +575,14 @@ module ecc_tb;
     core_reset_released();
   endtask
 
+  // the same, beside the main process, for resets that overlap a fabric reset
+  event core_reset_start;
+
+  always begin
+    @(core_reset_start);
+    core_reset_pulse();
+  end
+
   function automatic void core_reset_released();
     expected.delete();
     out_beat = 0;
@@ -1348,13 +1356,12 @@ module ecc_tb;
       write_limit(limit);
       #(0.61 * k + 0.113);
       // hresetn starts up to 12 ns after rst_n, and ends before or after it
-      fork
-        core_reset_pulse();
-        begin
-          #(0.5 * k);
-          fabric_reset_pulse(1);
-        end
-      join
+      -> core_reset_start;
+      #(0.5 * k);
+      fabric_reset_pulse(1);
+      if (rst_n !== 1'b1) begin
+        @(posedge rst_n);
+      end
       wait_limit(8, (core_released_at > fabric_released_at) ? core_released_at : fabric_released_at);
       if (k % 8 == 7) begin
         out_frames_wait(1, 4000);
@@ -1545,20 +1552,14 @@ module ecc_tb;
 
     // both resets at their minimum length
     core_resetting = 1;
-    fork
-      begin
-        #(CORE_RESET_CYCLES * period_ns);
-        rst_n = 1'b1;
-        core_reset_released();
-      end
-      begin
-        repeat (FABRIC_RESET_CYCLES) begin
-          next_hclk();
-        end
-        hresetn = 1'b1;
-        fabric_released();
-      end
-    join
+    repeat (FABRIC_RESET_CYCLES) begin
+      next_hclk();
+    end
+    hresetn = 1'b1;
+    fabric_released();
+    #(CORE_RESET_CYCLES * period_ns - $realtime);
+    rst_n = 1'b1;
+    core_reset_released();
     $display("test %s seed %0d", test_name, seed);
     wait_limit(8, core_released_at);
 
