@@ -118,7 +118,9 @@ module ecc_top
     .q(reset_synced)
   );
 
-  assign reset_source = test_mode ? rst_n : reset_synced;
+  // written as two terms so that synthesis adds no consensus term, which would
+  // let rst_n reach the reset register outside test mode
+  assign reset_source = (test_mode & rst_n) | (~test_mode & reset_synced);
 
   always_ff @(posedge clk) begin
     reset_n <= reset_source;
