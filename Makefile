@@ -143,7 +143,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 early: $(LEVELS:%=%-early)
 
 # the project's own checks, and the cases that show each of them failing on a bad input
-check: check-size check-floorplan check-cases
+check: check-size check-floorplan check-cases check-xprop check-xprop-netlist-ecc_lane check-xprop-netlist-ecc_frame check-cells check-scan-ecc_lane check-scan-ecc_frame check-bad-inputs
 
 check-cases: build/ecc_lane/place.odb
 	@status=0; \
@@ -216,3 +216,6 @@ clean:
 
 FORCE:
 .DELETE_ON_ERROR:
+
+# the project's own checks of what sign-off does not judge
+include scripts/checks.mk
