@@ -48,7 +48,6 @@ proc repair_hold {estimate} {
   read_constraints flow
   set_propagated_clock [all_clocks]
   set boundary_pins [get_pins [boundary_registers]]
-  set boundary_cells [get_cells -of_objects $boundary_pins]
 
   set before {}
   foreach inst [[block] getInsts] {
@@ -61,25 +60,17 @@ proc repair_hold {estimate} {
   set port_buffers [get_cells -quiet {input* output*}]
   set_dont_touch $port_buffers
 
-  # Inner paths first, with the delay cells, while the registers behind the
-  # input ports wait. A delay cell's late delay at SS is about 2.7 times its
-  # early one at FF, a buffer's about 2.2 times, and the input paths have
-  # the least setup slack to give.
-  set_false_path -hold -to $boundary_cells
-  unset_dont_use $::hold_delay_cells
-  repair_timing -hold
-  set_dont_use $::hold_delay_cells
-  unset_path_exceptions -hold -to $boundary_cells
-
-  # the input registers with the partition's margin, by buffers
+  # the input registers keep the partition's margin as hold uncertainty
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_margin}] $boundary_pins
   puts "hold: [llength $boundary_pins] registers behind the input ports keep $::boundary_hold_margin ps more"
+  unset_dont_use $::hold_delay_cells
   repair_timing -hold
 
   # A delay cell left to drive a long wire breaks the slew limit: such nets
   # are repaired, and hold again after them.
   repair_design
   repair_timing -hold
+  set_dont_use $::hold_delay_cells
   unset_dont_touch $port_buffers
   detailed_placement
   unset_clock_uncertainty -hold $boundary_pins
