@@ -56,9 +56,8 @@ set clock_port clk
 set memory_straps {fakeram7_64x28 0.312 1.8}
 
 # clock: the tree is padded at its root to the frame unit's mean insertion,
-# 325 ps at SS once routed, which the top's taps are balanced on; the
-# placement estimate reads the lane's tree 3 ps slow
-set clock_pad_target 328.0
+# 331 ps at SS once routed, which the top's taps are balanced on
+set clock_pad_target 331.0
 
 # scan
 set scan_chains 2
