@@ -4,6 +4,7 @@
 # or from a planning abstract in the scratch folder until they exist.
 set macro_masters {}
 set partition_masters {ecc_lane ecc_frame}
+set partition_memories {fakeram7_64x28 fakeram7_64x256 fakeram_256x128}
 
 proc partition_file {master ext} {
   foreach folder [list [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}] \
@@ -51,6 +52,12 @@ proc macro_libs {} {
 
 # routing: the top reaches M7, and M6 only in the stripes that partitions leave free
 set max_layer M7
+# M1 to M5 stay open this far inside a partition's edge, where its pins lie
+set partition_pin_reach 0.5
+# Over the partitions M6 and M7 carry long runs with vias only at their ends,
+# so global routing keeps a tenth of their tracks, not the quarter of below.
+set long_layers M6-M7
+set long_layer_adjustment 0.1
 
 # floorplan
 # Lanes stand two to a side of a north-south spine: the frame unit, with a
@@ -66,12 +73,15 @@ set channel_height [expr {floor($channel_limit / $row_height) * $row_height}]
 set macro_halo 1.0
 set row_min_width 4.0
 
-# The output slice's strip holds 150 flops (SDFHx1) with a BUFx4 each at a
-# quarter of its rows, beside the halo. The top logic's planned 3,200 cells of
-# about 0.12 um2 stand at half density across the spine; the channels and the
-# strips north of the lanes take what the trees and repairs add.
+# The output slice's strip has room for 200 flops (SDFHx1) with a BUFx4 each
+# at a quarter of its rows, beside the halo: its 131 registers, and the wires
+# of the skid registers that spill into the west channel, which overflowed
+# global routing at the channel's mouth in a strip for 150. The top logic's
+# planned 3,200 cells of about 0.12 um2 stand at half density across the
+# spine; the channels and the strips north of the lanes take what the trees
+# and repairs add.
 set spine_width [expr {max($frame_width, 95.0)}]
-set out_slice_rows [expr {int(ceil(150 * (0.3645 + 0.102) / 0.25 / $spine_width / $row_height))}]
+set out_slice_rows [expr {int(ceil(200 * (0.3645 + 0.102) / 0.25 / $spine_width / $row_height))}]
 set out_slice_height [expr {$out_slice_rows * $row_height + ceil($macro_halo / $row_height) * $row_height}]
 set top_logic_height [expr {ceil(3200 * 0.12 / 0.5 / $spine_width / $row_height) * $row_height}]
 
@@ -150,11 +160,24 @@ set htree_size_groups {
 }
 
 # The top's core registers are delayed to the partitions' registers, a
-# partition tree behind the taps. Until the partitions' views have their trees,
-# those are taken at the planned 300 ps at SS, and 200 ps at FF.
-set planned_insertion {ss 300.0 ff 200.0}
+# partition tree behind the taps: the common insertion that the partitions
+# pad to, midway between early and late, as flat timing measured it on their
+# routed netlists and wires with the H driving their clock pins. Their
+# timing views give 10 to 60 ps less and are not used for it.
+set partition_insertion {
+  ecc_lane {ss 329.0 ff 171.0}
+  ecc_frame {ss 323.0 ff 183.0}
+}
 set tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
-# hold repair may use the delay cells, which the kit's list bars
+# A clock gate drives up to this many registers itself, spread over at most
+# this span (width and height) in um. It is copied for more.
+set gate_fanout 24
+set gate_leaf_span 30.0
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+
+# Hold repair may use the delay cells, which the kit's list bars. Its margin
+# covers what flat extraction takes from hold inside the partitions.
+set hold_margin 5.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

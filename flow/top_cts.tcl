@@ -1,118 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/top_clock.tcl
 
 load_stage place {ss ff}
 read_constraints flow
 set_wire_estimates
+# The H-tree's long runs lie on M6 and M7, which are faster than M5.
+set_wire_rc -clock -layer M6
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # H-tree to the partitions, with a tap for the top's own core registers
 source $flow_dir/htree.tcl
-
-# Under each root, the plain registers and the clock gates hang from a
-# buffer each, so that the plain registers and every gated group can be
-# delayed apart later: the tree builder balances no gated branch that it is
-# given by name.
-set roots [list clk htree_top_tap hclk [[[[block] findBTerm hclk] getNet] getName]]
-set tree_nets {}
-set tap_buffers {}
-foreach {clock root} $roots {
-  set kinds {flops {} gates {}}
-  foreach iterm [[[block] findNet $root] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set kind [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? "gates" : "flops"}]
-      dict lappend kinds $kind [pin_name $iterm]
-    }
-  }
-  set driver [[block] findBTerm $clock]
-  foreach iterm [[[block] findNet $root] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [centre [$driver getBBox]] x y
-  dict for {kind pins} $kinds {
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set buffer [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tap_buffer \
-      -location [list $x $y] -buffer_name ${clock}_$kind -net_name ${clock}_$kind]]
-    dict set tap_buffers $clock $kind $buffer
-    lappend tree_nets [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-  }
-}
-foreach inst [[block] getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    lappend tree_nets [[$gated getNet] getName]
-  }
-}
-clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# latest rising arrival of a clock at a pin, in ps
-proc late_arrival {pin scene {clock clk}} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
-  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-    error "no $clock arrival at $pin"
-  }
-  return $late
-}
-
-proc mean_arrival {pins scene {clock clk}} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [late_arrival $pin $scene $clock]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set taps {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $partition_masters} {
-    lappend taps [$inst getName]/$partition_clock
-  }
-}
-
-proc tap_spread {scene} {
-  set arrivals [lmap pin $::taps {late_arrival $pin $scene}]
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-}
-
-# The taps are evened out by the sizes of the H's buffers, a group of them at
-# a time: each group takes the size that leaves the least spread at the worse
-# corner, over two rounds.
-proc tap_cost {} {
-  estimate_parasitics -placement
-  return [expr {max([tap_spread ss], [tap_spread ff])}]
-}
-set cost [tap_cost]
-for {set round 0} {$round < 2} {incr round} {
-  foreach {group sizes} $htree_size_groups {
-    set keep [[[[block] findInst [lindex $group 0]] getMaster] getName]
-    foreach size $sizes {
-      foreach cell $group {
-        replace_cell $cell $size
-      }
-      set trial [tap_cost]
-      if {$trial < $cost} {
-        set cost $trial
-        set keep $size
-      }
-    }
-    foreach cell $group {
-      replace_cell $cell $keep
-    }
-  }
-}
-set cost [tap_cost]
-puts [format "htree: taps spread %.1f ps at ss and %.1f ps at ff" [tap_spread ss] [tap_spread ff]]
-foreach inst [[block] getInsts] {
-  if {[string match htree_* [$inst getName]]} {
-    puts "htree: [$inst getName] [[$inst getMaster] getName]"
-  }
-}
-
 # registers in the tree below a net, through buffers but not through gates
 proc tree_sinks {net} {
   set sinks {}
@@ -129,6 +26,288 @@ proc tree_sinks {net} {
   }
   return $sinks
 }
+
+proc safe_name {name} {
+  return [string map {. _ / _ \\ {} \[ _ \] _} $name]
+}
+
+# Sinks in groups of at most the limit and the span, split across the wider
+# spread.
+proc clusters {pins limit} {
+  set placed {}
+  foreach pin $pins {
+    lassign [split $pin /] name
+    lassign [[[block] findInst $name] getLocation] x y
+    lappend placed [list $x $y $pin]
+  }
+  set xs [lmap item $placed {lindex $item 0}]
+  set ys [lmap item $placed {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {int(ceil(double([llength $pins]) / $limit))}]
+  set wide [expr {[microns [expr {$width + $height}]] > $::gate_leaf_span}]
+  if {$count < 2 && !$wide} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $placed]
+  set sorted [lmap item $ordered {lindex $item 2}]
+  set cut [expr {[llength $pins] * ($count / 2) / max($count, 1)}]
+  if {$wide} {
+    set widest 0
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+      set gap [expr {[lindex $ordered $i $axis] - [lindex $ordered [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [clusters [lrange $sorted $cut end] $limit]]
+}
+
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [split $pin /] name
+    lassign [centre [[[block] findInst $name] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc nearest_source {x y} {
+  set best ""
+  foreach {net driver name} $::clock_sources {
+    lassign [centre [[[block] findInst $driver] getBBox]] source_x source_y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set clock_sources {
+  htree_top_tap htree_top top_north
+  htree_west_arm htree_west_2 top_west
+  htree_east_arm htree_east_2 top_east
+}
+proc gate_clock {gate} {
+  return [expr {[string match u_regs* $gate] ? "hclk" : "clk"}]
+}
+
+# A clock gate's clock pin should see the clock when its registers do, since
+# the registers that drive its enable sit at the common latency and a tree
+# between the gate and its registers would clock the gate that much earlier.
+# Each gate therefore drives its registers directly. Where they are more, or
+# spread wider, than one gate can drive, the gate is copied for each group of
+# them, and the copies hang from a buffer of their own, whose tree the tree
+# builder makes. The delay that balances each gate's registers then goes
+# ahead of that gate.
+set tree_nets {}
+set gate_entries {}
+set gate_leaves {}
+foreach inst [[block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set gate [$inst getName]
+  set sinks [tree_sinks [[$gated getNet] getName]]
+  set leaves [clusters $sinks $gate_fanout]
+  lassign [centroid [lindex $leaves 0]] x y
+  place_inst -name $gate -location [list $x $y] -status PLACED
+  set group [[[block] findInst [lindex [split [lindex $sinks 0] /] 0]] getGroup]
+  if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+  dict set gate_leaves $gate [lindex $leaves 0]
+  set clock_pins [list $gate/CLK]
+  set i 1
+  foreach leaf [lrange $leaves 1 end] {
+    incr i
+    set copy [safe_name $gate]_copy_$i
+    make_instance $copy [[$inst getMaster] getName]
+    lassign [centroid $leaf] x y
+    place_inst -name $copy -location [list $x $y] -status PLACED
+    set group [[[block] findInst [lindex [split [lindex $leaf 0] /] 0]] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst [[block] findInst $copy]
+    }
+    foreach pin {CLK ENA SE} {
+      connect_pin [get_full_name [get_nets -of_objects [get_pins $gate/$pin]]] $copy/$pin
+    }
+    make_net ${copy}_gclk
+    connect_pin ${copy}_gclk $copy/GCLK
+    foreach sink $leaf {
+      disconnect_pin [get_full_name [get_nets -of_objects [get_pins $sink]]] $sink
+      connect_pin ${copy}_gclk $sink
+    }
+    dict set gate_leaves $copy $leaf
+    lappend clock_pins $copy/CLK
+  }
+  if {[llength $clock_pins] == 1 || [gate_clock $gate] ne "clk"} {
+    set by_source [dict create any $clock_pins]
+  } else {
+    set by_source {}
+    foreach pin $clock_pins {
+      lassign [centre [[[block] findInst [lindex [split $pin /] 0]] getBBox]] x y
+      dict lappend by_source [nearest_source $x $y] $pin
+    }
+  }
+  dict for {source pins} $by_source {
+    set copies [lmap pin $pins {lindex [split $pin /] 0}]
+    if {[llength $pins] == 1} {
+      dict set gate_entries [lindex $copies 0] [list $gate $copies]
+      continue
+    }
+    set name [safe_name $gate]_copies_[string map {htree_ "" _tap "" _arm ""} $source]
+    set branch [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tap_buffer \
+      -location [centroid $pins] -buffer_name $name -net_name $name]]
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    dict set gate_entries $branch [list $gate $copies]
+  }
+  puts "clock: gate $gate drives [llength $sinks] registers in [llength $leaves] copies"
+}
+
+# The top's core registers stand in the north strip, in the channels beside
+# the frame unit and in the output slice's strip in the south. Each hangs
+# from the nearest of three points of the H: the top's tap in the north
+# strip, and the arm of each side in the channel beside the frame unit. A
+# point feeds a buffer of its own, ahead of which goes the delay that all its
+# groups need, and that buffer feeds a branch for each group: one for its
+# plain registers, whose tree the tree builder makes, and one for each clock
+# gate. The fabric clock's tree starts at its port, with a buffer for its
+# plain registers and one for its gates.
+set branches {}
+foreach iterm [[[block] findNet htree_top_tap] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [centre [$inst getBBox]] x y
+  set source [nearest_source $x $y]
+  set kind [expr {[dict exists $gate_entries [$inst getName]] ? [$inst getName] : "flops"}]
+  if {![dict exists $branches $source $kind]} {
+    dict set branches $source $kind {}
+  }
+  dict set branches $source $kind [concat [dict get $branches $source $kind] [list [pin_name $iterm]]]
+}
+
+set groups {clk {} hclk {}}
+set source_buffers {}
+dict for {source kinds} $branches {
+  set pins {}
+  dict for {kind loads} $kinds {
+    lappend pins {*}$loads
+  }
+  foreach pin $pins {
+    disconnect_pin htree_top_tap $pin
+    connect_pin $source $pin
+  }
+  foreach {net driver name} $clock_sources {
+    if {$net eq $source} {
+      break
+    }
+  }
+  lassign [centre [[[block] findInst $driver] getBBox]] x y
+  set buffer [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tap_buffer \
+    -location [list $x $y] -buffer_name $name -net_name $name]]
+  dict set source_buffers $source $buffer
+  dict for {kind loads} $kinds {
+    if {$kind eq "flops"} {
+      set branch [get_full_name [insert_buffer -load_pins $loads -buffer_cell $tap_buffer \
+        -location [list $x $y] -buffer_name ${name}_flops -net_name ${name}_flops]]
+      lappend tree_nets [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+      dict lappend groups clk ${name}_flops [list $branch/A] $loads $source
+    } else {
+      foreach gate [lindex [dict get $gate_entries $kind] 1] {
+        dict lappend groups clk $gate [list $gate/CLK] [dict get $gate_leaves $gate] $source
+      }
+    }
+  }
+}
+
+set hclk_net [[[[block] findBTerm hclk] getNet] getName]
+set kinds {flops {} gates {}}
+foreach iterm [[[block] findNet $hclk_net] getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend kinds [expr {[dict exists $gate_entries [[$iterm getInst] getName]] ? "gates" : "flops"}] [pin_name $iterm]
+  }
+}
+lassign [centre [[[block] findBTerm hclk] getBBox]] x y
+dict for {kind pins} $kinds {
+  set buffer [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tap_buffer \
+    -location [list $x [expr {$y - 2.0}]] -buffer_name hclk_$kind -net_name hclk_$kind]]
+  lappend tree_nets [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  if {$kind eq "flops"} {
+    dict lappend groups hclk hclk_flops [list $buffer/A] $pins $hclk_net
+  } else {
+    foreach pin $pins {
+      foreach gate [lindex [dict get $gate_entries [lindex [split $pin /] 0]] 1] {
+        dict lappend groups hclk $gate [list $gate/CLK] [dict get $gate_leaves $gate] $hclk_net
+      }
+    }
+  }
+}
+
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+dict for {gate sinks} $gate_leaves {
+  set clock [gate_clock $gate]
+  set keep [[[[block] findInst $gate] getMaster] getName]
+  set best ""
+  foreach size $gate_sizes {
+    replace_cell $gate $size
+    estimate_parasitics -placement
+    set lag [expr {[mean_arrival $sinks ss $clock] - [arrival_at $gate/CLK ss $clock]}]
+    if {$best eq "" || $lag < $best} {
+      set best $lag
+      set keep $size
+    }
+  }
+  replace_cell $gate $keep
+  puts [format "clock %s: gate %s %s, %d registers %.1f ps behind its clock pin at ss" \
+    $clock $gate $keep [llength $sinks] $best]
+}
+
+# The H's runs are long, and their placement estimate is far from their
+# routes: the lanes' taps came 46 ps earlier on global routes than
+# estimated. The taps and the top's groups are therefore balanced on a
+# global route of the whole design, with the partitions' keep-outs in place.
+# The H's buffers take legal places after, since the chosen sizes may
+# overlap their neighbours.
+detailed_placement
+partition_keepouts
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+set_global_routing_layer_adjustment $long_layers $long_layer_adjustment
+global_route -allow_congestion
+global_route -start_incremental
+set clock_estimate -global_routing
+estimate_parasitics $clock_estimate
+balance_taps $clock_estimate
+report_taps "htree: taps"
+foreach inst [[block] getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    puts "htree: [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+set htree_cells [lmap cell [get_cells htree_*] {[block] findInst [get_full_name $cell]}]
+foreach inst $htree_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $htree_cells {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics $clock_estimate
 
 # how far the registers behind some pins are from a target at each corner,
 # early being negative, and the worse miss of the two
@@ -156,7 +335,7 @@ proc delay_branch {name pins sinks targets clock} {
     set keep ""
     foreach size $::htree_delay_cells {
       replace_cell $cell $size
-      estimate_parasitics -placement
+      estimate_parasitics $::clock_estimate
       set miss [worst_gap [branch_gaps $sinks $targets $clock]]
       if {$miss < $best} {
         set best $miss
@@ -172,75 +351,63 @@ proc delay_branch {name pins sinks targets clock} {
       delete_instance $cell
       delete_net $net
       incr count -1
-      estimate_parasitics -placement
+      estimate_parasitics $::clock_estimate
       break
     }
     replace_cell $cell $keep
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     set pins [list $cell/A]
   }
   return $count
 }
 
-# A partition's own tree, from its clock pin to its registers, as its view
-# gives it at a corner; the planned figure before the view has a tree.
-proc partition_insertion {scene} {
-  set worst 0.0
-  foreach master $::partition_masters {
-    set view [partition_file $master lib]
-    if {$scene ne "ss" && [file exists [file rootname $view]_$scene.lib]} {
-      set view [file rootname $view]_$scene.lib
-    }
-    set text [read [set channel [open $view]]]
-    close $channel
-    set at [string first "pin(\"$::partition_clock\")" $text]
-    set at [string first "max_clock_tree_path" $text $at]
-    if {$at >= 0 && [regexp -start $at {values\("([^"]*)"} $text -> values]} {
-      set worst [expr {max($worst, [tcl::mathfunc::max {*}[split $values ,]])}]
-    }
-  }
-  return [expr {$worst > 0 ? $worst : [dict get $::planned_insertion $scene]}]
-}
+# Each group is delayed to one target at each corner: for the core clock
+# the partitions' registers, and for the fabric clock its latest group. The
+# delay that all groups of an H point need goes first, ahead of the point's
+# own buffer, and each group then takes what it lacks of the rest.
+foreach clock {clk hclk} {
+  set list [dict get $groups $clock]
 
-# Each root's plain registers and gated groups are delayed to one target at
-# each corner: for the core clock the partitions' registers, a partition tree
-# behind the taps, and for the fabric clock its latest group.
-foreach {clock root} $roots {
-  set groups {}
-  if {[dict exists $tap_buffers $clock flops]} {
-    set buffer [dict get $tap_buffers $clock flops]
-    lappend groups $root [list $buffer/A] [tree_sinks [[[[[block] findInst $buffer] findITerm Y] getNet] getName]]
-  }
-  foreach inst [[block] getInsts] {
-    set gated [$inst findITerm GCLK]
-    set clock_pin [$inst findITerm CLK]
-    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
-      continue
-    }
-    set sinks [tree_sinks [[$gated getNet] getName]]
-    if {[llength $sinks] > 0 && $clock in [get_name [get_property [get_pins [pin_name $clock_pin]] clocks]]} {
-      lappend groups [$inst getName] [list [pin_name $clock_pin]] $sinks
-    }
-  }
   set targets {}
   foreach scene {ss ff} {
     if {$clock eq "clk"} {
-      dict set targets $scene [expr {[mean_arrival $taps $scene] + [partition_insertion $scene]}]
+      dict set targets $scene [partition_registers $scene]
     } else {
-      dict set targets $scene [tcl::mathfunc::max {*}[lmap {group pins sinks} $groups {mean_arrival $sinks $scene $clock}]]
+      dict set targets $scene [tcl::mathfunc::max {*}[lmap {group pins sinks source} $list {mean_arrival $sinks $scene $clock}]]
     }
   }
-  foreach {group pins sinks} $groups {
+
+  dict for {source buffer} [expr {$clock eq "clk" ? $source_buffers : {}}] {
+    set latest {}
+    set latest_gap ""
+    foreach {group pins sinks group_source} $list {
+      set gap [lindex [branch_gaps $sinks $targets $clock] 0]
+      if {$group_source eq $source && ($latest_gap eq "" || $gap > $latest_gap)} {
+        set latest_gap $gap
+        set latest $sinks
+      }
+    }
+    set count [delay_branch $buffer [list $buffer/A] $latest $targets $clock]
+    puts [format "clock %s: %d cells ahead of %s, its latest group off by %.1f and %.1f ps at ss and ff" \
+      $clock $count $buffer {*}[branch_gaps $latest $targets $clock]]
+  }
+
+  foreach {group pins sinks source} $list {
     set before [branch_gaps $sinks $targets $clock]
-    set count [delay_branch [string map {. _ / _ \[ _ \] _} $group] $pins $sinks $targets $clock]
+    set count [delay_branch [safe_name $group] $pins $sinks $targets $clock]
     set after [branch_gaps $sinks $targets $clock]
-    puts [format "clock %s: %-40s %4d registers %3d delay cells, off by %.1f and %.1f ps at ss and ff, from %.1f and %.1f" \
-      $clock $group [llength $sinks] $count {*}$after {*}$before]
+    set gate_lag ""
+    if {[dict exists $gate_leaves $group]} {
+      set gate_lag [format ", its clock pin %.1f ps ahead" \
+        [expr {[mean_arrival $sinks ss $clock] - [arrival_at $group/CLK ss $clock]}]]
+    }
+    puts [format "clock %s: %-40s %4d registers %3d cells, off by %.1f and %.1f ps at ss and ff, from %.1f and %.1f%s" \
+      $clock $group [llength $sinks] $count {*}$after {*}$before $gate_lag]
   }
   puts "clock $clock: targets $targets"
 }
 
-# the H stays as built through repair
+# the H and the top's clock cells stay as built through repair
 set_dont_touch [get_cells htree_*]
 set_dont_touch [get_nets htree_*]
 
@@ -249,32 +416,22 @@ set ::clock_tree_built 1
 read_constraints flow
 set_propagated_clock [all_clocks]
 
-# legal places for what the trees added, then timing with propagated clocks
+# legal places for what the trees added, then repair on the global routes
+# and the routes of what it changed
 detailed_placement
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 
 # Port paths take the clock's early and late variation over the whole
-# insertion, so every input needs hold padding; delay cells do that with far
-# fewer cells than buffers.
-unset_dont_use $hold_delay_cells
-repair_timing -hold
-set_dont_use $hold_delay_cells
+# insertion, so every input needs hold padding.
+repair_top_hold -global_routing
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
-# report in the functional mode
 read_constraints func
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set report $build/cts_timing.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_clock_latency >> $report
-report_clock_skew >> $report
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 >> $report
-report_checks -path_delay min -fields {fanout capacitance slew} -digits 1 >> $report
-puts [exec cat $report]
+estimate_parasitics -global_routing
+top_timing_report $build/cts_timing.rpt
 
 save_stage cts
