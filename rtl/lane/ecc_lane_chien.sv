@@ -27,14 +27,20 @@ module ecc_lane_chien
   localparam int BLOCK_BITS = $clog2(BLOCKS);
   localparam int OFFSET_BITS = $clog2(CHIEN_WIDTH);
 
-  function automatic gf_t alpha_power(input int exponent);
-    gf_t result;
-    result = 9'd1;
-    for (int i = 0; i < exponent; i++) begin
-      result = gf_mul(result, 9'd2);
+  // alpha^k and alpha^2k for every offset k, and for a whole block at CHIEN_WIDTH
+  typedef gf_t power_table_t [CHIEN_WIDTH+1];
+
+  function automatic power_table_t build_powers(input gf_t base);
+    power_table_t table_out;
+    table_out[0] = 9'd1;
+    for (int k = 1; k <= CHIEN_WIDTH; k++) begin
+      table_out[k] = gf_mul(table_out[k-1], base);
     end
-    return result;
+    return table_out;
   endfunction
+
+  localparam power_table_t POWERS = build_powers(9'd2);
+  localparam power_table_t SQUARES = build_powers(9'd4);
 
   // index of the single set bit of a one-hot vector
   function automatic logic [OFFSET_BITS-1:0] encode(input logic [CHIEN_WIDTH-1:0] onehot);
@@ -51,8 +57,9 @@ module ecc_lane_chien
 
   function automatic cube_table_t build_cubes();
     cube_table_t table_out;
-    for (int i = 0; i < FRAME_SIZE; i++) begin
-      table_out[i] = alpha_power(3 * i);
+    table_out[0] = 9'd1;
+    for (int i = 1; i < FRAME_SIZE; i++) begin
+      table_out[i] = gf_mul(table_out[i-1], 9'd8);
     end
     return table_out;
   endfunction
@@ -125,7 +132,7 @@ module ecc_lane_chien
   // evaluation of z^3 + sigma1 z^2 + sigma2 z + sigma3
   always_comb begin
     for (int k = 0; k < CHIEN_WIDTH; k++) begin
-      roots[k] = (CUBES[{block, OFFSET_BITS'(k)}] ^ gf_mul(term2, alpha_power(2 * k)) ^ gf_mul(term1, alpha_power(k))
+      roots[k] = (CUBES[{block, OFFSET_BITS'(k)}] ^ gf_mul(term2, SQUARES[k]) ^ gf_mul(term1, POWERS[k])
                   ^ constant) == '0;
     end
   end
@@ -177,8 +184,8 @@ module ecc_lane_chien
       addr <= in_addr;
     end else begin
       block <= block + BLOCK_BITS'(1);
-      term1 <= gf_mul(term1, alpha_power(CHIEN_WIDTH));
-      term2 <= gf_mul(term2, alpha_power(2 * CHIEN_WIDTH));
+      term1 <= gf_mul(term1, POWERS[CHIEN_WIDTH]);
+      term2 <= gf_mul(term2, SQUARES[CHIEN_WIDTH]);
     end
   end
 
