@@ -9,6 +9,6 @@ record              stage   WNS (ps)  TNS (ps)  hold      overflow  DRC  cell ar
 ecc_lane_place_1    place   +125.9    0                                  2,024
 ecc_frame_place_1   place   +67.2     0                                  6,726
 ecc_lane_place_2    place   +101.9    0                   13                 1,996
-ecc_lane_route_1    route   +28.0     0         +10.2     9         0    2,083
+ecc_lane_route_1    route   +21.8     0         +11.1     17        0    2,055
 ecc_frame_route_1   route   +11.8     0         +6.6      117       0    7,312
 ==================  ======  ========  ========  ========  ========  ===  ==============
