@@ -47,7 +47,7 @@ include tools/tools.mk
 
 .PHONY: all synth test check early signoff equiv-lane equiv-lane-synth clean FORCE
 .PHONY: $(LEVELS:%=%-synth) $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) checks,$(level)-$(stage)))
-.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level check-cases
+.PHONY: $(LEVELS:%=%-early) $(PARTITIONS:%=%-views) test-bench check-size check-floorplan check-floorplan-level check-cases flat-timing
 
 all: synth
 
@@ -181,7 +181,8 @@ check-floorplan: build/ecc_lane/place.odb
 	status=0; \
 	for level in $(LEVELS); do \
 	  [ -f build/$$level/place.odb ] || continue; \
-	  $(MAKE) --no-print-directory check-floorplan-level LEVEL_TO_CHECK=$$level SCRIPT=$$script || status=1; \
+	  own=$$(ls scripts/check_floorplan_$${level#ecc_}.* 2>/dev/null | head -1); \
+	  $(MAKE) --no-print-directory check-floorplan-level LEVEL_TO_CHECK=$$level SCRIPT=$${own:-$$script} || status=1; \
 	done; \
 	exit $$status
 
@@ -203,6 +204,11 @@ test:
 
 test-bench:
 	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bench
+
+# flat timing of the assembled decoder at SS and FF, from every level's final netlist and wires
+flat-timing: build/ecc_top/finish.odb $(PARTITIONS:%=build/%/finish.odb)
+	$(call layout_stage,ecc_top,flat_timing,flat_ss,FLAT_CORNER=ss)
+	$(call layout_stage,ecc_top,flat_timing,flat_ff,FLAT_CORNER=ff)
 
 # full sign-off, one level at a time, partitions first, each on its finished layout
 signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views)
