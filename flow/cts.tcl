@@ -43,6 +43,25 @@ proc behind_gate {net} {
   return 0
 }
 
+# The size, of the given ones, that brings a measure nearest its target;
+# returns how far off it lands.
+proc nearest_size {cell sizes measure target} {
+  set best [[[[block] findInst $cell] getMaster] getName]
+  set gap [expr {abs([{*}$measure] - $target)}]
+  foreach size $sizes {
+    replace_cell $cell $size
+    estimate_parasitics -placement
+    set here [expr {abs([{*}$measure] - $target)}]
+    if {$here < $gap} {
+      set best $size
+      set gap $here
+    }
+  }
+  replace_cell $cell $best
+  estimate_parasitics -placement
+  return $gap
+}
+
 # Each memory gets a buffer of its own, beside its clock pin, on the net that
 # feeds the nearest ungated leaf buffer, so that it is clocked as a sibling of
 # that leaf's registers. A memory clock pin loads 25 fF, which would slow a
@@ -90,21 +109,9 @@ foreach pin $memory_clocks {
   estimate_parasitics -placement
   set sinks [dict get $leaves $best]
   set target [expr {[tcl::mathop::+ {*}[lmap sink $sinks {clock_arrival $sink ss}]] / [llength $sinks]}]
-  set keep [[$leaf_driver getMaster] getName]
-  set gap [expr {abs([clock_arrival $name ss] - $target)}]
-  foreach size $clock_buffers {
-    replace_cell $buffer $size
-    estimate_parasitics -placement
-    set here [expr {abs([clock_arrival $name ss] - $target)}]
-    if {$here < $gap} {
-      set keep $size
-      set gap $here
-    }
-  }
-  replace_cell $buffer $keep
-  estimate_parasitics -placement
+  nearest_size $buffer $clock_buffers [list clock_arrival $name ss] $target
   puts [format "clock: %s from the feed of %s by %s, %.1f ps from its registers at ss" \
-    $name $best $keep [expr {[clock_arrival $name ss] - $target}]]
+    $name $best [[[[block] findInst $buffer] getMaster] getName] [expr {[clock_arrival $name ss] - $target}]]
 }
 
 # Port budgets now count from the registers' mean clock arrival. The tree is
@@ -125,43 +132,18 @@ while {[set mean [mean_clock_arrival clk ss]] < $pad_target && $pads < 40} {
     -buffer_name clock_pad_$pads -net_name clock_pad_$pads]]
   estimate_parasitics -placement
   if {[mean_clock_arrival clk ss] > $pad_target} {
-    set best [lindex $clock_pad_cells 0]
-    set gap [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
-    foreach size [lrange $clock_pad_cells 1 end] {
-      replace_cell $pad $size
-      estimate_parasitics -placement
-      set here [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
-      if {$here < $gap} {
-        set best $size
-        set gap $here
-      }
-    }
-    if {$gap < $pad_target - $mean} {
-      replace_cell $pad $best
-    } else {
+    if {[nearest_size $pad $clock_pad_cells {mean_clock_arrival clk ss} $pad_target] >= $pad_target - $mean} {
       remove_buffers [get_cells $pad]
       incr pads -1
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
     break
   }
 }
 
 # each stage in turn takes the size that brings the mean nearest the target
 foreach pad [lmap cell [get_cells -quiet clock_pad_*] {get_full_name $cell}] {
-  set best [[[[block] findInst $pad] getMaster] getName]
-  set gap [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
-  foreach size $clock_pad_cells {
-    replace_cell $pad $size
-    estimate_parasitics -placement
-    set here [expr {abs([mean_clock_arrival clk ss] - $pad_target)}]
-    if {$here < $gap} {
-      set best $size
-      set gap $here
-    }
-  }
-  replace_cell $pad $best
-  estimate_parasitics -placement
+  nearest_size $pad $clock_pad_cells {mean_clock_arrival clk ss} $pad_target
 }
 puts [format "clock: mean insertion %.1f ps at ss as built, %.1f ps with %d pad stages" \
   $natural [mean_clock_arrival clk ss] $pads]
