@@ -40,3 +40,9 @@ output_pct = [0.0, 65.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+# test mode pin
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the interface's test_mode pin, but the only logic that test mode changes, the bypass of the core reset synchronizer, is in the top"
