@@ -177,7 +177,9 @@ set gate_fanout 24
 set gate_leaf_span 30.0
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
-# Hold repair may use the delay cells, which the kit's list bars. Its margin
-# covers what flat extraction takes from hold inside the partitions.
-set hold_margin 5.0
+# Hold repair may use the delay cells, which the kit's list bars. A margin
+# just under 0 leaves out the repair's own padding of ends that meet hold
+# narrowly, which more than doubled the hold cells (4.8% of the cell area
+# against 10.2%); the extracted layout kept 5 ps at FF without it.
+set hold_margin -0.5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

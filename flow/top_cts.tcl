@@ -422,9 +422,8 @@ detailed_placement
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 
-# Port paths take the clock's early and late variation over the whole
-# insertion, so every input needs hold padding.
-repair_top_hold -global_routing
+# Hold repair waits for the routing stage, whose global routes take in the
+# delay chains and gate copies added here.
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
