@@ -159,15 +159,17 @@ set htree_size_groups {
   htree_frame_2 {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 }
 
-# The top's core registers are delayed to the partitions' registers, a
-# partition tree behind the taps: the common insertion that the partitions
-# pad to, midway between early and late, as flat timing measured it on their
-# routed netlists and wires with the H driving their clock pins. Their
-# timing views give 10 to 60 ps less and are not used for it.
+# Each partition's own tree, from its clock pin to the mean of its
+# registers, midway between early and late, as flat timing measured it on
+# the routed partitions with the H driving their clock pins. The taps are
+# set apart by what these differ, and the top's core registers are delayed
+# to the partitions' registers. The timing views give up to 60 ps less and
+# are not used for it.
 set partition_insertion {
-  ecc_lane {ss 329.0 ff 171.0}
-  ecc_frame {ss 323.0 ff 183.0}
+  ecc_lane {ss 329.5 ff 171.4}
+  ecc_frame {ss 308.3 ff 168.6}
 }
+set tap_limit 18.0
 set tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 

@@ -47,11 +47,28 @@ proc partition_registers {scene} {
   return [expr {$sum / [llength $taps]}]
 }
 
-# The taps are evened out by the sizes of the H's buffers, a group of them at
-# a time: each group takes the size that leaves the least spread at the worse
-# corner, over two rounds. The estimate is placement's or global routing's.
+# the spread of the partitions' registers, each partition's tap and own tree
+proc register_spread {scene} {
+  set arrivals [lmap pin [partition_taps] {expr {[arrival_at $pin $scene] + [partition_insertion $pin $scene]}}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# The partitions' own trees differ by more than the taps may, so the taps
+# are set apart to even out the partitions' registers, as far as the taps'
+# own limit lets them.
+proc clock_cost {} {
+  set cost [expr {max([register_spread ss], [register_spread ff])}]
+  if {max([tap_spread ss], [tap_spread ff]) > $::tap_limit} {
+    set cost [expr {$cost + 1000.0}]
+  }
+  return $cost
+}
+
+# The taps are set by the sizes of the H's buffers, a group of them at a
+# time: each group takes the size that leaves the least cost, over two
+# rounds. The estimate is placement's or global routing's.
 proc balance_taps {estimate} {
-  set cost [expr {max([tap_spread ss], [tap_spread ff])}]
+  set cost [clock_cost]
   for {set round 0} {$round < 2} {incr round} {
     foreach {group sizes} $::htree_size_groups {
       set keep [[[[block] findInst [lindex $group 0]] getMaster] getName]
@@ -60,7 +77,7 @@ proc balance_taps {estimate} {
           replace_cell $cell $size
         }
         estimate_parasitics $estimate
-        set trial [expr {max([tap_spread ss], [tap_spread ff])}]
+        set trial [clock_cost]
         if {$trial < $cost} {
           set cost $trial
           set keep $size
@@ -81,7 +98,8 @@ proc report_taps {heading} {
     foreach tap [partition_taps] {
       append line [format " %s %.1f" $tap [arrival_at $tap $scene]]
     }
-    puts [format "%s, spread %.1f ps, partitions' registers at %.1f ps" $line [tap_spread $scene] [partition_registers $scene]]
+    puts [format "%s, spread %.1f ps; partitions' registers at %.1f ps, spread %.1f ps" $line [tap_spread $scene] \
+      [partition_registers $scene] [register_spread $scene]]
   }
 }
 
