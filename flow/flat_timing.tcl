@@ -80,6 +80,16 @@ proc summary {values} {
     [tcl::mathfunc::min {*}$midway] [tcl::mathfunc::max {*}$midway] $insertion]
 }
 
+# A partition's clock pin is no timing node of its own, and its arrival is
+# its driver's. The tap is therefore taken at the first cell inside.
+proc tap_arrival {tap} {
+  set loads [lsearch -all -inline -not -exact [lmap pin [get_fanout -from [get_pins $tap] -levels 1] {
+    expr {[get_property $pin direction] eq "input" ? $pin : ""}
+  }] ""]
+  set arrivals [lmap pin $loads {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
 set means {}
 with_output_to_variable text {
   puts "flat timing at $corner, functional mode, extracted wires of every level"
@@ -102,12 +112,12 @@ with_output_to_variable text {
       lappend taps $inst/$partition_clock
     }
   }
-  set tap_arrivals [lmap tap $taps {expr {([get_property [get_pins $tap] arrival_min_rise] + [get_property [get_pins $tap] arrival_max_rise]) / 2}}]
+  set tap_arrivals [lmap tap $taps {tap_arrival $tap}]
   puts [format "partition taps: %s, spread %.1f ps" [join [lmap tap $taps arrival $tap_arrivals {format "%s %.1f" $tap $arrival}] ", "] \
     [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]]
   foreach tap $taps arrival $tap_arrivals {
     set inst [lindex [split $tap /] 0]
-    puts [format "%s: own tree %.1f ps from its clock pin to its registers" $inst [expr {[lindex [dict get $means $inst] 0] - $arrival}]]
+    puts [format "%s: own tree %.1f ps from its first clock cell to its registers" $inst [expr {[lindex [dict get $means $inst] 0] - $arrival}]]
   }
   puts ""
   report_worst_slack -max
