@@ -526,9 +526,25 @@ module ecc_lane
     end
   end
 
+  // assertions run only after a reset of eight cycles, because a random start
+  // state before the first reset breaks them; the initial value is for simulation
+  logic [3:0] assert_reset_cycles = 4'd0;
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      assert_reset_cycles <= 4'd0;
+    end else if (assert_reset_cycles != 4'd8) begin
+      assert_reset_cycles <= assert_reset_cycles + 4'd1;
+    end
+    if (assert_reset_cycles == 4'd8) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
   // a pass starts with every update of the pass before retired
   property start_empty;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!assertions_on || reset_n !== 1'b1)
     pass_start_q |-> merger_empty && !local_valid && !xb_valid && xb_in_valid_q == '0;
   endproperty
   assert property (start_empty);
@@ -540,7 +556,7 @@ module ecc_lane
                       + {2'b0, xb_in_valid_q[2]};
 
   property update_latency;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!assertions_on || reset_n !== 1'b1)
     $past(update_count == 3'd1 && queue_empty && !xb_busy) && update_count == 3'd0 |=> cross_write;
   endproperty
   assert property (update_latency);

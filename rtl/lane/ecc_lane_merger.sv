@@ -192,15 +192,31 @@ module ecc_lane_merger
   assign queue_empty = !head_valid & syn_idle;
   assign empty = queue_empty & flag_idle;
 
+  // assertions run only after a reset of eight cycles, because a random start
+  // state before the first reset breaks them; the initial value is for simulation
+  logic [3:0] assert_reset_cycles = 4'd0;
+  logic assertions_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      assert_reset_cycles <= 4'd0;
+    end else if (assert_reset_cycles != 4'd8) begin
+      assert_reset_cycles <= assert_reset_cycles + 4'd1;
+    end
+    if (assert_reset_cycles == 4'd8) begin
+      assertions_on <= 1'b1;
+    end
+  end
+
   // in a column pass both engines see the same queue head and move together
   property engines_in_step;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!assertions_on || reset_n !== 1'b1)
     column |-> flag_pop == syn_pop;
   endproperty
   assert property (engines_in_step);
 
   property queue_bounded;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (!assertions_on || reset_n !== 1'b1)
     count <= (POINTER_BITS+1)'(DEPTH);
   endproperty
   assert property (queue_bounded);
