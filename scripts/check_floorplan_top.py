@@ -328,6 +328,7 @@ def main():
     # abstracts: each partition's own M6 wires are obstructions in its LEF,
     # and the stripes are open
     problems = []
+    pieces = 0
     for master in partition_masters:
         view = settings["views"][master]
         obstructions = lef_obstructions(view, "M6")
@@ -346,6 +347,7 @@ def main():
         missing = 0
         example = None
         for net, box in wire_boxes(placed, "M6", 32):
+            pieces += 1
             wire = tuple(placed_value / placed["units"] for placed_value in box)
             covered = any(o[0] <= wire[0] + 1e-3 and o[1] <= wire[1] + 1e-3 and o[2] >= wire[2] - 1e-3
                           and o[3] >= wire[3] - 1e-3 for o in obstructions)
@@ -354,7 +356,7 @@ def main():
                 example = example or f"{net} at ({wire[0]:.3f}, {wire[1]:.3f})"
         if missing:
             problems.append(f"{master}: {missing} M6 wire pieces of its own not obstructed in its abstract, such as {example}")
-    check("abstracts", "partition abstracts: own M6 wires obstructed, stripes open", problems)
+    check("abstracts", f"partition abstracts: stripes open, {pieces} pieces of their own M6 wires obstructed", problems)
 
     return check.report()
 
