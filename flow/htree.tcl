@@ -120,7 +120,7 @@ foreach master $htree_frame_buffers {x y} $places {
   incr i
   clock_buffer htree_frame_$i $master $x $y
   if {$i > 1} {
-    clock_net htree_frame_[expr {$i - 1}] htree_frame_[expr {$i - 1}]/Y [list htree_frame_$i/A]
+    clock_net htree_frame_link_[expr {$i - 1}] htree_frame_[expr {$i - 1}]/Y [list htree_frame_$i/A]
   }
 }
 set stages $i
