@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, and its record is the file of the same name. Slack is in ps at the SS corner with 5% OCV in the functional mode, hold at the FF corner, on extracted parasitics once routed. Overflow is in tracks over the global router's derated capacity. Cell area counts standard cells and taps, not SRAMs.
+Each row is a run that decided something, and its record is the file of the same name. The top's H-tree row rests on modelled partition trees, and the flat row times the assembled decoder across both levels. Slack is in ps at the SS corner with 5% OCV in the functional mode, hold at the FF corner, on extracted parasitics once routed. Overflow is in tracks over the global router's derated capacity. Cell area counts standard cells and taps, not SRAMs.
 
 ==================  ======  ========  ========  ========  ========  ===  ==============
 record              stage   WNS (ps)  TNS (ps)  hold      overflow  DRC  cell area um2
@@ -11,4 +11,9 @@ ecc_frame_place_1   place   +67.2     0                                  6,726
 ecc_lane_place_2    place   +101.9    0                   13                 1,996
 ecc_lane_route_1    route   +21.8     0         +11.1     17        0    2,055
 ecc_frame_route_1   route   +11.8     0         +6.6      117       0    7,312
+ecc_top_place_1     place   +78.1     0                                  732.9
+ecc_top_grid_1      grid
+ecc_top_htree_1     cts     +23.8     0         +8.9
+ecc_top_route_1     route   +35.5     0         +7.6      0         0    882.6
+ecc_top_flat_1      flat    +32.3     0         +6.6
 ==================  ======  ========  ========  ========  ========  ===  ==============
