@@ -288,9 +288,9 @@ skew over the whole decoder                  at most 100 ps
 
 The insertion of 250 + 330 = 580 ps stays 10 ps below its limit. The skew over the decoder adds up to at most 20 + 2 x 10 + 50 = 90 ps, which leaves 10 ps for the difference between flat extraction and each level's own. The frame unit's column accumulators load its tree far more than a lane's registers load a lane's, so the frame unit's own tree sets the common insertion and the lanes' trees are padded to it at their roots. The partition trees get a repeater on every clock net longer than 40 um, because the frame unit's upper nets run round the SRAM block in its middle, and left long they came out 40 ps slower when routed than the estimate that balanced them. That costs the frame unit about 25 ps of insertion and keeps the spread of its registers near 30 ps.
 
-SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. Each SRAM then gets a clock buffer of its own beside its clock pin, fed from the input of the nearest ungated leaf buffer, since its clock pin loads 25 fF, as much as a whole leaf of registers. The top's own core registers hang on a branch of the H that is balanced to the partitions' registers. hclk has an ordinary tree in the top and is not balanced to clk.
+SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. Each SRAM then gets a clock buffer of its own beside its clock pin, fed from the input of the nearest ungated leaf buffer, since its clock pin loads 25 fF, as much as a whole leaf of registers. The top's own core registers hang from the nearest of three points of the H (the top's tap in the north strip and each side's arm in the channel beside the frame unit), and every group of them is delayed by buffers to the partitions' registers. The taps may stand apart within their 20 ps to even out the partitions' own trees, so that the partitions' registers, not their clock pins, meet. hclk has an ordinary tree in the top and is not balanced to clk.
 
-Clock gates are ICG cells behind ecc_clock_gate, with scan_en on the test enable. There is one for each group of column accumulators in the frame unit, one for the Chien search and one for the locator in each lane, and one for each register group in the top.
+Clock gates are ICG cells behind ecc_clock_gate, with scan_en on the test enable. There is one for each group of column accumulators in the frame unit, one for the Chien search and one for the locator in each lane, and one for each register group in the top. A gate's clock pin must see the clock within its own delay of its registers, since the registers that drive its enable stand at the common latency. In the top, no buffer stands between a gate and its registers: a gate with more than 24 registers, or with registers spread over more than 30 um, is copied at layout for each such group, and the delay that balances its registers stands ahead of it.
 
 Hold between partitions is the first timing risk, because the launch and capture clocks of a boundary path part in the H-tree and run through different partition trees. With 5% OCV on each partition's tree of about 300 ps, early at launch and late at capture, such a path loses 2 x 0.05 x 300 = 30 ps. Each partition therefore repairs hold at its boundary registers to at least 30 ps of slack against an outside delay of 0, and the top repairs what the H-tree's own variation takes, with buffers in the channels. Hold buffers stay under 10% of the cell area of each level, and SLVT cells under 28% of the cells of each level.
 
