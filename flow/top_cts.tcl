@@ -10,6 +10,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 
 # H-tree to the partitions, with a tap for the top's own core registers
 source $flow_dir/htree.tcl
+
 # registers in the tree below a net, through buffers but not through gates
 proc tree_sinks {net} {
   set sinks {}
@@ -98,7 +99,7 @@ set clock_sources {
   htree_east_arm htree_east_2 top_east
 }
 proc gate_clock {gate} {
-  return [expr {[string match u_regs* $gate] ? "hclk" : "clk"}]
+  return [get_name [lindex [get_property [get_pins $gate/CLK] clocks] 0]]
 }
 
 # A clock gate's clock pin should see the clock when its registers do, since
