@@ -37,7 +37,7 @@ Streams
 
 Both streams use valid and ready. A beat moves in a cycle in which valid and ready are both high. valid, once high, stays high with its data unchanged until the beat moves. The input side does not depend on in_valid to raise in_ready, and the output side does not depend on out_ready to raise out_valid.
 
-Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats.
+Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats. While out_valid is low, out_data, out_last and out_error keep the values of the last beat taken, or are 0 if no beat has been taken since a core reset made them known.
 
 Framing rules are in the specification. A framing error and an uncorrectable frame both set out_error; the registers tell them apart.
 

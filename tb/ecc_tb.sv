@@ -180,6 +180,7 @@ module ecc_tb;
   beat_t offered_data;
   bit offered_last;
   bit offered_error;
+  logic [129:0] idle_beat;
 
   // counters since the last core reset
   bit [31:0] count_frames;
@@ -512,6 +513,19 @@ module ecc_tb;
       if (!(rst_n === 1'b0 && core_low_edges <= entry_edges + OUTPUT_ENTRY_EDGES - ENTRY_EDGES)
           && $isunknown({out_last, out_error})) begin
         fail($sformatf("out_last %b out_error %b unknown", out_last, out_error));
+      end
+
+      // idle outputs: the beat last taken, or zero once the output slice has loaded the reset values
+      if (rst_n === 1'b0 && core_low_edges > entry_edges + OUTPUT_ENTRY_EDGES - ENTRY_EDGES) begin
+        idle_beat = '0;
+      end
+      if (out_valid === 1'b0 && !(rst_n === 1'b0 && core_low_edges <= entry_edges + OUTPUT_ENTRY_EDGES - ENTRY_EDGES)
+          && {out_error, out_last, out_data} !== idle_beat) begin
+        fail($sformatf("out_valid low with data %h last %b error %b, expected %h last %b error %b", out_data, out_last,
+                       out_error, idle_beat[127:0], idle_beat[128], idle_beat[129]));
+      end
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        idle_beat = {out_error, out_last, out_data};
       end
       if (ready_awaited && rst_n === 1'b1) begin
         if (in_ready === 1'b1) begin
@@ -1512,6 +1526,7 @@ module ecc_tb;
     frames_out = 0;
     mismatch_reports = 0;
     offer_pending = 0;
+    idle_beat = '0;
     core_resetting = 0;
     entry_edges = ENTRY_EDGES;
     ready_awaited = 0;
