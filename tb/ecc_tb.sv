@@ -44,6 +44,12 @@ module ecc_tb;
   // a new pass limit shows in STATUS after two loops for the configuration, one for the snapshot and a read
   localparam real STATUS_BOUND_NS = 70.0;
 
+  // a full frame holds the input for 512 beats and the 64-cycle column transfer, during which
+  // only the input slice and the frame unit's input buffer still take beats
+  localparam int FRAME_INPUT_CYCLES = 576;
+  localparam int TRANSFER_CYCLES = 64;
+  localparam int TRANSFER_BEATS = 4;
+
   // inputs change this long after the clock edge that launches them
   localparam real SKEW_NS = 0.1;
 
@@ -181,6 +187,10 @@ module ecc_tb;
   bit offered_last;
   bit offered_error;
   logic [129:0] idle_beat;
+
+  // frames ended by in_last, and beats taken in the column transfer after each
+  realtime input_last_times [$];
+  int beats_after_last [$];
 
   // counters since the last core reset
   bit [31:0] count_frames;
@@ -351,6 +361,13 @@ module ecc_tb;
     if (core_resetting) begin
       return;
     end
+    if (input_last_times.size() > 0 && $realtime - input_last_times[$] <= TRANSFER_CYCLES * period_ns) begin
+      beats_after_last[$]++;
+      if (beats_after_last[$] > TRANSFER_BEATS) begin
+        fail($sformatf("%0d beats taken in the column transfer after the last beat at %0.1f ns", beats_after_last[$],
+                       input_last_times[$]));
+      end
+    end
     if (dropping) begin
       dropping = !last;
       return;
@@ -359,6 +376,10 @@ module ecc_tb;
     in_beat++;
     if (last || in_beat == 512) begin
       dropping = !last;
+      if (last) begin
+        input_last_times.push_back($realtime);
+        beats_after_last.push_back(0);
+      end
       finish_frame(last);
     end
   endfunction
@@ -599,6 +620,8 @@ module ecc_tb;
 
   function automatic void core_reset_released();
     expected.delete();
+    input_last_times.delete();
+    beats_after_last.delete();
     out_beat = 0;
     offer_pending = 0;
     assembling = new();
@@ -930,6 +953,14 @@ module ecc_tb;
       $display("FIGURE frame_cycles %0.1f", cycles);
     end else begin
       fail($sformatf("%0d frames out of %0d", last_beat_times.size(), count));
+    end
+    // with both slots free the second frame follows the first by exactly one frame input time
+    for (int i = 1; i < input_last_times.size(); i++) begin
+      real spacing;
+      spacing = (input_last_times[i] - input_last_times[i - 1]) / period_ns;
+      if (spacing < FRAME_INPUT_CYCLES - 0.5 || (i == 1 && spacing > FRAME_INPUT_CYCLES + 0.5)) begin
+        fail($sformatf("input frames %0d and %0d ended %0.1f cycles apart", i - 1, i, spacing));
+      end
     end
     check_counters();
   endtask
