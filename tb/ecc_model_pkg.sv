@@ -200,6 +200,7 @@ package ecc_model_pkg;
     int pass_corrections [$];
     bit pass_nonzero [$];
     bit pass_failed [$];
+    int pass_words [$];
     int number;
 
     function new();
@@ -220,6 +221,7 @@ package ecc_model_pkg;
       pass_corrections.delete();
       pass_nonzero.delete();
       pass_failed.delete();
+      pass_words.delete();
       number = 0;
     endfunction
 
@@ -321,13 +323,16 @@ package ecc_model_pkg;
       pass_corrections.delete();
       pass_nonzero.delete();
       pass_failed.delete();
+      pass_words.delete();
       failed_before = 0;
       forever begin
         bit by_column;
         bit nonzero;
         bit failed;
         int committed;
+        int lane_words [4];
         passes++;
+        lane_words = '{0, 0, 0, 0};
         by_column = (passes % 2) == 0;
         nonzero = 0;
         failed = 0;
@@ -338,6 +343,7 @@ package ecc_model_pkg;
           value = by_column ? column_syndrome[w] : row_syndrome[w];
           if (value != 0) begin
             nonzero = 1;
+            lane_words[w / 64]++;
             if (decode_word(value, found)) begin
               for (int p = 0; p < SIZE; p++) begin
                 if (found[p]) begin
@@ -364,6 +370,7 @@ package ecc_model_pkg;
         pass_corrections.push_back(committed);
         pass_nonzero.push_back(nonzero);
         pass_failed.push_back(failed);
+        pass_words.push_back(lane_words.max()[0]);
         corrections += committed;
         if (!nonzero && passes >= 2 && !failed_before) begin
           uncorrectable = 0;

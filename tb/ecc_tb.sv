@@ -50,6 +50,13 @@ module ecc_tb;
   localparam int TRANSFER_CYCLES = 64;
   localparam int TRANSFER_BEATS = 4;
 
+  // A frame that finds the decoder and the output idle starts to leave within this bound of its
+  // last input beat, which allows for crossbar stalls but not for passes beyond the model's. It
+  // covers the column transfer and the hand-over to the output, and for each pass the reads, the
+  // pipeline and pass end, 4 cycles a nonzero word of the busiest lane and 2 a correction.
+  localparam int ALONE_FIXED_CYCLES = 128;
+  localparam int ALONE_PASS_CYCLES = 128;
+
   // inputs change this long after the clock edge that launches them
   localparam real SKEW_NS = 0.1;
 
@@ -157,6 +164,9 @@ module ecc_tb;
   class expectation;
     frame_model candidates [$];
     int number;
+    bit alone;
+    realtime input_end;
+    bit offered;
   endclass
 
   // source
@@ -241,6 +251,21 @@ module ecc_tb;
     frame_model frame;
     frame = clean_frame();
     frame.inject(source, count);
+    return frame;
+  endfunction
+
+  // one error in every row and every column, so that each lane's rows hold an error at every
+  // column modulo 64 and every lane position is tested; corrected in the row pass, clean at pass 2
+  function automatic frame_model spread_frame();
+    frame_model frame;
+    int step;
+    int offset;
+    frame = clean_frame();
+    step = 2 * source.below(128) + 1;
+    offset = source.below(256);
+    for (int r = 0; r < 256; r++) begin
+      frame.flip(r, (r * step + offset) % 256);
+    end
     return frame;
   endfunction
 
@@ -334,6 +359,9 @@ module ecc_tb;
     assembling.decode(limit_now);
     entry = new();
     entry.number = assembling.number;
+    entry.alone = expected.size() == 0 && !assembling.framing_error;
+    entry.input_end = $realtime;
+    entry.offered = 0;
     entry.candidates.push_back(assembling);
     if (limit_other != limit_now) begin
       add_candidate(entry, limit_other);
@@ -472,6 +500,15 @@ module ecc_tb;
     end
   endfunction
 
+  function automatic int alone_bound(frame_model frame);
+    int bound;
+    bound = ALONE_FIXED_CYCLES;
+    foreach (frame.pass_words[p]) begin
+      bound += ALONE_PASS_CYCLES + 4 * frame.pass_words[p] + 2 * frame.pass_corrections[p];
+    end
+    return bound;
+  endfunction
+
   always @(posedge clk) begin : sink_side
     bit next_ready;
     begin
@@ -482,6 +519,20 @@ module ecc_tb;
       offer_pending = 0;
       // a frame that a core reset meets is dropped, so beats in the reset's first edges are not compared
       if (out_valid === 1'b1 && !core_resetting) begin
+        if (expected.size() > 0 && out_beat == 0 && !expected[0].offered) begin
+          frame_model first;
+          int bound;
+          first = expected[0].candidates[0];
+          expected[0].offered = 1;
+          bound = 0;
+          foreach (expected[0].candidates[i]) begin
+            bound = (alone_bound(expected[0].candidates[i]) > bound) ? alone_bound(expected[0].candidates[i]) : bound;
+          end
+          if (expected[0].alone && $realtime - expected[0].input_end > bound * period_ns) begin
+            fail($sformatf("frame %0d started to leave %0.1f cycles after its last input beat, bound %0d (%s)",
+                           expected[0].number, ($realtime - expected[0].input_end) / period_ns, bound, first.summary()));
+          end
+        end
         if ($isunknown({out_data, out_last, out_error})) begin
           fail("unknown output beat");
         end
@@ -966,6 +1017,7 @@ module ecc_tb;
   endtask
 
   task automatic test_backpressure();
+    set_limit(2);
     gap_percent = 20;
     gap_longest = 12;
     ready_percent = 85;
@@ -1049,6 +1101,7 @@ module ecc_tb;
       end
       send(frame);
       send(random_frame(48));
+      send(spread_frame());
       drain();
     end
     set_limit(15);
@@ -1074,11 +1127,13 @@ module ecc_tb;
     end
   endtask
 
-  // every correction aimed at lane 0
+  // every correction aimed at one lane, with the pass limit at the passes that the frames need, so
+  // that a word lost under contention and corrected a pass later shows as an uncorrectable frame
   task automatic test_stress();
     frame_model frame;
     frame_model trial;
     trial = new();
+    set_limit(3);
     // rows 0 to 2 fail in the row pass and hold every column's errors
     for (int f = 0; f < 2; f++) begin
       forever begin
@@ -1100,13 +1155,15 @@ module ecc_tb;
         end
         trial.copy_from(frame);
         trial.decode(8);
-        if (trial.pass_corrections[0] == 0 && trial.pass_failed[0] && !trial.uncorrectable) begin
+        if (trial.pass_corrections[0] == 0 && trial.pass_failed[0] && !trial.uncorrectable && trial.passes == 3) begin
           break;
         end
       end
       $display("stress frame: %s", trial.summary());
       send(frame);
     end
+    drain();
+    set_limit(2);
     // every row corrected in the row pass into columns 0 to 2
     frame = clean_frame();
     for (int r = 0; r < 256; r++) begin
