@@ -77,7 +77,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=review",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=irq_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,6 +196,8 @@ module ecc_tb;
   beat_t offered_data;
   bit offered_last;
   bit offered_error;
+  bit hold_last;
+  bit release_last;
   logic [129:0] idle_beat;
 
   // frames ended by in_last, and beats taken in the column transfer after each
@@ -265,6 +267,22 @@ module ecc_tb;
     offset = source.below(256);
     for (int r = 0; r < 256; r++) begin
       frame.flip(r, (r * step + offset) % 256);
+    end
+    return frame;
+  endfunction
+
+  // four errors in each word of a 4 x 4 block: uncorrectable, stopped at pass 2
+  function automatic frame_model blocked_frame();
+    frame_model frame;
+    int row;
+    int column;
+    frame = clean_frame();
+    row = source.below(64);
+    column = source.below(64);
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        frame.flip(row + 64 * i, column + 64 * j);
+      end
     end
     return frame;
   endfunction
@@ -549,7 +567,9 @@ module ecc_tb;
         end
       end
     end
-    if (ready_hold_left > 0) begin
+    if (hold_last && out_beat == 511 && !release_last) begin
+      next_ready = 1'b0;
+    end else if (ready_hold_left > 0) begin
       ready_hold_left--;
       next_ready = 1'b0;
     end else if (ready_percent < 100 && pacing.below(100) >= ready_percent) begin
@@ -1512,6 +1532,101 @@ module ecc_tb;
     check_counters();
   endtask
 
+  // A write of 1 to IRQ_STATUS bit 0 swept over the snapshot that carries an uncorrectable
+  // frame's event. The transfers run back to back: an IRQ_STATUS read in cycle d - 2, the write
+  // with its data phase in d, and UNCORRECTABLE reads in d, d + 1 and d + 2. An UNCORRECTABLE
+  // read shows the snapshots taken before its cycle, an IRQ_STATUS read the bit at the end of
+  // its own. The event comes with the first snapshot that counts the frame, or one loop (at
+  // least 3 hclk cycles) earlier when the frame was sent in the core's own step, so a count
+  // first shown in d + 1 or d + 2 puts the event at or after the write.
+  task automatic test_irq_race();
+    int trials;
+    int outcomes [4];
+    trials = 24;
+    outcomes = '{0, 0, 0, 0};
+    ahb_write(IRQ_ENABLE, 32'h1);
+    hold_last = 1;
+    for (int t = 0; t < trials; t++) begin
+      bit [31:0] base;
+      bit [31:0] value;
+      bit seen_before;
+      int shown;
+      int target;
+      while (send_data.size() < 1024) begin
+        send(blocked_frame());
+      end
+
+      // the last beat waits for the sink, then goes 0 to 7 clk cycles after the count is read
+      target = frames_out + 1;
+      while (!(out_valid === 1'b1 && out_last === 1'b1)) begin
+        @(posedge clk);
+        #(SKEW_NS);
+      end
+      ahb_read(UNCORRECTABLE, base);
+      ahb_expect(IRQ_STATUS, 32'h0);
+      repeat (t / 3) begin
+        @(posedge clk);
+      end
+      #(SKEW_NS * 2);
+      release_last = 1;
+      while (frames_out < target) begin
+        @(posedge clk);
+        #(SKEW_NS);
+      end
+      release_last = 0;
+
+      // the transfers 1 to 3 hclk cycles later
+      repeat (1 + t % 3) begin
+        next_hclk();
+      end
+      push_read(IRQ_STATUS);
+      push_write(IRQ_STATUS, 32'h1);
+      push_read(UNCORRECTABLE);
+      push_read(UNCORRECTABLE);
+      push_read(UNCORRECTABLE);
+      ahb_run();
+      seen_before = read_data[0][0];
+      shown = 3;
+      for (int i = 2; i >= 0; i--) begin
+        if (read_data[1 + i] == base + 1) begin
+          shown = i;
+        end
+      end
+      settle();
+      ahb_expect(UNCORRECTABLE, base + 1);
+      ahb_read(IRQ_STATUS, value);
+
+      // the write clears a bit set before its data phase, never one set in it or later
+      if (value[31:1] != 0) begin
+        fail($sformatf("IRQ_STATUS %h after an uncorrectable frame", value));
+      end
+      if (seen_before || shown == 0) begin
+        if (value[0]) begin
+          fail($sformatf("trial %0d: IRQ_STATUS bit 0 not cleared by a write after the snapshot that set it", t));
+        end
+      end else if (shown < 3) begin
+        if (!value[0]) begin
+          fail($sformatf("trial %0d: IRQ_STATUS bit 0 lost to a write whose data phase came %0d cycles before the snapshot",
+                         t, shown - 1));
+        end
+      end
+      outcomes[seen_before ? 0 : shown == 0 ? 1 : shown == 1 ? 2 : 3]++;
+      check_irq(value[0]);
+      if (value[0]) begin
+        ahb_write(IRQ_STATUS, 32'h1);
+        check_irq(0);
+      end
+    end
+    hold_last = 0;
+    $display("irq race: event taken %0d times before the write's address phase, %0d in it, %0d in its data phase,",
+             outcomes[0], outcomes[1], outcomes[2], " %0d later or unknown", outcomes[3]);
+    if (outcomes[2] == 0) begin
+      fail("the sweep never put the event in the write's data phase");
+    end
+    drain();
+    check_counters();
+  endtask
+
   // the review's failing cases
   task automatic test_review();
     frame_model frame;
@@ -1614,6 +1729,8 @@ module ecc_tb;
     frames_out = 0;
     mismatch_reports = 0;
     offer_pending = 0;
+    hold_last = 0;
+    release_last = 0;
     idle_beat = '0;
     core_resetting = 0;
     entry_edges = ENTRY_EDGES;
@@ -1678,6 +1795,7 @@ module ecc_tb;
       "reset_both": test_reset_both();
       "review": test_review();
       "random": test_random();
+      "irq_race": test_irq_race();
       default: fail({"no test named ", test_name});
     endcase
 
