@@ -203,7 +203,7 @@ test:
 	[ $$failed -eq 0 ]
 
 test-bench:
-	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci-bench
+	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-bench
 
 # flat timing of the assembled decoder at SS and FF, from every level's final netlist and wires
 flat-timing: build/ecc_top/finish.odb $(PARTITIONS:%=build/%/finish.odb)

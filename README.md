@@ -4,7 +4,7 @@
 
 `make test` runs what CI runs and ends with a count of passed and failed parts:
 
-- the lock, design, bench and mutant checks of the sign-off command on the top,
+- the lock, design, bench, coverage and mutant checks of the sign-off command on the top,
 - the lane through synthesis, floorplan, power grid and placement, with the checks of the placed design (no unconstrained endpoint, no constraint that matches nothing, legal macros and connected supplies),
 - the equivalence of the placed lane netlist with its RTL,
 - the frame unit through placement, with the same checks, and the partitions' timing views,
