@@ -16,6 +16,10 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set tap_cell TAPCELL_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_R
+# Electrical repair keeps a quarter of the slew and load limits in hand: the
+# scan enable's tree, repaired to the limits on placement estimates, came
+# out 65% over the slew limit once routed.
+set repair_margin 25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDFL*}
 
 # corners: the slow one times placement, the fast one joins for hold later
@@ -83,10 +87,14 @@ proc save_stage {stage} {
 }
 
 # constraints by mode: flow leaves scan_en and test_mode free for repair,
-# func holds them at 0 as sign-off does
+# func holds them at 0 as sign-off does; a later read adds to an earlier
+# one, so flow first frees what func held
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$level.sdc"}]
 proc read_constraints {mode} {
   set ::env(SIGNOFF_MODE) $mode
+  if {$mode eq "flow"} {
+    unset_case_analysis [get_ports $::test_ports]
+  }
   read_sdc $::sdc_file
 }
 
@@ -120,10 +128,12 @@ set memory_clock_pin clk
 
 # hold: delay cells, which the kit's list bars, serve hold repair only; the
 # registers behind the input ports keep 30 ps more for the clocks' variation
-# between partitions
+# between partitions, and hold repair leaves every setup path 20 ps, which
+# the input paths, padded for that margin at FF, need at SS once routed
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_uncertainty 10.0
 set boundary_hold_margin 30.0
+set hold_setup_margin 20.0
 
 # power grid
 set supply_net VDD
@@ -215,9 +225,11 @@ proc register_arrivals {corner} {
   return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# timing in the loaded mode at both corners, with the clock arrivals, into a
-# file and the log
+# timing in the functional mode at both corners, with the clock arrivals,
+# and the limits with the test ports free, into a file and the log
 proc timing_report {file {heading ""}} {
+  read_constraints func
+  set_propagated_clock [all_clocks]
   with_output_to_variable summary {
     if {$heading ne ""} {
       puts $heading
@@ -240,6 +252,12 @@ proc timing_report {file {heading ""}} {
     report_design_area
     report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
     report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+    # limits with the test ports free, since a held scan enable shows no slew
+    read_constraints flow
+    set_propagated_clock [all_clocks]
+    puts "limits with the test ports free:"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   set handle [open $file w]

@@ -17,7 +17,11 @@ foreach inst [[block] getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+# The upper half of the tree's levels route with the wider spacing of a
+# non-default rule: without it the frame unit's routed insertion came out
+# anywhere from 325 to 350 ps as its clock nets took detours round the
+# crowded columns.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr half \
   -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -155,11 +159,19 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# The tree's cells stay where they were legalized, so that the cells added
+# by repair later push no leaf buffer off its registers.
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # setup in the functional mode, where the test ports are held
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 
 # hold at both corners
 source $flow_dir/hold.tcl

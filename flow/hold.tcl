@@ -42,9 +42,10 @@ proc boundary_registers {} {
 }
 
 # Hold repair at both corners with the test ports free, so that shift paths
-# are repaired too. Returns the cells added, their area and the cell area
-# after the repair.
-proc repair_hold {estimate} {
+# are repaired too, on parasitics estimated as given, or on those loaded if
+# none is given, and with the electrical limits unless told otherwise.
+# Returns the cells added, their area and the cell area after the repair.
+proc repair_hold {{estimate ""} {limits 1}} {
   read_constraints flow
   set_propagated_clock [all_clocks]
   set boundary_pins [get_pins [boundary_registers]]
@@ -53,7 +54,9 @@ proc repair_hold {estimate} {
   foreach inst [[block] getInsts] {
     dict set before [$inst getName] 1
   }
-  estimate_parasitics $estimate
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
 
   # The port buffers keep their size: made into delay cells they would drive
   # the port wires weakly and slow the port paths at SS.
@@ -64,13 +67,18 @@ proc repair_hold {estimate} {
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::boundary_hold_margin}] $boundary_pins
   puts "hold: [llength $boundary_pins] registers behind the input ports keep $::boundary_hold_margin ps more"
   unset_dont_use $::hold_delay_cells
-  repair_timing -hold
+  repair_timing -hold -setup_margin $::hold_setup_margin
 
   # A delay cell left to drive a long wire breaks the slew limit: such nets
-  # are repaired, and hold again after them.
-  repair_design
-  repair_timing -hold
+  # are repaired, hold again after them, and the limits once more.
   set_dont_use $::hold_delay_cells
+  if {$limits} {
+    repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -setup_margin $::hold_setup_margin
+    set_dont_use $::hold_delay_cells
+    repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
+  }
   unset_dont_touch $port_buffers
   detailed_placement
   unset_clock_uncertainty -hold $boundary_pins

@@ -17,7 +17,7 @@ global_placement -incremental -timing_driven -density $place_density
 # tree; held at 0 they would keep all their loads.
 unset_case_analysis [get_ports $test_ports]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement -verbose
 

@@ -16,24 +16,36 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scene ss -format slack_only
 report_checks -path_delay min -scene ff -format slack_only
 
-# repair on the global routes, then the routes of what it changed
+# Setup repair on the global routes, then the routes of what it changed.
+# Hold stays as the clock stage left it: the global routes read the clock
+# tree about 20 ps slower than both the placement estimate and the routed
+# layout, and hold cells added against that cost setup at the input ports.
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
-lassign [repair_hold -global_routing] hold_cells hold_area cell_area
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
+detailed_placement
 global_route -end_incremental
-read_constraints func
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-timing_report $build/global_route_timing.rpt [format "hold cells added %d, %.1f um2, %.1f%% of %.1f um2 of cells" \
-  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+timing_report $build/global_route_timing.rpt
 
 # detailed routing
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
+
+# Hold on the extracted routes, where the routed clock tree and wires leave
+# a few paths short, and only the nets that the new cells touch are routed
+# again. The limits are left to the clock stage: buffers added here for them
+# got routes far longer than their estimates.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+global_route -start_incremental
+lassign [repair_hold "" 0] hold_cells hold_area cell_area
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+check_placement -verbose
 save_stage route
 
 # timing on extracted parasitics, one set for both corners
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/route.spef
 read_spef $build/route.spef
-timing_report $build/route_timing.rpt
+timing_report $build/route_timing.rpt [format "hold cells added after routing %d, %.1f um2, %.1f%% of %.1f um2 of cells" \
+  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
