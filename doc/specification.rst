@@ -188,7 +188,7 @@ A reset of one domain alone:
 Port timing
 -----------
 
-Every port budget counts from the mean arrival of the port's clock at the registers behind the ports, not from the clock pin. clk reaches those registers about 580 ps after the clk pin, so the neighbours that drive and receive the streams must be clocked with the same latency. Counted from the pin instead, out_data would have to be valid 520 ps after clk and in_ready 470 ps after it, which the insertion alone exceeds, and every input would need about 580 ps of hold delay. The sign-off timing check places the port delays against the mean arrival in the same way, and its clock check holds every port register near that mean.
+Every port budget counts from the mean arrival of the port's clock at the registers behind the ports, not from the clock pin. clk reaches those registers about 570 ps after the clk pin, so the neighbours that drive and receive the streams must be clocked with the same latency. Counted from the pin instead, out_data would have to be valid 520 ps after clk and in_ready 470 ps after it, which the insertion alone exceeds, and every input would need about 570 ps of hold delay. The sign-off timing check places the port delays against the mean arrival in the same way, and its clock check holds every port register near that mean.
 
 In the tables, outside is the largest input or output delay that a neighbour takes, and inside is what is left for the block after the 30 ps of setup uncertainty. The smallest outside delay is 0 at every port, so hold at an input also counts from the mean arrival.
 
@@ -279,14 +279,14 @@ item                                         figure
 ===========================================  ====================================
 H-tree, clk pin to each tap                  about 250 ps
 spread of the five taps                      at most 20 ps, at every corner
-partition tree, clock pin to registers       about 330 ps at SS, common to all five
+partition tree, clock pin to registers       about 320 ps at SS, common to all five
 mean insertion of each partition             within 10 ps of that common figure
 skew among one partition's clock pins        at most 50 ps
-insertion, clk pin to any register           at most 590 ps, about 580 ps planned
+insertion, clk pin to any register           at most 590 ps, about 570 ps planned
 skew over the whole decoder                  at most 100 ps
 ===========================================  ====================================
 
-The insertion of 250 + 330 = 580 ps stays 10 ps below its limit. The skew over the decoder adds up to at most 20 + 2 x 10 + 50 = 90 ps, which leaves 10 ps for the difference between flat extraction and each level's own. The frame unit's column accumulators load its tree far more than a lane's registers load a lane's, so the frame unit's own tree sets the common insertion and the lanes' trees are padded to it at their roots. The partition trees get a repeater on every clock net longer than 40 um, because the frame unit's upper nets run round the SRAM block in its middle, and left long they came out 40 ps slower when routed than the estimate that balanced them. That costs the frame unit about 25 ps of insertion and keeps the spread of its registers near 30 ps.
+The insertion of 250 + 320 = 570 ps stays 20 ps below its limit. The skew over the decoder adds up to at most 20 + 2 x 10 + 50 = 90 ps, which leaves 10 ps for the difference between flat extraction and each level's own. The frame unit's column accumulators load its tree far more than a lane's registers load a lane's, so the frame unit's own tree sets the common insertion and the lanes' trees are padded to it at their roots. The partition trees get a repeater on every clock net longer than 40 um, because the frame unit's upper nets run round the SRAM block in its middle, and left long they came out 40 ps slower when routed than the estimate that balanced them. That costs the frame unit about 25 ps of insertion and keeps the spread of its registers near 30 ps. The upper half of each tree's levels routes with a wider non-default spacing, and the tree's cells stay where they were legalized while repair adds cells round them, since without them the frame unit's routed insertion moved by 20 to 40 ps from one run to the next.
 
 SRAM clock pins are taken off the clock net before a partition's tree is built and hung on the register tree afterwards, because the tree builder would otherwise give the SRAMs a tree of their own that clocks them up to 150 ps before the registers. Each SRAM then gets a clock buffer of its own beside its clock pin, fed from the input of the nearest ungated leaf buffer, since its clock pin loads 25 fF, as much as a whole leaf of registers. The top's own core registers hang from the nearest of three points of the H (the top's tap in the north strip and each side's arm in the channel beside the frame unit), and every group of them is delayed by buffers to the partitions' registers. The taps may stand apart within their 20 ps to even out the partitions' own trees, so that the partitions' registers, not their clock pins, meet. hclk has an ordinary tree in the top and is not balanced to clk.
 
