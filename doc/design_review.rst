@@ -1,7 +1,7 @@
 Spurfowl-ECC design review
 ==========================
 
-The plan of the decoder, which is the specification with its floorplan and clocking, was reviewed against the requirements before design work. Each finding was shown with a concrete case that fails, and the specification was corrected for every one. Cases 13 to 15 were found afterwards by reading the plan and were resolved in the same way.
+The plan of the decoder, which is the specification with its floorplan and clocking, was reviewed against the requirements before design work. Each finding was shown with a concrete case that fails, and the specification was corrected for every one. Cases 13 to 15 were found afterwards by reading the plan, and case 16 by the first placement, and were resolved in the same way.
 
 The last column names the bench run, by its plusargs, or the sign-off check that covers the case. A test marked planned does not exist yet.
 
@@ -38,7 +38,7 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - Synchronous reset did not reach registers behind a closed clock gate. After power-up the Chien search's gate enable resets to 0, so its registers keep random or unknown values through reset and can commit a random index in the first cycles.
      - serious
      - Every gate enable is ORed with its domain's reset and with scan_en, and the minimum reset length covers the gate's latch.
-     - The four-state simulation in which no control output is unknown after reset (planned), the bench's check in every run that in_ready and out_valid are never unknown once reset has acted, and the sign-off gate-level runs from random starts and from all ones.
+     - The four-state simulation in which no control output is unknown after reset (make check-xprop, on the RTL of every level and the placed netlists), the bench's check in every run that in_ready and out_valid are never unknown once reset has acted, and the sign-off gate-level runs from random starts and from all ones.
    * - 6
      - in_last never realigned the framing. A source that drops one beat shifts every later frame by a beat, and each is decoded wrongly until rst_n. A core reset alone at beat 200, with the source carrying on, did the same.
      - serious
@@ -73,7 +73,7 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - SRAM clock pins fell outside the skew budget. The tree builder gives macros a tree of their own, which clocked an SRAM 150 ps before its registers, beyond the skew limit of 100 ps.
      - minor
      - SRAM clock pins are taken off the clock net before the tree is built and hung on the register tree afterwards (Clock distribution).
-     - The flat insertion and skew check, which includes SRAM clock pins (planned).
+     - The flat timing run (make flat-timing), which reports insertion and register spread with the SRAM clock pins included: 552.6 ps and 46.9 ps at SS (record ecc_top_flat_1).
    * - 13
      - The stream budgets could not be met if they counted from the clk pin. With about 550 ps of insertion, out_data must be valid 520 ps after the pin and in_ready 470 ps after it, and every input would need about 550 ps of hold delay.
      - serious
@@ -89,5 +89,10 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - serious
      - rst_n is synchronized on both edges, and every stream handshake output changes only at a clk edge. The minimum reset length of 16 clk cycles covers the synchronizer, the reset pipeline and the pipelines that it clears.
      - +test=reset_core and +test=reset_both (rst_n at its minimum length from arbitrary phases of clk), and the bench's check in every run that no beat is taken or offered from the fifth clk edge of a core reset until five edges after it ends.
+   * - 16
+     - The lane's flag SRAMs in a column on the outer edge made the square lane too large for its utilization target. The column of two fakeram7_64x256 is 93.6 um high, while the synthesized lane of 13,400 cells fills a square of about 88 um at 52%, so the lane placed at 39%.
+     - minor
+     - The two flag SRAMs stand in the north corners of the lane, pins facing each other across a channel that holds the slot muxes, and the square shrinks to 87.48 um (Floorplan).
+     - The floorplan check of the routed lane's utilization (make check-floorplan): 52.3% routed, record ecc_lane_route_1.
 
 The review also recomputed and found sound the frame period of max(576, (1088 + D) / 2) cycles with D near 300 for 48 random errors, the errored rows of the busiest lane, the field polynomial and syndrome layout, the count of 28 SRAMs, the one-cycle syndrome read-modify-write (about 400 ps of the 1,000 ps period), the port budgets against die distances, the insertion of about 550 ps, hold across subtrees at FF, the M6 reservation against the crossing buses, the split of the IR limit, and the SLVT limit, which nothing in the plan presses against.
