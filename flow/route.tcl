@@ -33,11 +33,44 @@ check_antennas -report_file $build/route_antennas.rpt
 
 # Hold on the extracted routes, where the routed clock tree and wires leave
 # a few paths short, and only the nets that the new cells touch are routed
-# again. The limits are left to the clock stage: buffers added here for them
-# got routes far longer than their estimates.
+# again.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 global_route -start_incremental
 lassign [repair_hold "" 0] hold_cells hold_area cell_area
+
+# Drivers of nets over the slew limit on the extracted routes take the
+# smallest size of their kind with at least twice their drive, or the
+# largest there is; buffers added here would get routes of their own far
+# longer than estimated.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach cell [dict keys $drivers] {
+  set master [get_property [get_cells $cell] ref_name]
+  if {![regexp {^(.+x)([0-9]+)(p[0-9]+)?(f?_ASAP7_75t_.+)$} $master -> base drive fraction suffix] || $fraction ne ""} {
+    continue
+  }
+  set choice ""
+  foreach size {2 3 4 5 6 8 10 12 16} {
+    if {$size > $drive && [[ord::get_db] findMaster $base$size$suffix] ne "NULL"} {
+      set choice $base$size$suffix
+      if {$size >= 2 * $drive} {
+        break
+      }
+    }
+  }
+  if {$choice ne ""} {
+    replace_cell $cell $choice
+    puts "limits: $cell from $master to $choice"
+  }
+}
+detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 check_placement -verbose
