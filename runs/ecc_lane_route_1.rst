@@ -18,21 +18,21 @@ With 0.12 um M5 straps every 5.4 um, the whole sign-off read a static drop of 1.
 The lane's tree as built has a mean insertion of 177 ps at SS. It is padded at its root by five buffers toward the frame unit's routed insertion of 331 ps. Hold repair keeps 30 ps more at the 107 registers behind the input ports. Padding those registers with buffers rather than delay cells, to spare setup at SS, cost more area than it saved slack, and delay cells now serve every hold path.
 
 ====================================  ===========  ===========  ===========
-figure                                first route  whole run    this run
+figure                                first route  whole run    final
 ====================================  ===========  ===========  ===========
 side, um                              87.48        87.48        87.48
-utilization placed / routed           50.8 / 52.3  50.7 / 53.0  50.7 / 52.3
-setup WNS at SS, ps                   +13.0        +27.8        +21.8
-hold WNS at FF, ps                    +5.2         +9.9         +11.1
-mean insertion SS / FF, ps            307.5 / -    325.4 / 169  326.6 / 170
-register spread SS / FF, ps           15.0 / 11.2  19.3 / 17.7  18.3 / 16.9
+utilization placed / routed           50.8 / 52.3  50.7 / 53.0  50.7 / 52.1
+setup WNS at SS, ps                   +13.0        +27.8        +19.7
+hold WNS at FF, ps                    +5.2         +9.9         +6.7
+mean insertion SS / FF, ps            307.5 / -    325.4 / 169  322.0 / 168
+register spread SS / FF, ps           15.0 / 11.2  19.3 / 17.7  17.8 / 16.4
 router violations                     5            0            0
-tracks over the derated capacity      5            9            17
-hold cells, um2 (share)               39 (1.9%)    66.5 (3.2%)  36.5 (1.8%)
-static drop VDD / VSS, %              1.15 / 1.12  0.50 / 0.47  not run
+tracks over the derated capacity      5            9            10
+hold cells, um2 (share)               39 (1.9%)    66.5 (3.2%)  31.6 (1.5%)
+static drop VDD / VSS, %              1.15 / 1.12  0.50 / 0.47  0.50 / -
 ====================================  ===========  ===========  ===========
 
-Slack in the last two columns is the sign-off's. The whole run is the sign-off of every check on the layout before the last two changes, and this run is its layout and timing checks (placement, grid, routing, lvs, drc, macros, slack, corners, clocks, electrical) on the final layout. No edge of global routing is over its real tracks.
+Slack in the first column is the flow's on its own extraction, in the others the sign-off's. The whole run is the sign-off of every check on the layout before the flow's last changes (test ports freed in the flow mode, margins on the electrical limits, clock cells fixed after the tree, hold repaired once more on the extracted routes), and the final column is the layout that the flow now builds. No edge of global routing is over its real tracks.
 
 Result
 ------
@@ -48,16 +48,22 @@ The whole sign-off ended ``SIGNOFF FAIL ecc_lane (not signed off): 24 passed; fa
   PASS  ir           2 of 2 items passed
   figures: power_mw=23.993 setup_slack_ns=0.027769 hold_slack_ns=0.009922 clock_skew_ns=0.0195 ir_drop_pct=0.496
 
-On the final layout:
+On the final layout, the layout, timing and drop checks (placement, grid, routing, lvs, drc, macros, slack, corners, clocks, electrical, power, ir):
 
 ::
 
-  figures: cell_area_um2=2031 wire_length_um=1.0636e+05 period_ns=1 setup_slack_ns=0.021751 hold_slack_ns=0.011064
-  SIGNOFF PARTIAL ecc_lane (not signed off): 10 passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  figures: cell_area_um2=2021.8 power_mw=23.984 setup_slack_ns=0.01973 hold_slack_ns=0.006701
+           clock_latency_ns=0.3210 clock_skew_ns=0.0174 ir_drop_pct=0.496
+  SIGNOFF PARTIAL ecc_lane (not signed off): 12 passed
 
 The worst setup paths are input ports whose registers carry the hold padding of the boundary margin. The worst hold paths are scan shifts between neighbouring flops of different leaves. The flow from the floorplan to the views takes about two minutes with 4 threads, of which detailed routing 9 s.
 
 Not checked
 -----------
 
-The drop was not run again on the final layout, whose grid is unchanged and whose cells differ only in hold padding. The SRAM power and timing rest on typical-only abstract views and are estimates.
+The SRAM power and timing rest on typical-only abstract views and are estimates.
