@@ -6,13 +6,13 @@ Spurfowl-ECC decodes product-code frames for an enterprise SSD controller. A fra
 Levels and names
 ----------------
 
-==========  =========  ==================  ==============  =============  ===================================
-level       module     instances           first estimate  planned cells  SRAMs
-==========  =========  ==================  ==============  =============  ===================================
-lane        ecc_lane   u_lane0 to u_lane3  19,000 each     13,400 each    4 fakeram7_64x28, 2 fakeram7_64x256
-frame unit  ecc_frame  u_frame             24,000          35,300         4 fakeram_256x128
-top         ecc_top    one                 10,000 own      3,200 own      none of its own
-==========  =========  ==================  ==============  =============  ===================================
+==========  =========  ==================  =============  ==============  ===================================
+level       module     instances           planned cells  first estimate  SRAMs
+==========  =========  ==================  =============  ==============  ===================================
+lane        ecc_lane   u_lane0 to u_lane3  13,400 each    19,000 each     4 fakeram7_64x28, 2 fakeram7_64x256
+frame unit  ecc_frame  u_frame             35,300         24,000          4 fakeram_256x128
+top         ecc_top    one                 3,200 own      10,000 own      none of its own
+==========  =========  ==================  =============  ==============  ===================================
 
 Lane L is instance u_laneL, with lane_id tied to L. The planned cells are the first synthesis at the SS corner, which corrected the first estimates. The lane came to 10,160, 11,153 and 12,502 cells at CHIEN_WIDTH 16, 32 and 64, so the sizing parameter is set to 64, the value nearest the first estimate, and the lane is still 30% below it. The frame unit is above its estimate because its column accumulators alone are 256 x 28 = 7,168 scan flip-flops, and each bit synthesizes to a flip-flop and three small cells, since the kit's flip-flops have only an inverted output and synthesis keeps each register's polarity. The top's own logic is the reset synchronizer, the register file, the crossings, the sequencer, the crossbar register and the stream slices, about 3,200 cells. Together the unique logic is about 52,000 cells against the first estimate of 53,000, and as placed, with taps, port buffers and scan, the decoder holds about 107,000 cells and 28 SRAMs.
 
