@@ -166,8 +166,8 @@ set htree_size_groups {
 # to the partitions' registers. The timing views give up to 60 ps less and
 # are not used for it.
 set partition_insertion {
-  ecc_lane {ss 329.5 ff 171.4}
-  ecc_frame {ss 308.3 ff 168.6}
+  ecc_lane {ss 324.8 ff 169.7}
+  ecc_frame {ss 301.1 ff 165.1}
 }
 set tap_limit 18.0
 set tap_buffer BUFx12f_ASAP7_75t_R
