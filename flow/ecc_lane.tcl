@@ -55,8 +55,9 @@ set clock_port clk
 # as dense and over twice as wide as the core's
 set memory_straps {fakeram7_64x28 0.312 1.8}
 
-# clock: the tree is padded at its root to the frame unit's mean insertion,
-# 331 ps at SS once routed, which the top's taps are balanced on
+# clock: the tree is padded at its root toward the frame unit's mean
+# insertion at SS once routed, 316 to 331 ps over the last runs, which the
+# top's taps are balanced on; whole buffer stages land it near 322 ps
 set clock_pad_target 331.0
 
 # scan

@@ -11,7 +11,7 @@ ecc_frame_place_1   place   +67.2     0                                  6,726
 ecc_lane_place_2    place   +101.9    0                   13                 1,996
 ecc_lane_route_1    route   +19.7     0         +6.7      10        0    2,046
 ecc_frame_route_1   route   +11.8     0         +6.6      117       0    7,312
-ecc_frame_route_2   route   +10.2     0         +9.0      145       0    7,258
+ecc_frame_route_2   route   +12.0     0         +7.9      145       0    7,258
 ecc_top_place_1     place   +78.1     0                                  732.9
 ecc_top_grid_1      grid
 ecc_top_htree_1     cts     +23.8     0         +8.9

@@ -26,17 +26,17 @@ With these changes the frame unit's routed insertion came out at 352 and 365 ps 
 ======================================  ============  ============  ===========
 figure                                  first route   fixed cells   this run
 ======================================  ============  ============  ===========
-setup WNS at SS, ps                     +14.5         -6.1          +10.2
-hold WNS at FF, ps                      +6.6          +3.9          +9.0
+setup WNS at SS, ps                     +14.5         -6.1          +12.0
+hold WNS at FF, ps                      +6.6          +3.9          +7.9
 mean insertion SS / FF, ps              331.1 / 176   324.0 / 173   315.7 / 170
 register spread SS / FF, ps             32.4 / 18.1   27.3 / 17.7   32.3 / 17.0
-slew over the limit, test ports free    56            0             15
+slew over the limit, test ports free    56            0             2
 router violations                       0             0             0
 hold cells, um2 (share)                 451 (6.2%)    499 (6.8%)    330 (4.6%)
-routed utilization                      55.1%         55.3%         55.0%
+routed utilization                      55.1%         55.3%         54.7%
 ======================================  ============  ============  ===========
 
-The first column's slack is the sign-off's, the others the flow's on its own extraction. Global routing ends 145 tracks over the derated capacity on 145 edges, none over the real tracks. The flow from the floorplan to the views takes five minutes with 6 threads, of which detailed routing one.
+Slack in the first and last columns is the sign-off's, in the middle one the flow's on its own extraction. Global routing ends 145 tracks over the derated capacity on 145 edges, none over the real tracks. The flow from the floorplan to the views takes five minutes with 6 threads, of which detailed routing one.
 
 Result
 ------
@@ -46,9 +46,17 @@ Result
   corner ss: registers clocked 315.7 ps after the clock pin on average, 302.5 to 334.8, spread 32.3
   corner ff: registers clocked 169.5 ps after the clock pin on average, 162.1 to 179.1, spread 17.0
   clk (max, ss)  10.24    clk (min, ff)  9.01
-  limits with the test ports free: 15 pins over the 320 ps slew limit, worst _53528_/A1 at 470 ps
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst u_drain.flag_req_slot_q[3]$_SDFF_PP0_/D 0.3251 ns (at most 0.32)
+  figures: cell_area_um2=7155.4 setup_slack_ns=0.012035 hold_slack_ns=0.007915
+
+After the detailed route, the drivers of the 15 nets over the slew limit take a larger size, which leaves two pins 3 and 5 ps over it. Their driver, an AND2x6, is the largest of its kind, and the slew there comes from the length of its net.
 
 Not checked
 -----------
 
-The 15 slew violations are left open. Buffers that the last repair added for such nets on the extracted routes got routes far longer than their estimates and broke setup, so that repair was taken out of the route stage, and the remaining nets need an upsizing of their drivers on the routed layout. The gatesim and unread_input failures are not of the layout.
+The two pins over the slew limit are left open: a repeater on that net would close them. Drop and power were not run again on the final layout, whose grid is unchanged (0.28% in the whole run). The gatesim and unread_input failures are not of the layout.
