@@ -6,6 +6,7 @@ Each row is a run that decided something, and its record is the file of the same
 ==================  ======  ========  ========  ========  ========  ===  ==============
 record              stage   WNS (ps)  TNS (ps)  hold      overflow  DRC  cell area um2
 ==================  ======  ========  ========  ========  ========  ===  ==============
+synthesis_1         synth
 ecc_lane_place_1    place   +125.9    0                                  2,024
 ecc_frame_place_1   place   +67.2     0                                  6,726
 ecc_lane_place_2    place   +101.9    0                   13                 1,996

@@ -33,6 +33,13 @@ The design is not signed off: no level has yet given SIGNOFF PASS, and the misse
 
 Figures that rest on the fakeram timing and power views, which are abstract and typical only, are estimates.
 
+## Open
+
+- The top's whole sign-off on the final partitions had not finished at this commit, so the top's port budgets, electrical limits and static drop under the sign-off's power are not yet reported.
+- The partitions' whole sign-off runs were made before the last fixes (records ecc_lane_route_1 and ecc_frame_route_2); each open item stands in `signoff/pending` with its cause.
+- Two pins in the frame unit are 3 and 5 ps over the slew limit.
+- No figures have been recorded in `runs/signoff.csv` yet.
+
 ## Building
 
 `make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, partitions first. Each step reruns when the content of its inputs changes. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
