@@ -184,4 +184,7 @@ set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP
 # narrowly, which more than doubled the hold cells (4.8% of the cell area
 # against 10.2%); the extracted layout kept 5 ps at FF without it.
 set hold_margin -0.5
+# rst_n in the shift mode: sign-off's port reference stood 80 ps earlier
+# than the registers behind rst_n, which missed hold by 61 ps at SS
+set reset_hold_margin 80.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
