@@ -184,7 +184,9 @@ set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP
 # narrowly, which more than doubled the hold cells (4.8% of the cell area
 # against 10.2%); the extracted layout kept 5 ps at FF without it.
 set hold_margin -0.5
-# rst_n in the shift mode: sign-off's port reference stood 80 ps earlier
-# than the registers behind rst_n, which missed hold by 61 ps at SS
-set reset_hold_margin 80.0
+# rst_n has a hold budget into the reset synchronizer in the shift mode
+# only. There the clock gates' test enables are held at 1, and sign-off,
+# which clocks the gated registers, takes its port reference among them,
+# 60 ps earlier than the flow's; the synchronizer's input gets this cell.
+set reset_delay_cell HB4xp67_ASAP7_75t_R
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

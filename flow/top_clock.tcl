@@ -140,12 +140,7 @@ proc hold_share {} {
 
 # Hold repair at both corners with the kit's delay cells, first with the
 # test ports free, so that shift paths are repaired too, then in the shift
-# mode itself, where rst_n has a budget of its own into the reset
-# synchronizer. There the gates' test enables are held at 1, which leaves
-# the gated registers unclocked here but not at sign-off, whose port
-# reference then stands among them, earlier than this flow's; the registers
-# behind rst_n keep that difference as hold uncertainty. Port buffers keep
-# their size.
+# mode itself. Port buffers keep their size.
 proc repair_top_hold {estimate} {
   set port_buffers [get_cells -quiet {input* output*}]
   set_dont_touch $port_buffers
@@ -153,17 +148,8 @@ proc repair_top_hold {estimate} {
   foreach mode {flow shift} {
     read_constraints $mode
     set_propagated_clock [all_clocks]
-    if {$mode eq "shift"} {
-      set reset_pins [get_pins -quiet [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only] {
-        string cat [get_full_name [get_cells -of_objects $pin]] /CLK
-      }]]
-      set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::reset_hold_margin}] $reset_pins
-    }
     estimate_parasitics $estimate
     repair_timing -hold -hold_margin $::hold_margin
-    if {$mode eq "shift"} {
-      unset_clock_uncertainty -hold $reset_pins
-    }
   }
   set_dont_use $::hold_delay_cells
   unset_dont_touch $port_buffers
