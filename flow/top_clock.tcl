@@ -140,17 +140,21 @@ proc hold_share {} {
 
 # Hold repair at both corners with the kit's delay cells, first with the
 # test ports free, so that shift paths are repaired too, then in the shift
-# mode itself. Port buffers keep their size.
+# mode itself. A mode read after another keeps what it does not set itself,
+# so the test ports' values and rst_n's shift budget are taken off between
+# them. Port buffers keep their size.
 proc repair_top_hold {estimate} {
   set port_buffers [get_cells -quiet {input* output*}]
   set_dont_touch $port_buffers
   unset_dont_use $::hold_delay_cells
   foreach mode {flow shift} {
+    unset_case_analysis [get_ports $::test_ports]
     read_constraints $mode
     set_propagated_clock [all_clocks]
     estimate_parasitics $estimate
     repair_timing -hold -hold_margin $::hold_margin
   }
+  unset_input_delay -clock [get_clocks clk] [get_ports rst_n]
   set_dont_use $::hold_delay_cells
   unset_dont_touch $port_buffers
   lassign [hold_share] cells hold_area cell_area
