@@ -18,5 +18,5 @@ ecc_top_grid_1      grid
 ecc_top_htree_1     cts     +23.8     0         +8.9
 ecc_top_route_1     route   +35.5     0         +7.6      0         0    882.6
 ecc_top_flat_1      flat    +32.3     0         +6.6
-ecc_top_signoff_1   signoff +2.2      0         -37.0     0         636  894.5
+ecc_top_signoff_1   signoff +2.2      0         -34.5     0         636  894.5
 ==================  ======  ========  ========  ========  ========  ===  ==============
