@@ -17,7 +17,7 @@ The design is not signed off: no level has yet given SIGNOFF PASS, and the misse
 | core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +32.3 ps; lane +19.7 ps, frame unit +12.0 ps (sign-off), top +35.5 ps | ecc_top_flat_1, ecc_lane_route_1, ecc_frame_route_2, ecc_top_route_1 |
 | hold at SS and FF, 10 ps hold uncertainty | flat +13.5 ps at SS, +6.6 ps at FF; lane +6.7, frame unit +7.9 (sign-off), top +7.6 ps at FF | same |
 | decoder closes flat with extracted parasitics across both levels | met at SS and FF; 173 partition port buses, none outside its budget | ecc_top_flat_1 |
-| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | partition buses met flat; the top's own port checks are in its whole sign-off, not finished at this commit | ecc_top_flat_1 |
+| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | partition buses met flat; the top's sign-off passes its sdc and electrical checks, and its slack check misses hold into the output slice on the partitions' views | ecc_top_flat_1, ecc_top_signoff_1 |
 | sustained workload at most 1,024 cycles a frame | 636.7 cycles on the RTL in both simulators; the workload passes on the lane's synthesized and final netlists from random starts | +test=workload, ecc_lane_route_1 |
 | utilization 52% in a square lane | 52.1% routed, 87.48 um square | ecc_lane_route_1 |
 | utilization 54% in a 2:1 frame unit | 54.7% routed, 98.28 x 196.56 um | ecc_frame_route_2 |
@@ -35,7 +35,7 @@ Figures that rest on the fakeram timing and power views, which are abstract and 
 
 ## Open
 
-- The top's whole sign-off on the final partitions had not finished at this commit, so the top's port budgets, electrical limits and static drop under the sign-off's power are not yet reported.
+- The top's whole sign-off (record ecc_top_signoff_1) passed 23 checks and failed rtl, structure, routing, drc, slack, levels and record; its hold misses come from the partitions' views, which carry no wires, and meet flat.
 - The partitions' whole sign-off runs were made before the last fixes (records ecc_lane_route_1 and ecc_frame_route_2); each open item stands in `signoff/pending` with its cause.
 - Two pins in the frame unit are 3 and 5 ps over the slew limit.
 - No figures have been recorded in `runs/signoff.csv` yet.
