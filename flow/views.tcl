@@ -10,18 +10,19 @@ set suffix [expr {$corner eq "ss" ? "" : "_$corner"}]
 load_stage $stage $corner
 
 # A routed partition is timed on its extracted wires and built tree, so that
-# the port budgets count from its registers' mean clock arrival.
+# the port budgets count from its registers' mean clock arrival. The wires
+# are read after the constraints: an extraction in this session does not
+# reach the timer that writes the model, whose arcs then carry no wire.
+set ::env(SDC_IDEAL_DRIVERS) 1
 if {$stage in {route finish}} {
-  extract_parasitics -ext_model_file $extraction_rules
   set ::clock_tree_built 1
+  read_constraints func
+  set_propagated_clock [all_clocks]
+  read_spef $build/route.spef
 } else {
   set_wire_estimates
   estimate_parasitics -placement
-}
-set ::env(SDC_IDEAL_DRIVERS) 1
-read_constraints func
-if {[info exists ::clock_tree_built]} {
-  set_propagated_clock [all_clocks]
+  read_constraints func
 }
 write_timing_model -library_name $level$suffix -cell_name $level $build/$level$suffix.lib
 
