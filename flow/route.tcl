@@ -1,6 +1,21 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/hold.tcl
 
+# cells that drive pins over the slew limit, on the parasitics loaded
+proc slew_drivers {} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+set slew_buffer BUFx12f_ASAP7_75t_R
+
 load_stage cts {ss ff}
 set ::clock_tree_built 1
 read_constraints func
@@ -42,16 +57,7 @@ lassign [repair_hold "" 0] hold_cells hold_area cell_area
 # smallest size of their kind with at least twice their drive, or the
 # largest there is; buffers added here would get routes of their own far
 # longer than estimated.
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
-set drivers {}
-foreach line [split $slew_report \n] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-}
-foreach cell [dict keys $drivers] {
+foreach cell [slew_drivers] {
   set master [get_property [get_cells $cell] ref_name]
   if {![regexp {^(.+x)([0-9]+)(p[0-9]+)?(f?_ASAP7_75t_.+)$} $master -> base drive fraction suffix] || $fraction ne ""} {
     continue
@@ -73,6 +79,28 @@ foreach cell [dict keys $drivers] {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+# A driver that is already the largest of its kind and still leaves pins over
+# the limit gets a strong buffer behind it, beside it, which takes the long
+# wire; only the nets that it splits are routed again.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set drivers [slew_drivers]
+if {[llength $drivers]} {
+  global_route -start_incremental
+  foreach cell $drivers {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+      set net [get_nets -of_objects $pin]
+      if {[[[block] findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set buffer [insert_buffer -net $net -buffer_cell $slew_buffer -buffer_name slew_buffer -net_name slew_net]
+      puts "limits: [get_full_name $net] of $cell behind [get_full_name $buffer]"
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+}
 check_placement -verbose
 save_stage route
 
