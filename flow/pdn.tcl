@@ -38,7 +38,11 @@ foreach {master width pitch} $memory_straps {
   define_pdn_grid -name memories_$master -macro -cells $master -voltage_domains CORE
   add_pdn_stripe -grid memories_$master -layer M5 -width $width -spacing $m5_strap_spacing \
     -pitch $pitch -offset [expr {$pitch / 2}]
-  add_pdn_connect -grid memories_$master -layers {M4 M5}
+  # Two cuts a crossing: from three on, the generated via takes the pin's
+  # full 0.096 um height on M4, an even multiple of the minimum width, which
+  # the rule deck forbids (M4.W.3); the memories' layouts are empty, so the
+  # via's metal stands alone there.
+  add_pdn_connect -grid memories_$master -layers {M4 M5} -max_columns 2
   add_pdn_connect -grid memories_$master -layers {M5 M6}
 }
 if {[llength $plain_memories]} {
