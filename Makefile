@@ -211,8 +211,15 @@ flat-timing: build/ecc_top/finish.odb $(PARTITIONS:%=build/%/finish.odb)
 	$(call layout_stage,ecc_top,flat_timing,flat_ff,FLAT_CORNER=ff)
 
 # full sign-off, one level at a time, partitions first, each on its finished layout
-signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views)
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml
+	@failed=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
+	done; if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi
+
+# The top's feed points, as its power grid stage writes them, are committed
+# for the sign-off configuration, which reads them without a layout too.
+signoff/ecc_top.power.toml: build/ecc_top/pdn.odb
+	@cmp -s build/ecc_top/power_sources.toml $@ || cp build/ecc_top/power_sources.toml $@
 
 # build products only: each level's scratch folder stays
 clean:

@@ -1,5 +1,9 @@
-include = "signoff/ecc_top.limits.toml"
+# The feed points are written by the top's power grid stage, on its M9
+# straps at the spacing that flow/ecc_top.tcl gives, for the controller's grid.
+include = ["signoff/ecc_top.limits.toml", "signoff/ecc_top.power.toml"]
 design = "design.json"
+# The router's rule check reads every shape of both partitions' abstracts.
+patience = 3
 
 [files]
 synth = "build/ecc_top/synth.v"
@@ -84,3 +88,9 @@ reason = "the core's acknowledge toggle, two stages in u_regs.u_acknowledge_sync
 scheme = "qualified"
 from = ["u_link.copy_*"]
 reason = "the core's status copy, loaded before its acknowledge toggles and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
+
+# bus inputs that no register takes
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] tells a sequential from a non-sequential transfer, which this slave treats alike; the registers written (CTRL, IRQ_STATUS, IRQ_ENABLE) hold only bits 3:0 of the write data, and the other bits read 0 (interface, register map)"
