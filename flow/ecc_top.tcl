@@ -1,15 +1,14 @@
 # partitions
 # The top holds no SRAM of its own. Each partition is read from the views
-# that its flow writes, from a folder named by PARTITION_VIEWS in their place,
-# or from a planning abstract in the scratch folder until they exist.
+# that its flow writes, or from a planning abstract in the scratch folder
+# until they exist.
 set macro_masters {}
 set partition_masters {ecc_lane ecc_frame}
 set partition_memories {fakeram7_64x28 fakeram7_64x256 fakeram_256x128}
 
 proc partition_file {master ext} {
-  foreach folder [list [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}] \
-      build/$master build/ecc_top/scratch] {
-    if {$folder ne "" && [file exists $folder/$master.lef]} {
+  foreach folder [list build/$master build/ecc_top/scratch] {
+    if {[file exists $folder/$master.lef]} {
       return $folder/$master.$ext
     }
   }
