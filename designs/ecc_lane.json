@@ -56,7 +56,18 @@
     "data": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=uncorrectable",
+      "+test=stress",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=review",
+      "+test=random +seed=2",
+      "+test=irq_race"
     ]
   },
   "spec": "doc/specification.rst",
