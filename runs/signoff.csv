@@ -1,0 +1,27 @@
+name,figure,value
+ecc_frame,bench_frame_cycles,636.7
+ecc_frame,cell_area_um2,7155.7
+ecc_frame,core_area_um2,19317.9
+ecc_frame,die_area_um2,19317.9
+ecc_frame,excepted_endpoints,0
+ecc_frame,exceptions,4
+ecc_frame,hold_slack_ns,0.007915
+ecc_frame,period_ns,1
+ecc_frame,power_mw,36.0535
+ecc_frame,setup_slack_ns,0.012035
+ecc_frame,synth_cells,35269
+ecc_frame,timed_endpoints,44196
+ecc_frame,wire_length_um,361503
+ecc_lane,bench_frame_cycles,636.7
+ecc_lane,cell_area_um2,2021.75
+ecc_lane,core_area_um2,7652.75
+ecc_lane,die_area_um2,7652.75
+ecc_lane,excepted_endpoints,0
+ecc_lane,exceptions,4
+ecc_lane,hold_slack_ns,0.006701
+ecc_lane,period_ns,1
+ecc_lane,power_mw,23.9839
+ecc_lane,setup_slack_ns,0.01973
+ecc_lane,synth_cells,13358
+ecc_lane,timed_endpoints,8980
+ecc_lane,wire_length_um,105918
