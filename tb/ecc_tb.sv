@@ -271,6 +271,25 @@ module ecc_tb;
     return frame;
   endfunction
 
+  // three errors in every row and every column, so that every lane position is found as a root
+  // of a three-error word, whose locator uses sigma2; corrected in the row pass, clean at pass 2
+  function automatic frame_model triple_frame();
+    frame_model frame;
+    int step;
+    int offset;
+    int gap;
+    frame = clean_frame();
+    step = 2 * source.below(128) + 1;
+    offset = source.below(256);
+    gap = 1 + source.below(85);
+    for (int r = 0; r < 256; r++) begin
+      for (int j = 0; j < 3; j++) begin
+        frame.flip(r, (r * step + offset + j * gap) % 256);
+      end
+    end
+    return frame;
+  endfunction
+
   // four errors in each word of a 4 x 4 block: uncorrectable, stopped at pass 2
   function automatic frame_model blocked_frame();
     frame_model frame;
@@ -1122,6 +1141,7 @@ module ecc_tb;
       send(frame);
       send(random_frame(48));
       send(spread_frame());
+      send(triple_frame());
       drain();
     end
     set_limit(15);
