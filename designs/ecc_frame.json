@@ -57,7 +57,18 @@
     "data": [],
     "instance": "dut.u_frame",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=uncorrectable",
+      "+test=stress",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=review",
+      "+test=random +seed=2",
+      "+test=irq_race"
     ]
   },
   "spec": "doc/specification.rst",
