@@ -36,4 +36,40 @@ if {$corner eq "ss"} {
     }
   }
   write_abstract_lef -bloat_factor 0 $build/$level.lef
+
+  # The top routes over a partition only on M6 and M7 and meets its pins on
+  # M4 and M5, so M1 to M3 are obstructed whole. Their shapes, over a million
+  # in the frame unit, had held the top's routing rule check for hours.
+  set blanket {M1 M2 M3}
+  set die [[block] getDieArea]
+  set whole [format "RECT %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns [$die yMin]] \
+    [microns [$die xMax]] [microns [$die yMax]]]
+  set channel [open $build/$level.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set skipping 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^LAYER (\S+) ;} $words -> layer]} {
+      set skipping [expr {$layer in $blanket}]
+      lappend kept $line
+      if {$skipping} {
+        lappend kept "      $whole"
+      }
+      continue
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+      set skipping 0
+    }
+    if {!($skipping && [string match "RECT*" $words])} {
+      lappend kept $line
+    }
+  }
+  set channel [open $build/$level.lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
 }
