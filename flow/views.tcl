@@ -42,14 +42,78 @@ if {$corner eq "ss"} {
   # in the frame unit, had held the top's routing rule check for hours.
   set blanket {M1 M2 M3}
   set die [[block] getDieArea]
-  set whole [format "RECT %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns [$die yMin]] \
-    [microns [$die xMax]] [microns [$die yMax]]]
+  set width [microns [$die xMax]]
+  set height [microns [$die yMax]]
+  set whole [format "RECT 0.000 0.000 %.3f %.3f ;" $width $height]
   set channel [open $build/$level.lef]
   set lines [split [read $channel] \n]
   close $channel
+
+  # The abstract repeats each pin as an obstruction, and the top's wire that
+  # ends on the pin then meets an end-of-line keep-out against its own net
+  # (1,400 markers in the top's routing rule check). Obstructions that touch
+  # a pin are its own net's metal, so they go into the pin.
+  set pin ""
+  set layer ""
+  set in_obstruction 0
+  set pin_rects {}
+  set edge_rects {}
+  set insert_after {}
+  set index 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {[regexp {^PIN (\S+)$} $words -> name]} {
+      set pin [expr {$name in {VDD VSS} ? "" : $name}]
+    } elseif {$words eq "OBS"} {
+      set in_obstruction 1
+      set pin ""
+    } elseif {[regexp {^LAYER (\S+) ;} $words -> layer]} {
+    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x1 y1 x2 y2] && $layer in {M4 M5}} {
+      if {$pin ne ""} {
+        dict lappend pin_rects $layer [list $pin $x1 $y1 $x2 $y2]
+        dict set insert_after $pin,$layer $index
+      } elseif {$in_obstruction && ($x1 < 1 || $y1 < 1 || $x2 > $width - 1 || $y2 > $height - 1)} {
+        dict lappend edge_rects $layer [list $index $x1 $y1 $x2 $y2]
+      }
+    }
+    incr index
+  }
+  set moved {}
+  set added {}
+  dict for {layer rects} $edge_rects {
+    if {![dict exists $pin_rects $layer]} {
+      continue
+    }
+    set owned [dict get $pin_rects $layer]
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach rect $rects {
+        lassign $rect line x1 y1 x2 y2
+        if {[dict exists $moved $line]} {
+          continue
+        }
+        foreach own $owned {
+          lassign $own owner a1 b1 a2 b2
+          if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+            dict set moved $line 1
+            if {[list $x1 $y1 $x2 $y2] ne [list $a1 $b1 $a2 $b2]} {
+              dict lappend added [dict get $insert_after $owner,$layer] [lindex $lines $line]
+            }
+            lappend owned [list $owner $x1 $y1 $x2 $y2]
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "abstract: [dict size $moved] shapes joined to the pins they touch"
+
   set kept {}
   set in_obstruction 0
   set skipping 0
+  set index 0
   foreach line $lines {
     set words [string trim $line]
     if {$words eq "OBS"} {
@@ -60,14 +124,19 @@ if {$corner eq "ss"} {
       if {$skipping} {
         lappend kept "      $whole"
       }
+      incr index
       continue
     } elseif {$in_obstruction && $words eq "END"} {
       set in_obstruction 0
       set skipping 0
     }
-    if {!($skipping && [string match "RECT*" $words])} {
+    if {!($skipping && [string match "RECT*" $words]) && ![dict exists $moved $index]} {
       lappend kept $line
     }
+    if {[dict exists $added $index]} {
+      lappend kept {*}[dict get $added $index]
+    }
+    incr index
   }
   set channel [open $build/$level.lef w]
   puts -nonewline $channel [join $kept \n]
