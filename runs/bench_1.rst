@@ -68,4 +68,4 @@ Every run passes on the RTL. Coverage of the lane's check is 100% of lines and b
 Not checked
 -----------
 
-The no-port verdicts rest on reading the RTL, not on a proof. The lane's check found no difference for mutants 3 and 90 within its 8-cycle limit, and one within three cycles for mutant 99, where the SRAMs are cut out so that their pins count as outputs and the reset may be of any length. The top's check tried no proof, because its design holds cells that the prover cannot model. The frame unit's check still runs the workload alone, so its survivors caught here count there only once its configuration lists the other runs.
+The no-port verdicts rest on reading the RTL, not on a proof. The lane's check found no difference for mutants 3 and 90 within its 8-cycle limit, and one within three cycles for mutant 99, where the SRAMs are cut out so that their pins count as outputs and the reset may be of any length. The top's check tried no proof, because its design holds cells that the prover cannot model. The frame unit's check ran the workload alone when these figures were taken; its configuration now lists all twelve runs, and its figures are those of its next whole run (record ecc_frame_signoff_1).
