@@ -44,6 +44,17 @@ Result
 
 The whole run takes about 42 minutes with 4 threads a tool.
 
+The frame unit's check ran the workload alone in that run. Its configuration now lists all twelve runs of the testbench, and a second whole run on the same layout also ended SIGNOFF PASS, in 44 minutes beside other runs:
+
+::
+
+  PASS  coverage     3 of 3 items passed, 1592 s
+  PASS  gatesim      24 of 24 items passed, 2519 s
+  PASS  mutants      2 of 2 items passed, 2644 s
+  SIGNOFF PASS ecc_frame: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its mutant check caught 29 of 30 (two set aside by rule) and 18 of 20, and coverage reached 94.3% of lines and 99.0% of branches; the lines not reached are in the package's functions that the frame unit does not call, and the branch not taken is the default item of the fill's case statement. The slack, power and drop figures are those of the first run.
+
 Not checked
 -----------
 
