@@ -19,7 +19,7 @@ module ecc_top_crossbar
 );
 
   logic [LANES-1:0] valid;
-  logic [15:0] index [LANES];
+  logic [LANES-1:0][15:0] index;
   logic [1:0] destination [LANES];
 
   always_ff @(posedge clk) begin
@@ -34,6 +34,7 @@ module ecc_top_crossbar
 
   for (genvar source = 0; source < LANES; source++) begin : g_source
     logic index_clk;
+    logic [15:0] index_q;
 
     ecc_clock_gate u_index_gate (
       .clk(clk),
@@ -43,8 +44,10 @@ module ecc_top_crossbar
     );
 
     always_ff @(posedge index_clk) begin
-      index[source] <= out_index[16*source +: 16];
+      index_q <= out_index[16*source +: 16];
     end
+
+    assign index[source] = index_q;
 
     // owner of the crossing word: column in a row pass, row in a column pass
     assign destination[source] = pass_column ? index[source][15:14] : index[source][7:6];
