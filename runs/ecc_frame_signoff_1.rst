@@ -58,4 +58,4 @@ Its mutant check caught 29 of 30 (two set aside by rule) and 18 of 20, and cover
 Not checked
 -----------
 
-The DRC deck ran on 40 of the die's 200 windows of 10 um, as sign-off draws them; the other windows were not checked in this run. The buffer memories have no layout in the kit, so LVS and DRC take them as their LEF pins. Power counts the memories by their Liberty and the specification's macro power, so the 36.1 mW is an estimate. The record check had no earlier row to compare with, and this run wrote the row.
+The DRC deck ran on 40 of the die's 200 windows of 10 um, as sign-off draws them, and on 40 more in each of two other draws (--seed 2 and 3, --only drc), which also passed; windows outside the three draws were not checked. The buffer memories have no layout in the kit, so LVS and DRC take them as their LEF pins. Power counts the memories by their Liberty and the specification's macro power, so the 36.1 mW is an estimate. The record check had no earlier row to compare with, and this run wrote the row.

@@ -48,4 +48,4 @@ The whole run takes about 33 minutes with 4 threads a tool beside other runs.
 Not checked
 -----------
 
-The DRC deck ran on 36 of the die's 81 windows of 10 um, as sign-off draws them. The memories have no layout in the kit, so LVS and DRC take them as their LEF pins. Power counts the memories by their Liberty and the specification's macro power, which is most of the 24.0 mW, so that figure and the drop are estimates. The record check had no earlier row to compare with, and this run wrote the row.
+The DRC deck ran on 36 of the die's 81 windows of 10 um, as sign-off draws them, and on 36 more of another draw (--seed 2, --only drc), which also passed; windows outside both draws were not checked. The memories have no layout in the kit, so LVS and DRC take them as their LEF pins. Power counts the memories by their Liberty and the specification's macro power, which is most of the 24.0 mW, so that figure and the drop are estimates. The record check had no earlier row to compare with, and this run wrote the row.
