@@ -51,7 +51,7 @@ Result
   figures: bench_frame_cycles=636.7 synth_cells=3190 die_area_um2=62433 core_area_um2=62273 cell_area_um2=876.2 wire_length_um=82785 power_mw=2.1928 period_ns=1 setup_slack_ns=0.026555 hold_slack_ns=0.007559 timed_endpoints=7279 exceptions=11 excepted_endpoints=874 max_delays_ns=11
   SIGNOFF FAIL ecc_top (not signed off): 27 passed; failed: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The two V4 markers lie at the frame unit's south edge, on its output pins out_data[22] and out_data[49]. The top's router drops a VIA45 onto each pin, 24 nm from the partition's own V4 under the same pin, which the abstract cannot show because it carries no cut layers. Landing the top's wires on those pins without a via, or obstructing the partitions' V4 cuts near their pins in the abstract, is the next fix; neither was made in this run.
+The two V4 markers lie at the frame unit's south edge, on its output pins out_data[22] and out_data[49]. The top's router drops a VIA45 onto each pin, 24 nm from the partition's own V4 under the same pin, which the abstract cannot show because it carries no cut layers. Landing the top's wires on those pins without a via, or obstructing the partitions' V4 cuts near their pins in the abstract, is the next fix. Obstructing V3 to V5 over the whole of every partition pin was tried after this run: the top's detailed route then ended with 1,997 violations, since its wires could no longer come down onto the pins, and the change was taken back. The partitions' own cuts near their pins, taken from their routed layouts, are the narrower obstruction to try.
 
 The levels check failed because the partitions' finish stages were run again after their passing whole runs (records ecc_lane_signoff_1 and ecc_frame_signoff_1), when a make goal was given another thread count. Their DEF came out the same, byte for byte, but the GDS stream carries its date, and the crossbar RTL, one of their testbench files, changed after them. Their whole runs have to be made again on the current files.
 
