@@ -45,6 +45,13 @@ Result
 
 The whole run takes about 33 minutes with 4 threads a tool beside other runs.
 
+The finish stage was run again later from the same routed layout, which gave the same DEF and a GDS with a new stream date, and the crossbar RTL of the testbench changed. A third whole run on those files also ended SIGNOFF PASS, with the record check comparing its figures to the row of this run:
+
+::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS ecc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not checked
 -----------
 
