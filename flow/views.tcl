@@ -110,6 +110,66 @@ if {$corner eq "ss"} {
   }
   puts "abstract: [dict size $moved] shapes joined to the pins they touch"
 
+  # The abstract has no cut layers, so the top's router may drop its own via
+  # onto a pin beside the partition's via under that pin, closer than the
+  # cut spacing (two V4 spacing markers at the frame unit's south pins). The
+  # partition's own V4 and V5 cuts near its signal pins go into the abstract
+  # as obstructions, cut by cut, so that the top keeps its distance from them
+  # and still reaches the rest of the pin.
+  set reach [expr {int(0.15 * [[block] getDbUnitsPerMicron])}]
+  set cut_rects {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set shapes [[$decoder getTechVia] getBoxes]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set shapes [[$decoder getVia] getBoxes]
+      } else {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      foreach shape $shapes {
+        set cut [[$shape getTechLayer] getName]
+        if {$cut ni {V4 V5}} {
+          continue
+        }
+        set x1 [expr {$x + [$shape xMin]}]
+        set y1 [expr {$y + [$shape yMin]}]
+        set x2 [expr {$x + [$shape xMax]}]
+        set y2 [expr {$y + [$shape yMax]}]
+        foreach area $boxes {
+          lassign $area a1 b1 a2 b2
+          if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+            dict set cut_rects $cut [format "RECT %.3f %.3f %.3f %.3f ;" \
+              [microns $x1] [microns $y1] [microns $x2] [microns $y2]] 1
+            break
+          }
+        }
+      }
+    }
+  }
+  set cut_lines {}
+  dict for {cut rects} $cut_rects {
+    lappend cut_lines "    LAYER $cut ;"
+    foreach rect [dict keys $rects] {
+      lappend cut_lines "      $rect"
+    }
+    puts "abstract: [dict size $rects] $cut cuts near the signal pins"
+  }
+
   set kept {}
   set in_obstruction 0
   set skipping 0
@@ -129,6 +189,7 @@ if {$corner eq "ss"} {
     } elseif {$in_obstruction && $words eq "END"} {
       set in_obstruction 0
       set skipping 0
+      lappend kept {*}$cut_lines
     }
     if {!($skipping && [string match "RECT*" $words]) && ![dict exists $moved $index]} {
       lappend kept $line
