@@ -105,7 +105,9 @@ set pin_groups {
 # power grid
 # M5 and M6 straps as in the partitions, over the top's own rows only. M7
 # joins the partitions' M6 pairs and carries M8, M8 carries the M9 straps, on
-# which the feed points stand at most 40 um apart on each rail. The M9 pitch
+# which the feed points stand at most 30 um apart on each rail: the sustained
+# workload draws more than the 95 mW that a 40 um pitch holds within the
+# top's share of the drop (specification, power). The M9 pitch
 # divides the die's width, so that both rails get as many straps, and is
 # kept to whole pairs of M9 tracks.
 set partition_clock clk
@@ -121,7 +123,7 @@ set m8_strap_width 1.6
 set m8_strap_pitch 21.6
 set m8_strap_offset 4.0
 set m9_strap_width 1.6
-set feed_spacing 40.0
+set feed_spacing 30.0
 set m9_strap_pitch [expr {floor($die_width / ceil($die_width / $feed_spacing) / 0.16) * 0.16}]
 set m9_strap_offset [expr {$m9_strap_pitch / 4}]
 set v6_cut_pitch 0.078
