@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Check, overlaps, read_def, read_lef_files, tcl_list  # noqa: E402
+from check_floorplan import FLIPS, Check, overlaps, read_def, read_lef_files, tcl_list  # noqa: E402
 
 SETTINGS = r"""
 proc set_thread_count {args} {}
@@ -134,6 +134,8 @@ def main():
 
     # partitions: place and orientation as the floorplan table gives them
     boxes = {}
+    # the partitions' signal pin shapes as their abstracts give them, placed
+    pin_shapes = {}
     problems = []
     for name, comp in components.items():
         if comp["master"] in partition_masters and name not in PARTITIONS:
@@ -146,6 +148,13 @@ def main():
         width, height = masters[master]["size"]
         x, y = um(comp["x"]), um(comp["y"])
         boxes[name] = (x, y, x + width, y + height)
+        flip_x, flip_y = FLIPS.get(comp["orient"], (False, False))
+        for layer, (x1, y1, x2, y2) in masters[master]["shapes"]:
+            if flip_x:
+                x1, x2 = width - x2, width - x1
+            if flip_y:
+                y1, y2 = height - y2, height - y1
+            pin_shapes.setdefault(layer, []).append((x + x1, y + y1, x + x2, y + y2))
         if comp["orient"] != orient:
             problems.append(f"{name}: {orient} expected, {comp['orient']} found")
         if comp["status"] not in ("FIXED", "FIRM", "PLACED"):
@@ -311,6 +320,12 @@ def main():
         for layer in ("M2", "M3", "M4", "M5", "M6"):
             for net, box in wire_boxes(routed, layer, 0.0):
                 wire = tuple(um(value) for value in box)
+                # A wire that lies on a partition's pin shape of its layer
+                # adds no metal over the partition beyond that pin.
+                if any(shape[0] - 0.001 <= wire[0] and wire[2] <= shape[2] + 0.001
+                       and shape[1] - 0.001 <= wire[1] and wire[3] <= shape[3] + 0.001
+                       for shape in pin_shapes.get(layer, [])):
+                    continue
                 for block, outline in boxes.items():
                     inner = (outline[0] + reach, outline[1] + reach, outline[2] - reach, outline[3] - reach)
                     if layer != "M6" and overlaps(wire, inner):
