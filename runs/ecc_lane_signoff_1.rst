@@ -52,6 +52,15 @@ The finish stage was run again later from the same routed layout, which gave the
   PASS  record       15 of 15 items passed, 0 s
   SIGNOFF PASS ecc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The build machine was replaced after that run, and every result was made again from the committed files (synthesis, layout stages and views, with 4 threads). A fourth whole run on the rebuilt lane, with --record, also ended SIGNOFF PASS with the same figures; it took 15 minutes beside the top's layout runs, with the mutants at 29 of 30 and 18 of 20 as before:
+
+::
+
+  PASS  coverage     3 of 3 items passed, 692 s
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
+  figures: bench_frame_cycles=636.7 synth_cells=13358 die_area_um2=7652.8 core_area_um2=7652.8 cell_area_um2=2021.8 wire_length_um=1.0592e+05 power_mw=23.984 period_ns=1 setup_slack_ns=0.01973 hold_slack_ns=0.006701 timed_endpoints=8980 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS ecc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Not checked
 -----------
 
