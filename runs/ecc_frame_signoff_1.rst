@@ -55,6 +55,22 @@ The frame unit's check ran the workload alone in that run. Its configuration now
 
 Its mutant check caught 29 of 30 (two set aside by rule) and 18 of 20, and coverage reached 94.3% of lines and 99.0% of branches; the lines not reached are in the package's functions that the frame unit does not call, and the branch not taken is the default item of the fill's case statement. The slack, power and drop figures are those of the first run.
 
+The finish stage was later run again from the same routed layout, which streamed a GDS with a new date, and the crossbar RTL of the testbench changed; then the build machine was replaced, and every result was made again from the committed files with 4 threads. A third whole run, on the rebuilt frame unit and with --record, ended SIGNOFF PASS with the same figures and the same run-table row, in 23 minutes beside other runs:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1076 s
+  PASS  coverage     3 of 3 items passed, 1111 s
+  PASS  gatesim      24 of 24 items passed, 1267 s
+  PASS  drc          3 of 3 items passed, 1294 s
+          note: the deck ran on 40 of the die's 200 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 1372 s
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
+  figures: bench_frame_cycles=636.7 synth_cells=35269 die_area_um2=19318 core_area_um2=19318 cell_area_um2=7155.7 wire_length_um=3.615e+05 power_mw=36.054 period_ns=1 setup_slack_ns=0.012035 hold_slack_ns=0.007915 timed_endpoints=44196 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS ecc_frame: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its mutants were again 29 of 30 and 18 of 20, with the same three survivors (u_drain.flag_valid_q[16] stuck at 1; u_fill.beat_half and u_buffer.reset_n stuck at 1 in the control set).
+
 Not checked
 -----------
 
