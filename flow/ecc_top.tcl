@@ -117,12 +117,19 @@ set partition_clock clk
 # rail's own resistance would otherwise give the channels' cells the worst drop.
 set m5_strap_pitch 2.7
 
+# With the partitions' own power counted (about 34 mA a lane on each rail),
+# the first grid (M7 0.288 um, M8 every 21.6 um, M9 1.6 um) dropped 2.44%
+# at the lanes, most of it along the thin M7 straps between M8 crossings and
+# along M9 from the feed points. M8 is twice as dense, which halves the M7
+# runs between crossings (the top routes no signal above M7), and M9 twice
+# as wide. Wider M7 straps were tried and left 2,664 V6 cut spacing faults
+# in the grid's own via arrays, which then take two columns of cuts.
 set m7_strap_width 0.288
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m8_strap_offset 4.0
-set m9_strap_width 1.6
+set m9_strap_width 3.2
 set feed_spacing 30.0
 set m9_strap_pitch [expr {floor($die_width / ceil($die_width / $feed_spacing) / 0.16) * 0.16}]
 set m9_strap_offset [expr {$m9_strap_pitch / 4}]
