@@ -46,7 +46,7 @@ The input takes 512 beats in 576 cycles at most, because it is not ready for 64 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its top-level straps run on M7, M8 and M9, and the controller's grid must feed them at points on the M9 straps about 40 um apart for each rail. The block's own static drop, measured from those points, is at most 2% of the supply (0.6% in each partition and 1.4% in the top). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
+The block has one supply pair, VDD and VSS. Its top-level straps run on M7, M8 and M9, and the controller's grid must feed them at points on the M9 straps at most 30 um apart for each rail (70 points a rail, on straps 29.6 um apart). The block's own static drop, measured from those points, is at most 2% of the supply (0.6% in each partition and 1.4% in the top). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
 
 The grid holds the top's share of the drop up to about 95 mW for the block, an estimate from the feed pitch. The SRAMs are counted at 22.8 mW in all, also an estimate. The block's power on the sustained workload is reported by the sign-off run of the top and recorded in runs/.
 

@@ -297,7 +297,7 @@ Hold between partitions is the first timing risk, because the launch and capture
 Power
 -----
 
-Every level has M1 and M2 rails along the rows and straps on M5 and M6. A partition's supply pins are its M6 straps of VDD and VSS. The top adds straps on M7, M8 and M9 and reaches the partitions' M6 pins from M7. For the drop analysis the top is fed at points on its M9 straps about 40 um apart for each rail, which stand for the controller's grid above the decoder.
+Every level has M1 and M2 rails along the rows and straps on M5 and M6. A partition's supply pins are its M6 straps of VDD and VSS. The top adds straps on M7, M8 and M9 and reaches the partitions' M6 pins from M7. For the drop analysis the top is fed at points on its M9 straps, which stand for the controller's grid above the decoder: first about 40 um apart for each rail, and at most 30 um apart since the workload's power came out above 95 mW (below).
 
 The drops of the two levels add, so the static drop limit of 2% for each rail is shared out as 0.6% inside each partition, counted from its M6 pins, and 1.4% in the top, from the feed points to the partition pins and the top's own cells. At the typical corner's 0.7 V these are 4.2 mV and 9.8 mV.
 

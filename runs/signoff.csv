@@ -31,11 +31,11 @@ ecc_top,core_area_um2,62272.7
 ecc_top,die_area_um2,62433.2
 ecc_top,excepted_endpoints,874
 ecc_top,exceptions,11
-ecc_top,hold_slack_ns,0.007559
+ecc_top,hold_slack_ns,0.007897
 ecc_top,max_delays_ns,11
 ecc_top,period_ns,1
-ecc_top,power_mw,2.19285
-ecc_top,setup_slack_ns,0.026555
+ecc_top,power_mw,134.187
+ecc_top,setup_slack_ns,0.025387
 ecc_top,synth_cells,3190
 ecc_top,timed_endpoints,7279
-ecc_top,wire_length_um,82785
+ecc_top,wire_length_um,82790.6
