@@ -23,4 +23,5 @@ bench_1              bench
 ecc_lane_signoff_1   signoff  +19.7     0         +6.7   10        0    2,021.8
 ecc_frame_signoff_1  signoff  +12.0     0         +7.9   145       0    7,155.7
 ecc_top_signoff_2    signoff  +26.6     0         +7.6   0         2    876.2
+ecc_top_signoff_3    signoff  +25.4     0         +7.9   0         0    876.2
 ===================  =======  ========  ========  =====  ========  ===  =============

@@ -2,32 +2,32 @@
 
 Spurfowl-ECC is the product-code BCH decoder of an enterprise NVMe SSD controller. It corrects frames of 256 x 256 bits whose rows and columns are words of one shortened three-error BCH code over GF(2^9), by alternating row and column passes, at 64 Gb/s sustained with 48 random errors a frame. It is built in ASAP7 for a 1.0 GHz core clock as two levels: four identical decoding lanes and a frame unit, each a hardened partition, under a top level that holds the AHB-Lite register file, the clock crossings, the frame sequencer, the crossbar between lanes and a scripted H-tree. The decoder holds 28 SRAMs.
 
-<img src="runs/ecc_top_signoff_2.png" width="360" alt="finished top level, M4 to M7">
+<img src="runs/ecc_top_signoff_3.png" width="360" alt="finished top level, M4 to M7">
 
-The finished top: frame unit in the spine, two mirrored lanes on each side, top logic at the north end (record `runs/ecc_top_signoff_2.rst`).
+The finished top: frame unit in the spine, two mirrored lanes on each side, top logic at the north end (record `runs/ecc_top_signoff_3.rst`).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the notes for chip integration are `doc/integration.rst`. Run records are in `runs/`, with their table in `runs/README.rst`.
 
 ## Status
 
-The lane and the frame unit each gave SIGNOFF PASS in a whole sign-off of their final layouts (records ecc_lane_signoff_1 and ecc_frame_signoff_1). The top passed 27 checks and failed drc, on two V4 spacing markers at the frame unit's pins, and levels, because the partitions' GDS files were streamed again after their passing runs (record ecc_top_signoff_2). The decoder is therefore not signed off, and every miss stands in `signoff/pending`. The RTL is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. Figures below are from the runs named, made on that RTL.
+Every level gave SIGNOFF PASS in a whole sign-off of its final layout: the lane and the frame unit (records ecc_lane_signoff_1 and ecc_frame_signoff_1) and then the top on their views, with their power counted from their own runs (record ecc_top_signoff_3). The project's own checks that stay open are listed in `signoff/pending`. The RTL is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. Figures below are from the runs named, made on that RTL.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.3 ps; sign-off: lane +19.7 ps, frame unit +12.0 ps, top +26.6 ps | ecc_top_signoff_2, ecc_lane_signoff_1, ecc_frame_signoff_1 |
-| hold at SS and FF, 10 ps hold uncertainty | flat +8.1 ps at SS, +5.0 ps at FF; sign-off: lane +6.7, frame unit +7.9, top +7.6 ps | same |
-| decoder closes flat with extracted parasitics across both levels | met at SS and FF | ecc_top_signoff_2 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.35 ps; sign-off: lane +19.7 ps, frame unit +12.0 ps, top +25.4 ps | ecc_top_signoff_3, ecc_lane_signoff_1, ecc_frame_signoff_1 |
+| hold at SS and FF, 10 ps hold uncertainty | flat +9.45 ps at SS, +5.75 ps at FF; sign-off: lane +6.7, frame unit +7.9, top +7.9 ps | same |
+| decoder closes flat with extracted parasitics across both levels | met at SS and FF | ecc_top_signoff_3 |
 | port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | no partition bus outside its budget flat; the top's slack, sdc and electrical checks pass on the partitions' views | ecc_top_signoff_2 |
 | sustained workload at most 1,024 cycles a frame | 636.7 cycles in every level's bench check; every run passes on the final netlists of all three levels | sign-off bench and gatesim |
 | utilization 52% in a square lane | 52.1% routed, 87.48 um square | ecc_lane_route_1 (layout unchanged since, bar grid vias) |
 | utilization 54% in a 2:1 frame unit | 54.7% routed, 98.28 x 196.56 um | ecc_frame_route_2 |
 | plain channels at most 12 um | 11.88 and 11.988 um | ecc_top_route_1 |
-| partition taps within 20 ps | 16.9 ps at SS, 9.1 ps at FF | ecc_top_signoff_2 |
-| insertion at most 590 ps, skew 100 ps | 552.3 ps and 66.7 ps at SS over all 18,787 registers, SRAM clock pins included | ecc_top_signoff_2 |
+| partition taps within 20 ps | 15.2 ps at SS, 8.1 ps at FF | ecc_top_signoff_3 |
+| insertion at most 590 ps, skew 100 ps | 552.7 ps and 63.6 ps at SS over all 18,787 registers, SRAM clock pins included | ecc_top_signoff_3 |
 | hold buffers under 10% of cell area per level | lane 1.6%, frame unit 4.7%, top 5.4% | make check-cells |
 | SLVT at most 28% of cells | lane 1.9%, frame unit 0.9%, top 4.0% | make check-cells |
-| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.27%; top 0.52% without the partitions' current | ecc_lane_signoff_1, ecc_frame_signoff_1, ecc_top_signoff_2 |
-| total power against 95 mW | 134.2 mW on the workload, of which 102.4 mW are the memories' estimated power; over 95 mW, so open | sign-off power of each level |
+| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.27%; top 1.36% (VDD) and 1.25% (VSS) with the partitions' power counted, fed at points at most 30 um apart | ecc_lane_signoff_1, ecc_frame_signoff_1, ecc_top_signoff_3 |
+| total power against 95 mW | 134.2 mW on the workload (the top's sign-off, partitions counted by their own runs), of which 102.4 mW are the memories' estimated power; over 95 mW, so the feed pitch was tightened to 30 um, as the specification provides, and the top's drop meets its share at that power | ecc_top_signoff_3 |
 | full scan | 18 chains, every flip-flop on one, each pattern out after exactly its length | make check-scan |
 | no control output unknown after reset | every level's RTL and the placed partition netlists | make check-xprop |
 | mutants, coverage | lane 29 of 30 and 18 of 20, frame unit 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20; lines and branches lane 100% and 100%, frame unit 94.3% and 99.0%, top 99.8% and 98.9% | the sign-off records, bench_1 |
@@ -36,10 +36,9 @@ Figures that rest on the fakeram timing and power views, which are abstract and 
 
 ## Open
 
-- The top's DRC shows two V4 spacing markers where its router drops a via onto the frame unit's south pins, beside the partition's own via, which the abstract does not show.
-- The top's levels check needs whole runs of both partitions on their current GDS files and RTL.
-- The decoder's power, 134.2 mW by the sign-off figures, is over the 95 mW at which the top's drop share holds; the feed pitch has not been tightened.
 - The top's placed cell count is 1.81 times its planned synthesized size, over the project's own bar of 1.5 (`make check-cells`).
+- The locked planned sizes of the three levels are twice the requirements' estimates, so the sign-off's size check allows more than the project's own count check does (`signoff/pending`).
+- The top's drop, 1.36% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
 
