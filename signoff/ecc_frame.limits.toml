@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 98.28 x 196.56 um, 54% utilization in a 2:1 frame unit
+[[goal]]
+figure = "die_area_um2"
+max = 19318

@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 87.48 x 87.48 um, 52% utilization in a square lane
+[[goal]]
+figure = "die_area_um2"
+max = 7653

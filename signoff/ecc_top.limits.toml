@@ -66,3 +66,8 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1024
+
+# outline at RTL freeze: 297.216 x 210.06 um, the partitions with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 62434
