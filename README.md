@@ -34,10 +34,19 @@ Every level gave SIGNOFF PASS in a whole sign-off of its final layout: the lane 
 
 Figures that rest on the fakeram timing and power views, which are abstract and typical only, are estimates.
 
+The sign-off counts each memory at its Liberty power plus the specification's allowance for it, so the power and drop figures are upper bounds against the specification's memory figures (1.5 mW for a 256 x 128 or 64 x 256 memory, 0.3 mW for a 64 x 28). Of the top's 134.2 mW, 102.4 mW (76%) are the memories, where the specification allows 22.8 mW. The power grid is sized for the sign-off's figure and is kept as it is.
+
+Margins that meet but are thin:
+
+| margin | figure | run |
+|---|---|---|
+| flat hold at FF | +5.75 ps | ecc_top_signoff_3 (flat timing on its layouts) |
+| tightest partition-bus early margin | 2.6 ps, frame unit scan_out at FF (1.2 ps, syn1_addr, in ecc_top_flat_1) | ecc_top_signoff_3 (flat timing on its layouts) |
+| the top's static drop | 1.36% against 1.4% (VDD), 1.25% (VSS) | ecc_top_signoff_3 |
+
 ## Open
 
 - The top's placed cell count is 1.81 times its planned synthesized size, over the project's own bar of 1.5 (`make check-cells`).
-- The locked planned sizes of the three levels are twice the requirements' estimates, so the sign-off's size check allows more than the project's own count check does (`signoff/pending`).
 - The top's drop, 1.36% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
