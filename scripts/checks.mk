@@ -6,6 +6,7 @@ CHECK_LEVELS = ecc_lane ecc_frame ecc_top
 
 .PHONY: check-xprop check-xprop-netlist check-cells check-scan check-clock check-bad-inputs
 .PHONY: check-xprop-case check-cells-case check-scan-case check-clock-case
+.PHONY: check-workload-netlist check-workload-netlist-case
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-xprop-rtl-$(level) check-xprop-netlist-$(level) check-cells-$(level) check-scan-$(level))
 
 check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
@@ -140,3 +141,40 @@ check-clock-case:
 	@status=0; $(call check_layout_script,scripts/clock_figures.tcl,$(CHECKS_DIR)/clock/case.log,$(call clock_environment,ss,tests/cases/clock_limits_tight.txt)) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "FAIL $@: the clock check did not run to a verdict (exit $$status)"; tail -5 $(CHECKS_DIR)/clock/case.log; exit 1; fi; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/clock/case.log
+
+# sustained workload and reset runs of the testbench on the assembled decoder,
+# the top's final netlist with both partitions' and the memory models
+WORKLOAD_STAGE ?= finish
+WORKLOAD_LIMITS ?= signoff/ecc_top.limits.toml
+WORKLOAD_TESTS = workload reset_core reset_fabric reset_both
+WORKLOAD_DIR = $(CHECKS_DIR)/workload
+WORKLOAD_NETLIST = $(if $(filter finish,$(WORKLOAD_STAGE)),final,$(WORKLOAD_STAGE))
+WORKLOAD_NETLISTS = $(foreach level,ecc_top ecc_lane ecc_frame,build/$(level)/$(WORKLOAD_NETLIST).v)
+WORKLOAD_BENCH = tb/ecc_model_pkg.sv tb/ecc_tb.sv
+
+# one log and one line in runs.txt (test, exit, milliseconds) a run, then the
+# summary of every run and the frame time
+# $(call workload_runs,DIRECTORY,TESTS,LIMITS)
+define workload_runs
+rm -rf $(1) && mkdir -p $(1); \
+for test in $(2); do \
+  start=$$(date +%s%N); run_status=0; \
+  $(call check_bench,ecc_tb,$(WORKLOAD_NETLISTS) $(SRAM_MODELS) $(WORKLOAD_BENCH),$(CELL_MODELS),+test=$$test,$(1)/$$test.log) || run_status=$$?; \
+  echo "$$test $$run_status $$(( ($$(date +%s%N) - start) / 1000000 ))" >> $(1)/runs.txt; \
+done; \
+python3 scripts/workload_figures.py --limits $(3) $(addprefix --netlist ,$(WORKLOAD_NETLISTS)) $(1) $(2) > $(1)/summary.log 2>&1
+endef
+
+check-workload-netlist: $(CELL_MODELS)
+	@echo "workload and reset runs of the testbench on $(WORKLOAD_NETLISTS)"
+	@status=0; $(call workload_runs,$(WORKLOAD_DIR),$(WORKLOAD_TESTS),$(WORKLOAD_LIMITS)) || status=$$?; \
+	python3 scripts/verdict.py workload-netlist $$status $(WORKLOAD_DIR)/summary.log || { $(call check_open,$@) || exit 1; }
+
+# bad input: a frame time of 600 cycles, below the measured one; the workload
+# run must reach its figure, so a run that fails to run is no catch
+WORKLOAD_CASE_DIR = $(CHECKS_DIR)/workload_case
+check-workload-netlist-case: $(CELL_MODELS)
+	@echo "workload run with tests/cases/workload_limits_tight.toml"
+	@status=0; $(call workload_runs,$(WORKLOAD_CASE_DIR),workload,tests/cases/workload_limits_tight.toml) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL $@: the workload run did not reach its figure (exit $$status)"; cat $(WORKLOAD_CASE_DIR)/summary.log; exit 1; fi; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(WORKLOAD_CASE_DIR)/summary.log
