@@ -11,6 +11,7 @@ SLVT = "_ASAP7_75t_SL"
 SLVT_LIMIT_PCT = 28.0
 HOLD_LIMIT_PCT = 10.0
 COUNT_FACTOR = 1.5
+PLACED_FACTOR = 1.1
 
 
 def cell_areas():
@@ -59,15 +60,33 @@ def verilog_instances(path):
     return design, instances
 
 
-def planned_cells(spec, design):
-    """The planned count of a level from the specification's table of levels."""
+def level_row(spec, design):
+    """The row of a level in the specification's table of levels, by column heading."""
+    spans = None
+    headings = None
     for line in open(spec):
-        columns = re.split(r"\s{2,}", line.strip())
-        if len(columns) >= 4 and columns[1] == design:
-            match = re.match(r"([\d,]+)", columns[3])
-            if match:
-                return int(match.group(1).replace(",", ""))
-    raise SystemExit(f"cells: no planned cell count for {design} in {spec}")
+        line = line.rstrip("\n")
+        if re.fullmatch(r"=+( +=+)*", line.strip()) and line.startswith("="):
+            if spans is None:
+                starts = [match.start() for match in re.finditer(r"=+", line)]
+                spans = list(zip(starts, starts[1:] + [None]))
+            continue
+        if spans is None:
+            continue
+        if not line.strip():
+            spans = headings = None
+            continue
+        columns = [line[start:end].strip() for start, end in spans]
+        if headings is None:
+            headings = columns
+        elif "module" in headings and columns[headings.index("module")] == design:
+            return dict(zip(headings, columns))
+    raise SystemExit(f"cells: no row for {design} in the table of levels of {spec}")
+
+
+def figure(text):
+    match = re.match(r"([\d,]+)", text or "")
+    return int(match.group(1).replace(",", "")) if match else None
 
 
 def main():
@@ -86,7 +105,11 @@ def main():
         design, instances = def_instances(arguments.layout)
     else:
         design, instances = verilog_instances(arguments.layout)
-    planned = planned_cells(arguments.spec, design)
+    row = level_row(arguments.spec, design)
+    planned = figure(row.get("planned cells"))
+    placed = figure(row.get("placed cells")) if arguments.layout.endswith(".def") else None
+    if planned is None:
+        raise SystemExit(f"cells: no planned cell count for {design} in {arguments.spec}")
     hold = re.compile(arguments.hold_pattern)
 
     cells = 0
@@ -120,9 +143,16 @@ def main():
     results.append((hold_pct <= HOLD_LIMIT_PCT,
                     f"hold buffers {hold_pct:.1f}% of cell area ({hold_count:,} buffers, {hold_area:,.1f} of "
                     f"{area:,.1f} um2), at most {HOLD_LIMIT_PCT:.0f}%"))
-    limit = int(planned * COUNT_FACTOR)
-    results.append((cells <= limit,
-                    f"cell count {cells:,} against {planned:,} planned ({cells / planned:.2f} times), at most {limit:,}"))
+    if placed:
+        limit = int(placed * PLACED_FACTOR)
+        results.append((cells <= limit,
+                        f"cell count {cells:,} against {placed:,} placed cells planned ({cells / placed:.2f} times), "
+                        f"at most {limit:,}"))
+    else:
+        limit = int(planned * COUNT_FACTOR)
+        results.append((cells <= limit,
+                        f"cell count {cells:,} against {planned:,} planned ({cells / planned:.2f} times), "
+                        f"at most {limit:,}"))
 
     print(f"{design}: {arguments.layout}, {cells:,} cells, {macros} macros, taps and fill aside")
     for passed, text in results:

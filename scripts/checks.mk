@@ -81,13 +81,17 @@ check-cells-$(1): build/$(1)/synth.v
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call cells_rules,$(level))))
 
-# bad input: a third of the cells SLVT, a quarter of the area in hold buffers,
-# against a plan of four cells
+# bad inputs: a third of the cells SLVT, a quarter of the area in hold buffers,
+# against a plan of four cells; and a layout within 1.5 times its synthesized
+# plan but over its placed one
 check-cells-case:
 	@mkdir -p $(CHECKS_DIR)/cells
 	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_small_plan.rst tests/cases/cells_over_limits.def \
 	  > $(CHECKS_DIR)/cells/case.log 2>&1 || status=$$?; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/case.log
+	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_placed_plan.rst tests/cases/cells_over_placed.def \
+	  > $(CHECKS_DIR)/cells/placed_case.log 2>&1 || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/placed_case.log
 
 # scan shift: every chain traced from scan_in to scan_out, then shifted at
 # 10 ns with scan_en and test_mode at 1

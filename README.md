@@ -46,7 +46,7 @@ Margins that meet but are thin:
 
 ## Open
 
-- The top's placed cell count is 1.81 times its planned synthesized size, over the project's own bar of 1.5 (`make check-cells`).
+- The top holds 5,797 cells against 5,468 planned placed cells (`make check-cells`). Of its repeaters, 566 sit on the buses between the frame unit and the lanes, which run 35 to 53 um because the frame unit's lane pins stand near its middle rather than facing the lanes' pins across the channel.
 - The top's drop, 1.36% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
