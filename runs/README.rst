@@ -25,4 +25,5 @@ ecc_frame_signoff_1         signoff  +12.0     0         +7.9   145       0    7
 ecc_top_signoff_2           signoff  +26.6     0         +7.6   0         2    876.2
 ecc_top_signoff_3           signoff  +25.4     0         +7.9   0         0    876.2
 ecc_top_netlist_workload_1  netlist
+bench_2                     bench
 ==========================  =======  ========  ========  =====  ========  ===  =============

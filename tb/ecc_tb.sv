@@ -192,6 +192,7 @@ module ecc_tb;
   int ready_hold_longest;
   int ready_hold_left;
   realtime last_beat_times [$];
+  real first_beat_latencies [$];
   bit offer_pending;
   beat_t offered_data;
   bit offered_last;
@@ -561,6 +562,7 @@ module ecc_tb;
           int bound;
           first = expected[0].candidates[0];
           expected[0].offered = 1;
+          first_beat_latencies.push_back(($realtime - expected[0].input_end) / period_ns);
           bound = 0;
           foreach (expected[0].candidates[i]) begin
             bound = (alone_bound(expected[0].candidates[i]) > bound) ? alone_bound(expected[0].candidates[i]) : bound;
@@ -1044,6 +1046,22 @@ module ecc_tb;
     end else begin
       fail($sformatf("%0d frames out of %0d", last_beat_times.size(), count));
     end
+
+    // latency from the in_last beat to the first output beat: the first frame finds the decoder idle
+    if (first_beat_latencies.size() == count) begin
+      real total;
+      real worst;
+      total = 0.0;
+      worst = 0.0;
+      for (int f = first - 1; f < count; f++) begin
+        total += first_beat_latencies[f];
+        worst = (first_beat_latencies[f] > worst) ? first_beat_latencies[f] : worst;
+      end
+      $display("FIGURE latency_idle_cycles %0.1f", first_beat_latencies[0]);
+      $display("FIGURE latency_workload_cycles %0.1f", total / (count - first + 1));
+      $display("FIGURE latency_workload_max_cycles %0.1f", worst);
+    end
+
     // with both slots free the second frame follows the first by exactly one frame input time
     for (int i = 1; i < input_last_times.size(); i++) begin
       real spacing;
