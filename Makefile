@@ -221,11 +221,83 @@ signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views) signoff/ecc_top.
 signoff/ecc_top.power.toml: build/ecc_top/pdn.odb
 	@cmp -s build/ecc_top/power_sources.toml $@ || cp build/ecc_top/power_sources.toml $@
 
+# hand-off views of every level, from its last stage, into build/handoff/LEVEL
+# A partition hands over the abstract and timing views that the top was built
+# on, and the top's own are written from its finished layout. manifest.txt
+# lists every file with its size and sha256, and the commit.
+HANDOFF_STAGE = $(lastword $(LAYOUT_STAGES))
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+handoff_files = $(addprefix $(2)/$(1)/$(1),.gds .lef .v _pg.v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level),$(HANDOFF_DIR)))
+handoff_environment = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+# a partition's timing view at a corner, the slow one without a suffix
+partition_lib = build/$(1)/$(1)$(if $(filter ss,$(2)),,_$(2)).lib
+# The top's views read the partitions' at every corner.
+HANDOFF_VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call partition_lib,$(partition),$(corner))))
+
+.PHONY: handoff check-handoff-case
+
+handoff: $(HANDOFF_FILES)
+	@python3 scripts/handoff_manifest.py --output $(HANDOFF_DIR)/manifest.txt $(HANDOFF_FILES)
+
+define handoff_rules
+build/$(1)/handoff.inputs: build/$(1)/$(HANDOFF_STAGE).odb $(HANDOFF_VIEWS_$(1)) FORCE
+	$$(call inputs,$(1),handoff,build/$(1)/$(HANDOFF_STAGE).odb $(sort $(VIEW_FILES_$(1)) $(HANDOFF_VIEWS_$(1))) flow/handoff.tcl flow/$(1).tcl $$(call sourced,handoff) constraints/$(1).sdc,$(HANDOFF_STAGE) $(HANDOFF_CORNERS))
+
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef) $(if $(filter $(1),$(PARTITIONS)),,$(HANDOFF_DIR)/$(1)/$(1).lef) &: build/$(1)/handoff.inputs
+	$$(call layout_stage,$(1),handoff,handoff_layout,HANDOFF_VIEW=layout $$(call handoff_environment,$(1)))
+
+# the merged layout and the netlist, as the last stage wrote them
+$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/$(HANDOFF_STAGE).odb
+	@mkdir -p $$(@D) && cp build/$(1)/$(HANDOFF_STAGE).gds $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/$(HANDOFF_STAGE).odb
+	@mkdir -p $$(@D) && cp build/$(1)/final.v $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# constraints of each mode as the timer writes them after the clock tree
+define handoff_mode_rules
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: build/$(1)/handoff.inputs $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef)
+	$$(call layout_stage,$(1),handoff,handoff_$(2),HANDOFF_VIEW=sdc HANDOFF_MODE=$(2) $$(call handoff_environment,$(1)))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
+
+# The top's Liberty is written one corner a session. A partition's views and
+# abstract are copied, the abstract only if the top's last stage read exactly
+# this file.
+define handoff_corner_rules
+ifeq ($(filter $(1),$(PARTITIONS)),)
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: build/$(1)/handoff.inputs $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef
+	$$(call layout_stage,$(1),handoff,handoff_$(2),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(2) $$(call handoff_environment,$(1)))
+else
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call partition_lib,$(1),$(2))
+	@mkdir -p $$(@D) && cp $$< $$@
+endif
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
+
+define handoff_abstract_rules
+$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef build/ecc_top/$(HANDOFF_STAGE).odb
+	@grep -q "^$$$$(sha256sum < $$< | cut -d' ' -f1)  $$<$$$$" build/ecc_top/$(HANDOFF_STAGE).inputs \
+	  || { echo "FAIL handoff: $$< is not the abstract that the top's $(HANDOFF_STAGE) stage read"; exit 1; }
+	@mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_abstract_rules,$(level))))
+
+# bad input: the manifest step on a set of views with one emptied and one removed
+HANDOFF_CASE_DIR = build/checks/handoff_case
+check-handoff-case:
+	@bash tests/cases/handoff_damaged_views.sh $(HANDOFF_CASE_DIR) $(foreach level,$(LEVELS),$(call handoff_files,$(level),$(HANDOFF_CASE_DIR)))
+
 # build products only: each level's scratch folder stays
 clean:
 	for level in $(LEVELS); do \
 	  (cd build/$$level 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
 	done
+	rm -rf $(HANDOFF_DIR)
 
 FORCE:
 .DELETE_ON_ERROR:

@@ -13,7 +13,7 @@ check-xprop: $(CHECK_LEVELS:%=check-xprop-rtl-%)
 check-xprop-netlist: $(CHECK_LEVELS:%=check-xprop-netlist-%)
 check-cells: $(CHECK_LEVELS:%=check-cells-%)
 check-scan: $(CHECK_LEVELS:%=check-scan-%)
-check-bad-inputs: check-xprop-case check-cells-case check-scan-case
+check-bad-inputs: check-xprop-case check-cells-case check-scan-case check-handoff-case
 
 # A check that fails stops make unless signoff/pending lists its target, so
 # that a known miss can stand open with its figure.
