@@ -28,13 +28,14 @@ RESETS_ecc_top = rst_n hresetn
 # layout
 # Each stage is one process on flow/STAGE.tcl, which reads build/LEVEL/<previous>.odb and writes
 # build/LEVEL/STAGE.odb and .def. flow/checks.tcl checks the placed design and writes its netlist.
-LAYOUT_STAGES = floorplan pdn place cts route finish
+LAYOUT_STAGES = floorplan pdn place cts route eco finish
 PREVIOUS_floorplan = synth.v
 PREVIOUS_pdn = floorplan.odb
 PREVIOUS_place = pdn.odb
 PREVIOUS_cts = place.odb
 PREVIOUS_route = cts.odb
-PREVIOUS_finish = route.odb
+PREVIOUS_eco = route.odb
+PREVIOUS_finish = eco.odb
 # The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views.
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
 VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route ss
+load_stage eco ss
 
 # Every gap in the rows takes a filler of its neighbours' flavour, which carries
 # the rails on; taps stay.

@@ -12,7 +12,7 @@ proc partition_result {master kind} {
   if {[file exists $view$own]} {
     return $view$own
   }
-  return build/$master/[dict get {netlist final.v parasitics route.spef} $kind]
+  return build/$master/[dict get {netlist final.v parasitics eco.spef} $kind]
 }
 
 foreach lib [stdcell_libs $corner] {
@@ -30,7 +30,7 @@ link_design $level
 
 # wires of every level, each partition's at its instances
 proc read_parasitics {} {
-  read_spef $::build/route.spef
+  read_spef $::build/eco.spef
   foreach inst [get_cells -filter "is_hierarchical == 1" *] {
     set master [get_property $inst ref_name]
     if {$master in $::partition_masters} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route ss
+load_stage eco ss
 
 # The keep-outs over the partitions served the router only.
 foreach obstruction [[block] getObstructions] {

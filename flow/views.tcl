@@ -14,11 +14,11 @@ load_stage $stage $corner
 # are read after the constraints: an extraction in this session does not
 # reach the timer that writes the model, whose arcs then carry no wire.
 set ::env(SDC_IDEAL_DRIVERS) 1
-if {$stage in {route finish}} {
+if {$stage in {route eco finish}} {
   set ::clock_tree_built 1
   read_constraints func
   set_propagated_clock [all_clocks]
-  read_spef $build/route.spef
+  read_spef $build/[expr {$stage eq "route" ? "route" : "eco"}].spef
 } else {
   set_wire_estimates
   estimate_parasitics -placement

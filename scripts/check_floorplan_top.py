@@ -108,13 +108,15 @@ def wire_boxes(design, layer_name, width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="placed DEF, default BUILD/place.def")
-    parser.add_argument("--routed", help="routed DEF, default BUILD/route.def where it exists")
+    parser.add_argument("--routed", help="routed DEF, default BUILD/eco.def or else BUILD/route.def where one exists")
     args = parser.parse_args()
 
     level = os.environ.get("LEVEL", "ecc_top")
     build = os.environ.get("BUILD", f"build/{level}")
     def_file = args.def_file or f"{build}/place.def"
-    routed_file = args.routed or (f"{build}/route.def" if not args.def_file and os.path.exists(f"{build}/route.def") else None)
+    routed_file = args.routed
+    if not routed_file and not args.def_file:
+        routed_file = next((f"{build}/{stage}.def" for stage in ("eco", "route") if os.path.exists(f"{build}/{stage}.def")), None)
     if not os.path.exists(def_file):
         raise SystemExit(f"check_floorplan_top: {def_file} is missing")
 

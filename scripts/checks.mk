@@ -71,7 +71,7 @@ check-xprop-case: $(CELL_MODELS)
 
 # cell figures of each level's latest layout, or of its synthesized netlist
 # before layout
-cells_layout = $(or $(lastword $(wildcard $(foreach stage,place cts route finish,build/$(1)/$(stage).def))),build/$(1)/synth.v)
+cells_layout = $(or $(lastword $(wildcard $(foreach stage,place cts route eco finish,build/$(1)/$(stage).def))),build/$(1)/synth.v)
 
 define cells_rules
 check-cells-$(1): build/$(1)/synth.v
