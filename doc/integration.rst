@@ -1,9 +1,84 @@
 Spurfowl-ECC integration notes
 ==============================
 
-Spurfowl-ECC is a hard block of about 325 x 235 um in ASAP7 that decodes product-code BCH frames at 1.0 GHz. Raw frames arrive on a 128-bit stream at the north edge, corrected frames leave on a 128-bit stream at the south edge, and configuration and status use a 32-bit AHB-Lite slave on the fabric clock. The controller holds two instances, which share nothing but their supplies. The function is given in the Spurfowl-ECC specification and the ports and registers in the Spurfowl-ECC interface.
+Spurfowl-ECC is a hard block of 297.216 x 210.06 um in ASAP7 that decodes product-code BCH frames at 1.0 GHz. Raw frames arrive on a 128-bit stream at the north edge, corrected frames leave on a 128-bit stream at the south edge, and configuration and status use a 32-bit AHB-Lite slave on the fabric clock. The block is built as two levels: four instances of the lane (ecc_lane) and one frame unit (ecc_frame), each a hardened partition, under the top level (ecc_top). The controller holds two instances of the block, which share nothing but their supplies. The function is given in the Spurfowl-ECC specification and the ports, registers and reset behaviour in the Spurfowl-ECC interface.
 
-Measured figures are those of the runs listed in runs/. Every other figure here is planned in the specification, and figures that rest on the fakeram SRAM models, which are abstract and have a typical view only, are estimates.
+Every measured figure below names the run that made it, whose record is kept with the run table. Figures that rest on the fakeram SRAM models, which are abstract and have a typical view only, are estimates.
+
+Outlines
+--------
+
+=========  ======================  ===================================  ===================
+level      die, um                 core, um                             run
+=========  ======================  ===================================  ===================
+ecc_lane   87.48 x 87.48           the die                              ecc_lane_signoff_1
+ecc_frame  98.28 x 196.56          the die                              ecc_frame_signoff_1
+ecc_top    297.216 x 210.06        297.216 x 209.52, from y = 0.27      ecc_top_signoff_3
+=========  ======================  ===================================  ===================
+
+The top's core stands one row (0.27 um) inside the die's north and south edges. The partitions are placed in the top as follows (lower left and upper right corners, in um):
+
+========  ===========  ========================================
+instance  orientation  outline in the top
+========  ===========  ========================================
+u_lane0   R0           (0.000, 101.520) to (87.480, 189.000)
+u_lane1   MX           (0.000, 2.160) to (87.480, 89.640)
+u_lane2   MY           (209.628, 101.520) to (297.108, 189.000)
+u_lane3   R180         (209.628, 2.160) to (297.108, 89.640)
+u_frame   R0           (99.360, 6.480) to (197.640, 203.040)
+========  ===========  ========================================
+
+The channels are 11.88 um wide on the west side (between the lanes and beside the frame unit) and 11.988 um on the east side. The top's own logic stands in the strip north of the frame unit, its output slice in the strip south of it, and its hold and clock cells in the channels. The top keeps its rows 1.0 um away from every partition.
+
+Pins
+----
+
+Every signal pin of the top is on M5. Positions are those of the finished layout (ecc_top_signoff_3), as x along the edge in um.
+
+===========  =====  ==================================================  ==================
+edge         layer  pins                                                x, um
+===========  =====  ==================================================  ==================
+north        M5     hsel, haddr, htrans, hwrite, hsize, hwdata,         10.1 to 97.3
+                    hready, hreadyout, hresp, hrdata, irq, hclk,
+                    hresetn
+north        M5     in_valid, in_ready, in_data, in_last                118.4 to 177.9
+north        M5     clk, rst_n                                          148.5, 147.4
+north        M5     scan_en, test_mode                                  125.1, 141.7
+north        M5     scan_in, scan_out                                   0.7 to 210.4
+south        M5     out_valid, out_ready, out_data, out_last,           116.1 to 146.1
+                    out_error
+whole die    M9     VDD, VSS (the M9 straps, under Power)
+===========  =====  ==================================================  ==================
+
+The partitions' pins, in their R0 orientation, are those of their finished layouts (ecc_lane_signoff_1, ecc_frame_signoff_1). Each partition's clock pin is a short M6 shape at its centre, where the top's tap reaches it from M7.
+
+==================  =====  ================================================================================
+edge                layer  pins
+==================  =====  ================================================================================
+lane, east          M4     every signal port from y = 2.1 to 38.7 um: scan, crossbar, pass control,
+                           fill_start and lane_id to y = 18.1, then syndrome load, rst_n and flag read
+lane, centre        M6     clk at (43.728, 43.728)
+frame unit, north   M5     in_*, rst_n, fill_*, drain_*, scan_in, scan_out, scan_en, test_mode
+frame unit, south   M5     out_*, from x = 20.6 to 42.7 um
+frame unit, west    M4     lane 0 (syn0_*, flag0_*) from y = 98.4 to 118.0 um, lane 1 from y = 81.7 to 98.3 um
+frame unit, east    M4     lane 2 from y = 98.4 to 119.0 um, lane 3 from y = 81.7 to 97.2 um
+frame unit, centre  M6     clk at (49.168, 98.256)
+==================  =====  ================================================================================
+
+Routing layers and keep-outs
+----------------------------
+
+The partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry only the top's power straps.
+
+==================  =======================================================================================
+where               kept out
+==================  =======================================================================================
+over the block      chip wires on M1 to M7, and on M8 and M9 wherever the abstract shows a strap
+over a partition    the partition's own wires in the M6 stripes that the top keeps (below)
+around a partition  the top's standard cells, within 1.0 um of the partition's outline
+==================  =======================================================================================
+
+Over every partition the top keeps a third of the M6 tracks, in stripes of 28 tracks (1.792 um) every 5.4 um, centred on the partition's middle so that mirrored copies keep them. The partition places neither wires nor straps in a stripe, except on the clock pin's own track for 1.0 um either side of the pin, and its abstract leaves the stripes open. The top's east-west wires over a partition use these stripes and its north-south wires use M7. Since every M6 and M7 track over the block is either the top's or a partition's, no chip wire may cross the block below M8.
 
 Clocks
 ------
@@ -15,65 +90,148 @@ clk    1.0 GHz    100 MHz     core, reaches every partition and the top
 hclk   500 MHz    100 MHz     fabric, AHB-Lite slave and registers only
 =====  =========  ==========  ==========================================
 
-The two clocks are asynchronous to each other, and the block crosses between them itself.
+The two clocks are asynchronous to each other, and the block crosses between them itself. clk enters at the north edge over the spine and runs down an H-tree on M6 and M7 to a tap at the clock pin of each partition. The lanes' taps end the H's legs, and the frame unit's tap, at its centre, hangs from the middle of the H's crossbar. The taps are set apart, within the specification's 20 ps, so that the partitions' registers rather than their clock pins meet, because the frame unit's own tree is about 24 ps shorter than a lane's. The top's own core registers hang from three points of the H and are delayed to the partitions' registers. hclk has an ordinary tree in the top.
 
-clk enters on the north edge and reaches the block's registers about 550 ps later, and never more than 590 ps, through the block's own H-tree and partition trees. Every port budget counts from the mean arrival of the clock at the block's port registers, not from the clk pin. The chip's clock tree must therefore treat the block's clk pin as a sink with that insertion delay, so that the registers that drive in_* and receive out_* see clk at the same time as the block's port registers. The same holds for hclk and the AHB-Lite master, with the latency of the block's hclk tree. The insertion delays of a routed block are reported by its sign-off run.
+The table gives, from flat timing with the extracted wires of every level on the layouts of ecc_top_signoff_3, the latency from the clk pin to each partition's clock pin (taken at its first clock cell), which is the latency that each partition expects at its clock pin in this top, and the partition's own tree from there to the mean of its registers.
+
+=========  ===============  ===============  ===============  ===============
+instance   tap at SS, ps    tap at FF, ps    own tree SS, ps  own tree FF, ps
+=========  ===============  ===============  ===============  ===============
+u_frame    181.4            102.9            301.3            165.2
+u_lane0    167.1            95.5             325.2            169.9
+u_lane1    167.1            95.4             325.2            169.8
+u_lane2    166.3            94.9             325.3            169.9
+u_lane3    166.2            94.8             325.3            169.9
+=========  ===============  ===============  ===============  ===============
+
+The taps spread by 15.2 ps at SS and 8.1 ps at FF. From the clk pin to any register the insertion is at most 552.7 ps at SS and 299.8 ps at FF, and the registers of the decoder (18,787, SRAM clock pins included) spread by 63.6 ps at SS and 33.1 ps at FF (ecc_top_signoff_3, flat timing).
 
 Port budgets
 ------------
 
-The outside figures of the specification's Port timing section are the neighbours' share of each path, counted from the mean clock arrival described above. The smallest outside delay is 0 at every port, so a neighbour's input may change at the mean clock arrival and the block's outputs hold until then. rst_n has no budget, because it enters a synchronizer. scan_en and test_mode are held constant in each mode.
+Every port budget counts from the mean arrival of the port's clock at the registers behind the ports, not from the clock pin. The chip's clock tree must therefore treat the block's clk and hclk pins as sinks with these latencies, so that the registers that drive and receive the block's ports see their clock at the same time as the block's port registers. The sign-off clock check measured the references, and holds every port register within 50 ps (clk) or 100 ps (hclk) of its mean.
 
-Resets
-------
+==============================  =================  =================  =================  ===================
+reference                       SS, ps             TT, ps             FF, ps             run
+==============================  =================  =================  =================  ===================
+ecc_top, clk port registers     491.5              344.0              260.3              ecc_top_signoff_3
+ecc_top, hclk port registers    176.1              123.0              93.2               ecc_top_signoff_3
+ecc_lane, from its clock pin    321.0              223.0              167.7              ecc_lane_signoff_1
+ecc_frame, from its clock pin   318.1              223.5              170.9              ecc_frame_signoff_1
+==============================  =================  =================  =================  ===================
 
-=======  ======  =================================  ===================
-reset    clock   assertion and release              minimum length
-=======  ======  =================================  ===================
-rst_n    clk     at any time, synchronized inside   16 clk cycles
-hresetn  hclk    synchronous to hclk (AHB-Lite)     4 hclk cycles
-=======  ======  =================================  ===================
+The table gives the largest outside delay at each of the top's ports, and the specification's Port timing section gives what is left inside. The smallest outside delay is 0 at every port, so a neighbour's input may change at the reference and the block's outputs hold until then.
 
-Both resets are active low, and either may be asserted alone. After rst_n, in_ready stays low until the configuration has crossed from the fabric side, which takes at most two loops of the configuration handshake. A source that carries on in mid-frame through a core reset produces one short frame with a framing error, and the stream realigns at its in_last. After hresetn alone the core keeps decoding and receives the default configuration. In test_mode the reset synchronizer is bypassed, so rst_n must then meet setup and hold to clk.
+====================================================  =====  =============  ==============
+top ports                                             clock  outside, func  outside, shift
+====================================================  =====  =============  ==============
+in_valid, in_data, in_last, in_ready                  clk    500 ps         3.0 ns
+out_valid, out_data, out_last, out_error, out_ready   clk    450 ps         3.0 ns
+AHB-Lite inputs, hresetn                              hclk   800 ps         3.0 ns
+hreadyout, hresp, hrdata, irq                         hclk   800 ps         3.0 ns
+scan_in[16:0], scan_out[16:0]                         clk    500 ps         3.0 ns
+scan_in[17], scan_out[17]                             hclk   500 ps         3.0 ns
+rst_n                                                 clk    none (below)   3.0 ns
+====================================================  =====  =============  ==============
 
-Streams
--------
+In the functional mode rst_n only has to reach the first stage of its synchronizer within a clk period. scan_en and test_mode are held constant in each mode.
 
-Both streams use valid and ready, and a beat moves in a cycle in which both are high. The source holds in_valid and its data until the beat moves. in_ready does not depend on in_valid, and out_valid does not depend on out_ready. A frame is 512 beats, row r in beats 2r and 2r + 1, with in_last on beat 511. A frame that ends early or late is realigned at in_last and reported through out_error. Every output frame is 512 beats, with out_last on beat 511 and out_error valid with it, and frames leave in arrival order.
-
-The input takes 512 beats in 576 cycles at most, because it is not ready for 64 cycles after each frame. The sustained rate of 64 Gb/s, one frame every 1,024 cycles, assumes that the sink takes a beat in every cycle of an output frame. A sink that stalls holds the output, and once both slots are full it holds the input as well.
+A partition gives 65% of the period outside its ports and keeps 35% inside, in both modes: 650 ps outside in func and 6.5 ns in shift, with 0 as the smallest outside delay. Its budgets count from the mean arrival of clk at its own port registers (the table above), and the top's taps bring the partitions' registers together, so that the budgets of the two levels add up in flat timing. Flat timing on the layouts of ecc_top_signoff_3 found no partition port bus outside its budget.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its top-level straps run on M7, M8 and M9, and the controller's grid must feed them at points on the M9 straps at most 30 um apart for each rail (70 points a rail, on straps 29.6 um apart). The block's own static drop, measured from those points, is at most 2% of the supply (0.6% in each partition and 1.4% in the top). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
+The block has one supply pair, VDD and VSS. The partitions' supply pins are their M6 straps, in pairs (0.288 um wide, 0.096 um apart) every 5.4 um between the top's stripes: 16 pairs in a lane and 36 in the frame unit. Their abstracts also mark the ends of the M1 and M2 rails at the partition's edge, which the top leaves unconnected. The top adds straps on M7, M8 and M9 and joins each partition's M6 pairs from the M7 straps that cross them. The top's supply pins are its M9 straps.
 
-The grid holds the top's share of the drop up to about 95 mW for the block, an estimate from the feed pitch. The SRAMs are counted at 22.8 mW in all, also an estimate. The block's power on the sustained workload is reported by the sign-off run of the top and recorded in runs/.
+=====  =========  ============================  ============================================================
+layer  width, um  pitch of a pair, um           where
+=====  =========  ============================  ============================================================
+M5     0.12       2.7                           the top's rows
+M6     0.288      5.4                           the top's rows
+M7     0.288      10.8, VDD and VSS 5.4 apart   the whole die
+M8     1.6        10.8, VDD and VSS 5.4 apart   the whole die
+M9     3.2        29.6, VDD and VSS 14.8 apart  the whole die, VSS centred at x = 7.4 um and VDD at 22.2 um, then every 29.6 um
+=====  =========  ============================  ============================================================
 
-Routing over the block
-----------------------
+The controller's grid must feed the block at points on its M9 straps at most 30 um apart: 70 for each rail, seven on each of the ten straps at y = 15.228 um and every 29.934 um above. The top's power grid stage writes them, and the top's sign-off reads them from signoff/ecc_top.power.toml. The static drop limit of 2% for each rail is shared as 0.6% inside each partition, from its M6 pins, and 1.4% in the top, from the feed points. Measured on the workload, the drop is 0.57% in a lane (ecc_lane_signoff_1), 0.27% in the frame unit (ecc_frame_signoff_1) and 1.36% on VDD and 1.25% on VSS in the top with the partitions' power counted (ecc_top_signoff_3). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
 
-The block routes signals on M1 to M7. Its partitions leave a third of their M6 tracks to the block's top, which uses them, together with M7, for the crossbar, the sequencer and the clock H-tree, so no M6 or M7 track over the block is free. Chip wires must not cross the block on M1 to M7. M8 and M9 carry the block's power straps, and chip wires may cross on them only where the block's LEF abstract leaves room between the straps.
+The currents below are each partition's sign-off power on the sustained workload at the typical corner, divided by its 0.7 V. Each partition draws its current through its M6 pins from the top's M7 straps. The sign-off power counts each memory at its Liberty power plus the specification's allowance, so these figures are upper bounds and estimates.
 
-Every pin is on the north edge except out_valid, out_ready, out_data, out_last and out_error, which are on the south edge.
+==========================  ==========  ===============  ==================  ==========================
+level                       power, mW   memories, mW     current, mA         run
+==========================  ==========  ===============  ==================  ==========================
+ecc_lane, each of four      23.98       21.1             34.3                ecc_lane_signoff_1
+ecc_frame                   36.05       17.9             51.5                ecc_frame_signoff_1
+ecc_top, its own cells      2.2                          3.1                 ecc_top_signoff_3
+block                       134.2       102.4            191.7               ecc_top_signoff_3
+==========================  ==========  ===============  ==================  ==========================
+
+The top's own figure is the block's less the four lanes and the frame unit.
+
+Streams
+-------
+
+The streams' rules, the frame layout, the latency and the sustained frame time are given in the interface's Streams and Latency and throughput sections. The sustained rate of 64 Gb/s assumes that the sink takes a beat in every cycle of an output frame.
+
+Resets
+------
+
+rst_n (core, asynchronous to clk) and hresetn (fabric, released synchronously to hclk) are independent, and either may be asserted alone at any time. Both reset synchronously once inside, so clk must run while rst_n is low and hclk while hresetn is low. At power-up both are held low with both clocks running, rst_n for at least 16 clk cycles and hresetn for at least 4 hclk cycles, and they may be released in either order. No register needs to be written after a reset: the default pass limit reaches the core by itself, and in_ready rises once the core is configured. What each reset does at the ports, and the outcome of a transfer in the first cycle after it, are given in the interface's Resets section.
+
+In test_mode the reset synchronizer is bypassed, so rst_n then acts as a synchronous input with the shift budget above.
 
 Scan
 ----
 
-The block has 18 scan chains, from scan_in[17:0] to scan_out[17:0]. Bits 7:0 are the lanes' chains, two for each lane in lane order, bits 15:8 the frame unit's, bit 16 the top's clk chain and bit 17 its hclk chain. Shift runs both clocks at 100 MHz with scan_en and test_mode at 1. In func mode both must be 0. Each chain runs on one clock from end to end, bit 17 on hclk and the others on clk, so a chip chain that joins them across clocks needs its own lockup latch. Chain lengths are reported by the scan stitch of each level.
+The block has 18 scan chains, from scan_in[17:0] to scan_out[17:0]. Each runs on one clock from end to end and never crosses a partition edge, so no lockup latch is needed inside the block. A chip chain that joins bit 17 (hclk) to the others needs its own lockup latch.
+
+=============  ======================  =====  ===============  ===================
+bits           chains                  clock  length, flops    run
+=============  ======================  =====  ===============  ===================
+2L, 2L + 1     lane L (L = 0 to 3)     clk    914 each         ecc_lane_place_1
+8 to 15        frame unit              clk    1,309 or 1,310   ecc_frame_place_1
+16             top, core domain        clk    971              ecc_top_place_1
+17             top, fabric domain      hclk   188              ecc_top_place_1
+=============  ======================  =====  ===============  ===================
+
+Shift runs both clocks at 100 MHz with scan_en and test_mode at 1, and a load of the longest chain takes 1,310 shift cycles. In func mode both are 0. test_mode bypasses the core reset synchronizer, and scan_en opens every clock gate. Only the two modes, func and shift, are timed. A capture cycle with test_mode at 1 and scan_en at 0 is not.
 
 Hand-off views
 --------------
 
-=======  ===================================================  ================
-view     content                                              corners or modes
-=======  ===================================================  ================
-GDS      the routed top with the partitions and SRAMs merged
-LEF      the top's abstract: outline, pins and obstructions
-Liberty  the top's timing model                               SS, TT, FF
-netlist  the top's final Verilog, with partition instances
-SPEF     parasitics of the top and of each partition
-SDC      the top's constraints                                func, shift
-=======  ===================================================  ================
+``make handoff`` writes the views of the block and of each partition into ``build/handoff/LEVEL/``, from the last stage of every level, once every level has been routed. Nothing of it is committed. ``build/handoff/manifest.txt`` lists each file with its size and sha256, and the commit it was built from, marked dirty where the checkout had changes. A missing or empty view, or constraints that source another file, fail the target, and no manifest is then written.
 
-The views are to be built by the Makefile from a clean checkout and the installed tools, after every level has been routed, and written under build/, never committed. That target does not exist yet, so no view has been built. Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame).
+=================  =====================================================  ================
+file               content                                                corners or modes
+=================  =====================================================  ================
+LEVEL.gds          the routed layout, partitions merged into the block's
+LEVEL.lef          the abstract
+LEVEL_CORNER.lib   the timing model in func mode                          ss, tt, ff
+LEVEL.v            the final netlist
+LEVEL_pg.v         the final netlist with VDD and VSS, for LVS
+LEVEL_CORNER.spef  parasitics of the level's own wires                    ss, tt, ff
+LEVEL_MODE.sdc     the constraints after the clock tree                   func, shift
+=================  =====================================================  ================
+
+The SRAMs are empty cells in every GDS, as the kit has no layout of them. A partition's abstract is the one that the block's top was built on. The block's abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 open between its supply straps, which are its VDD and VSS pins. The LVS netlist leaves out fill and tap cells, as the final netlist does.
+
+Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. Its area is the cell area, the partitions' included, and the LEF gives the outline. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame). The SDC files are written by the timer with every corner loaded, so that each port delay refers to one register clock pin, the one nearest the mean clock arrival at all three corners, and they source no other file. Times are in ps and loads in fF, as in the kit's Liberty.
+ECO
+---
+
+The flow has an eco stage between routing and the finish stage, with its own checkpoint (build/LEVEL/eco.odb). It keeps the routed wires and routes only what it changes, so a later change does not move the rest of the layout. No ECO has been made.
+
+A later functional or metal-only change is applied in that stage, as a script on the frozen design's routed database. The frozen design's RTL, tests and flow scripts stay as they are, so that make still rebuilds that database. An RTL or test change is kept as a patch in eco/, which make applies to a copy of the sources. The change has its own sign-off configuration, which includes the same limits, and its own targets, given as goals in that configuration. Its [frozen] table names what must stay as it was:
+
+=================  ===================================================================================
+key                meaning
+=================  ===================================================================================
+frozen.start       the database or netlist of the frozen design that the change starts from
+frozen.keep        what must match the start, chosen from ports, netlist, clock_tree, logic, placement,
+                   base_layers (for a metal-only change), pins, pin_order and outline
+frozen.layers      the layers whose wires, vias and fill stay as they were
+frozen.except      names that may differ all the same, as the check prints them
+frozen.reason      the written reason for those exceptions
+=================  ===================================================================================
+
+``make signoff`` rebuilds every level, its ECOs included, and runs each sign-off configuration.

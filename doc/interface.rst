@@ -22,7 +22,16 @@ out_ready          in     clk     sink ready
 out_data[127:0]    out    clk     corrected beat data
 out_last           out    clk     beat 511 of a frame
 out_error          out    clk     frame uncorrectable or misframed, valid with out_last
-hsel ... hrdata    both   hclk    AHB-Lite slave
+hsel               in     hclk    AHB-Lite slave select
+haddr[11:0]        in     hclk    byte address
+htrans[1:0]        in     hclk    transfer type (only bit 1 is used)
+hwrite             in     hclk    write when high
+hsize[2:0]         in     hclk    transfer size (2 is the only size supported)
+hwdata[31:0]       in     hclk    write data, in the data phase (only bits 3:0 are used)
+hready             in     hclk    previous transfer complete on the bus
+hreadyout          out    hclk    this slave's transfer complete
+hresp              out    hclk    0 OKAY, 1 ERROR
+hrdata[31:0]       out    hclk    read data
 irq                out    hclk    interrupt, active high
 scan_en            in             scan enable (shift mode 1)
 test_mode          in             test mode (shift mode 1), bypasses the reset synchronizer
@@ -40,6 +49,23 @@ Both streams use valid and ready. A beat moves in a cycle in which valid and rea
 Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats. While out_valid is low, out_data, out_last and out_error keep the values of the last beat taken, or are 0 if no beat has been taken since a core reset made them known.
 
 Framing rules are in the specification. A framing error and an uncorrectable frame both set out_error; the registers tell them apart.
+
+Latency and throughput
+----------------------
+
+A frame takes the input for at most 576 cycles (512 beats and the 64-cycle column syndrome transfer), and frames leave in arrival order. Latency counts from the clk edge at which the beat with in_last moves to the edge at which out_valid rises with the frame's first output beat. For a frame that finds the decoder and the output idle it is the column syndrome transfer, the frame's passes and the hand-over to the output stage. The testbench bounds that case by 128 cycles plus, for each pass, 128 cycles, 4 cycles for each nonzero word of the busiest lane and 2 cycles for each correction of the pass.
+
+The frame time is the mean spacing of the last output beats on the sustained workload (16 frames of 48 random errors, sink always ready, frames 5 to 16). Its limit is 1,024 cycles.
+
+===============================================  ============================  =====================================================================
+figure                                           value                         run
+===============================================  ============================  =====================================================================
+latency, decoder idle                            264 cycles                    bench_2 (latency_idle_cycles)
+latency, sustained workload                      262.8 cycles, 270 at most     bench_2 (latency_workload_cycles)
+frame time, sustained workload                   636.7 cycles                  ecc_top_signoff_3 (bench check, bench_frame_cycles)
+===============================================  ============================  =====================================================================
+
+The frame time is measured on the RTL, and the assembled final netlists of the top, the lanes and the frame unit give the same 636.7 cycles (ecc_top_netlist_workload_1). The latency figures come from seed 1 of the workload and depend on its frames. A sink that stalls holds the output, and once both slots are full it holds the input as well.
 
 AHB-Lite
 --------
@@ -63,7 +89,64 @@ offset   name            access  reset         fields
 0x020    IRQ_ENABLE      RW      0x0000_0000   bits 1:0 enable of IRQ_STATUS bits
 =======  ==============  ======  ============  ===========================================================
 
-STATUS bits 11:8 show the pass limit as the core holds it, which is the CTRL value as written. The floor of 2 is applied when a frame latches the limit, so CTRL = 1 reads back as 1 in both registers. After a reset of either domain alone, STATUS bits 11:8 come to equal CTRL bits 3:0 again without a write, because the handshake loop sends the configuration all the time. irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. A framing error counts when the frame's fill ends, with its last column syndrome loaded into the lanes.
+The reset values are those of hresetn. STATUS bits 11:8 show the pass limit as the core holds it, which is the CTRL value as written. The floor of 2 is applied when a frame latches the limit, so CTRL = 1 reads back as 1 in both registers. After a reset of either domain alone, STATUS bits 11:8 come to equal CTRL bits 3:0 again without a write, because the handshake loop sends the configuration all the time. irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. A framing error counts when the frame's fill ends, with its last column syndrome loaded into the lanes.
+
+Resets
+------
+
+rst_n resets the core domain: the streams, the partitions, the sequencer, the core side of the configuration handshake and the counters. hresetn resets the fabric domain: the AHB-Lite slave and the register file. Both are active low and act through synchronous resets, so each domain's clock must run while its reset is low. Below, edge n is the n-th rising edge of the reset's own clock after the reset falls or rises.
+
+rst_n passes two synchronizer stages and a register in the top before it reaches the core logic, and the partitions register it once more. In test_mode the synchronizer is bypassed, and every edge count below for rst_n falls by two.
+
+===============================  ==========================================================  ==============================================================
+port                             while rst_n is low                                          after rst_n rises
+===============================  ==========================================================  ==============================================================
+in_ready                         low from edge 4                                             low at least to edge 5, and until the cycle after the core is configured
+out_valid                        low from edge 4                                             low until a frame taken after the reset has been decoded
+out_data, out_last, out_error    0 from edge 6, and at edges 4 and 5 they may change with    0 until the first beat after the reset
+                                 out_valid low
+hreadyout, hresp, hrdata, irq    not affected                                                not affected
+===============================  ==========================================================  ==============================================================
+
+The core is configured at most 25 ns after rst_n rises, with the pass limit that CTRL holds. The frame unit clears its column accumulators for 64 cycles after its own reset ends, so the input may take two beats into its register slice and then hold in_ready low until that clear is done.
+
+A beat that moves at edges 1 to 4 is dropped together with every frame in the decoder, and both slots are freed. An output beat that moves at those edges is delivered, and the output frame then stops without out_last. Input beats taken after the reset start a new frame, so a source that carries on in mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters clear. The fabric registers keep their values, and the snapshot registers show the state before the reset until the handshake refreshes them, within two loops after the core leaves reset. Events that the handshake has not yet carried into IRQ_STATUS when the core's reset acts are lost with the counters.
+
+===============================  ==========================================================  ==============================================================
+port                             while hresetn is low                                        after hresetn rises
+===============================  ==========================================================  ==============================================================
+hreadyout                        high from edge 1                                            high, low only in the first cycle of an ERROR response
+hresp                            OKAY from edge 1                                            OKAY, ERROR only for an unsupported transfer
+hrdata                           0 from edge 1                                               0 until the data phase of the first read
+irq                              low from edge 1                                             low until an IRQ_STATUS bit and its enable are both set
+in_ready, out_valid, out_*       not affected                                                not affected
+===============================  ==========================================================  ==============================================================
+
+Transfers whose address phase falls at an edge while hresetn is low are ignored, and a data phase cut by the reset writes nothing. Every register of the map returns to its reset value. The snapshot registers (STATUS, FRAMES, UNCORRECTABLE, FRAMING, CORRECTED) read 0 until the fabric side's second step after the reset, within two loops. The core keeps decoding and holds the default pass limit (8) at most 22 ns after hresetn rises. Frames whose first pass starts before then use the pass limit that the core held.
+
+When both resets are low together, each port behaves as for its own reset. The core then holds the default pass limit, and counts as configured, at most 25 ns after the later of the two rises, and in_ready rises in the cycle after that. STATUS shows the pass limit that the core holds, with bit 16 set, within 70 ns of the end of any reset or of a CTRL write, which covers two loops for the configuration, one for the snapshot and the read.
+
+=======  ==============  =======================================================================================
+reset    minimum length  set by
+=======  ==============  =======================================================================================
+rst_n    16 clk cycles   the four edges to the partitions' own reset registers, the clock-gate latches, and a step
+                         of the fabric side that began before the reset, which ends within 5 hclk cycles of the
+                         acknowledge that it answers, before the core side can step again
+hresetn  4 hclk cycles   both resets falling together: the core's acknowledge, known from clk edge 4, must pass the
+                         fabric side's two-stage synchronizer before the fabric side leaves reset
+=======  ==============  =======================================================================================
+
+=============================================  ================================================================================
+in the first cycle after the reset ends        outcome
+=============================================  ================================================================================
+rst_n, a beat offered on the input             not taken, since in_ready is low. It waits, as valid and ready require, and is
+                                               the first beat of a new frame when taken.
+rst_n, out_ready high                          no beat moves, since out_valid is low
+rst_n, an AHB-Lite transfer                    completes as it would without the reset, with no wait state
+hresetn, an AHB-Lite transfer                  completes normally with no wait state. A write lands. A read returns the
+                                               register's reset value (CTRL 0x8, the snapshot registers 0).
+hresetn, a beat on either stream               moves as it would without the reset
+=============================================  ================================================================================
 
 Where requests meet
 -------------------
@@ -76,4 +159,5 @@ a flag flip and a crossing update on one row        flags and syndromes are sepa
 an event and a write of 1 to its IRQ_STATUS bit     the event wins and the bit stays set
 CTRL written mid-frame                             the frame in decode keeps its latched limit
 AHB write and a status snapshot in one cycle        independent registers; the snapshot updates, the write lands
+a write whose data phase hresetn cuts              the reset wins and the write is lost
 =================================================  ===========================================================
