@@ -236,7 +236,7 @@ AHB-Lite inputs and outputs, irq                         hclk   800 ps   1170 ps
 every port in shift mode                                 both   3.0 ns   6.97 ns
 =======================================================  =====  =======  ========
 
-rst_n has no budget, because it enters the reset synchronizer. scan_en and test_mode are constant in each mode.
+rst_n has no budget against the clock, because it enters the reset synchronizer, and its path to the synchronizer's first stage is bounded to one clk period in func mode and keeps the 3.0 ns budget in shift mode. hresetn takes the AHB-Lite inputs' budget. scan_en and test_mode are constant in each sign-off mode, and the layout's own constraints give them and the scan ports a 500 ps budget so that their wires are repaired like the rest.
 
 A partition port gives 65% of the period to the outside and 35% to the inside, in both modes. In func mode a partition therefore has 350 ps, or 320 ps after the uncertainty, for the path between a port and its boundary register. A path from one partition's port register to another's, with no register in the top between them, is left 1000 - 30 - 2 x 320 = 330 ps for the top's wires and buffers, of which the top plans 300 ps and keeps 30 ps for the flat check. A path from or to a top register gives the top 650 ps less its own register's timing. Each partition's budgets count from the mean arrival of clk at its own port registers. These means are equal within the tap and tree matching given under Clock distribution, so the budgets of two levels add up in flat timing.
 
@@ -268,6 +268,8 @@ u_frame     about 99 x 198 um   54%          R0           spine, below the top l
 top logic   about 95 x 25 um                              north end of the spine
 die         about 300 x 235 um
 ==========  ==================  ===========  ===========  ==========================
+
+The outlines frozen with the RTL are 87.48 x 87.48 um for a lane, 98.28 x 196.56 um for the frame unit and 297.216 x 210.06 um for the die. The die came out about 25 um lower than planned, because the top logic's strip at the north end of the spine is sized for its 3,200 planned cells at half density, about 8 um high, and the channels and the strips north of the lanes take what the clock trees and repairs add.
 
 Utilization is standard-cell area, taps and clock tree included and fill and decap not, over the core area that the macros and their keep-outs leave, measured on the routed partition. The outlines are the first estimate. They are set from the first synthesis and frozen with the RTL. Every channel, between a lane and the spine and between the two lanes of a side, is plain and at most 12 um wide.
 
