@@ -40,9 +40,13 @@ PREVIOUS_finish = eco.odb
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
 VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib)
 VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib build/$(partition)/$(partition).lef)
+# The frame unit puts its lane ports opposite the pins of the lane's abstract.
+VIEWS_ecc_frame = build/ecc_lane/ecc_lane.lib
+VIEW_FILES_ecc_frame = build/ecc_lane/ecc_lane.lef
 
-# A stage's inputs include the flow scripts that it and flow/common.tcl source.
-sourced = $(filter-out flow/$(1).tcl,$(sort $(wildcard $(addprefix flow/,$(shell sed -n 's/^[[:space:]]*source .*[/ ]\([A-Za-z0-9_]*\.tcl\).*/\1/p' flow/$(1).tcl flow/common.tcl 2>/dev/null)))))
+# A stage's inputs include the flow scripts that it, flow/common.tcl and the level's settings source.
+# $(call sourced,STAGE,LEVEL)
+sourced = $(filter-out flow/$(1).tcl flow/$(2).tcl,$(sort $(wildcard $(addprefix flow/,$(shell sed -n 's/^[[:space:]]*source .*[/ ]\([A-Za-z0-9_]*\.tcl\).*/\1/p' flow/$(1).tcl flow/common.tcl $(if $(2),flow/$(2).tcl) 2>/dev/null)))))
 
 include tools/tools.mk
 
@@ -86,7 +90,7 @@ define stage_rules
 $(1)-$(2): build/$(1)/$(2).odb
 
 build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) $(VIEWS_$(1)) FORCE
-	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $$(call sourced,$$(call stage_script,$(1),$(2))) constraints/$(1).sdc,$$(THREADS))
+	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$(2))
@@ -98,7 +102,7 @@ define checks_rules
 $(1)-checks: build/$(1)/checks.rpt
 
 build/$(1)/checks.inputs: build/$(1)/place.odb $(VIEWS_$(1)) FORCE
-	$$(call inputs,$(1),checks,build/$(1)/place.odb $(VIEW_FILES_$(1)) flow/checks.tcl flow/$(1).tcl $$(call sourced,checks) constraints/$(1).sdc,$$(THREADS))
+	$$(call inputs,$(1),checks,build/$(1)/place.odb $(VIEW_FILES_$(1)) flow/checks.tcl flow/$(1).tcl $$(call sourced,checks,$(1)) constraints/$(1).sdc,$$(THREADS))
 
 build/$(1)/checks.rpt: build/$(1)/checks.inputs
 	$$(call layout_stage,$(1),checks)
@@ -112,7 +116,7 @@ define views_rules
 $(1)-views: build/$(1)/$(1).lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
 
 build/$(1)/views.inputs: build/$(1)/$(VIEW_STAGE).odb FORCE
-	$$(call inputs,$(1),views,build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $$(call sourced,views) constraints/$(1).sdc,$(VIEW_STAGE))
+	$$(call inputs,$(1),views,build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $$(call sourced,views,$(1)) constraints/$(1).sdc,$(VIEW_STAGE))
 
 build/$(1)/$(1).lib: build/$(1)/views.inputs
 	$$(call layout_stage,$(1),views,views_ss,VIEW_CORNER=ss VIEW_STAGE=$(VIEW_STAGE))

@@ -11,7 +11,7 @@ level       module     instances           planned cells  placed cells  first es
 ==========  =========  ==================  =============  ============  ==============  ===================================
 lane        ecc_lane   u_lane0 to u_lane3  13,400 each                  19,000 each     4 fakeram7_64x28, 2 fakeram7_64x256
 frame unit  ecc_frame  u_frame             35,300                       24,000          4 fakeram_256x128
-top         ecc_top    one                 3,200 own      5,468         10,000 own      none of its own
+top         ecc_top    one                 3,200 own      4,889         10,000 own      none of its own
 ==========  =========  ==================  =============  ============  ==============  ===================================
 
 Lane L is instance u_laneL, with lane_id tied to L. The planned cells are the first synthesis at the SS corner, which corrected the first estimates. The lane came to 10,160, 11,153 and 12,502 cells at CHIEN_WIDTH 16, 32 and 64, so the sizing parameter is set to 64, the value nearest the first estimate, and the lane is still 30% below it. The frame unit is above its estimate because its column accumulators alone are 256 x 28 = 7,168 scan flip-flops, and each bit synthesizes to a flip-flop and three small cells, since the kit's flip-flops have only an inverted output and synthesis keeps each register's polarity. The top's own logic is the reset synchronizer, the register file, the crossings, the sequencer, the crossbar register and the stream slices, about 3,200 cells. Together the unique logic is about 52,000 cells against the first estimate of 53,000, and as placed, with taps, port buffers and scan, the decoder holds about 107,000 cells and 28 SRAMs.
@@ -23,32 +23,32 @@ Placed size of the top
 
 The top's layout holds more than its synthesized logic. Its buses run between partitions that stand up to 210 um apart, and wires that long need repeaters at 1.0 GHz. The hold cells, the port buffers and the clock cells of the H-tree and of the register groups come in addition. The placed cells in the table of levels are the sum of these, and the top's layout is held to that figure. Synthesized netlists, and the layouts of the partitions, are held to 1.5 times their planned cells.
 
-A bit whose driver stands L um from its farthest load needs ceil(L / s) - 1 repeaters, where s is the mean distance between repeaters on the top's buses of 100 um or more, taken on the path from the driver to the farthest load in the routed top. That spacing is 35.5 um. A net with more than 64 loads (scan_en) needs one repeater more for every 64 loads. Lengths are Manhattan distances between pins, on the partitions' edges and at the top cells' places.
+A bit whose driver stands L um from its farthest load needs ceil(L / s) - 1 repeaters, where s is the mean distance between repeaters on the top's buses of 100 um or more, taken on the path from the driver to the farthest load in the routed top. That spacing is 37.2 um. A net with more than 64 loads (scan_en) needs one repeater more for every 64 loads. Lengths are Manhattan distances between pins, on the partitions' edges and at the top cells' places.
 
 ==========================================  =====  ===========  =========
 interface                                   bits   mean length  repeaters
 ==========================================  =====  ===========  =========
-flag data, lanes to frame unit              512    44 um        382
-crossbar, lanes to crossbar and back        144    91 um        301
-pass control, xb_busy and xb_hold           52     97 um        108
-frame unit to lanes and sequencer           189    30 um        78
-corrected data, frame unit to output slice  263    24 um        42
-scan and test                               38     80 um        94
-reset                                       2      114 um       8
-top logic and its ports                     3,163  5 um         134
-all                                                             1,147
+flag data, lanes to frame unit              512    13 um        0
+crossbar, lanes to crossbar and back        144    91 um        275
+pass control, xb_busy and xb_hold           52     91 um        111
+frame unit to lanes and sequencer           189    17 um        20
+corrected data, frame unit to output slice  263    16 um        1
+scan and test                               38     80 um        86
+reset                                       2      131 um       9
+top logic and its ports                     3,164  4 um         108
+all                                                             610
 ==========================================  =====  ===========  =========
 
 ============================  =====
 item                          cells
 ============================  =====
 synthesized logic, planned    3,200
-repeaters                     1,147
-hold cells                    515
-port buffers                  349
-clock cells                   251
+repeaters                     610
+hold cells                    471
+port buffers                  348
+clock cells                   254
 tie cells                     6
-placed cells                  5,468
+placed cells                  4,889
 ============================  =====
 
 These figures are generated by scripts/top_repeaters.py from the routed top, and the script also prints them bus by bus. The hold, port, clock and tie cells are counted in the same layout. A layout of the top may hold a tenth more than its placed cells, because the repeaters are counted at a mean spacing.
@@ -296,6 +296,8 @@ frame unit, south      out_*
 frame unit, west       lane 0 ports on the north half, lane 1 ports on the south half
 frame unit, east       lane 2 ports on the north half, lane 3 ports on the south half
 =====================  ====================================================================
+
+Each syndrome and flag port of a lane stands on the frame unit's edge opposite the lane's port of the same name, within one M4 track of the height at which the top's floorplan places the lane, so that every bit crosses its channel straight and no two bits cross. The frame unit's floorplan reads these heights from the lane's abstract and the top's floorplan, so the frame unit is laid out again whenever the lane's pins move. The output slice's registers are kept below the frame unit in a region that spans the frame unit's out pins and the out ports, with 4 um to either side, and is widened only where its registers would otherwise take more than 30% of its rows.
 
 Each partition's clock pin stands at its centre, where the top's tap reaches it.
 

@@ -15,16 +15,6 @@ proc partition_file {master ext} {
   error "no views of $master"
 }
 
-proc lef_size {file master} {
-  set text [read [set channel [open $file]]]
-  close $channel
-  set start [string first "MACRO $master\n" $text]
-  if {$start < 0 || ![regexp -start $start {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
-    error "no SIZE for $master in $file"
-  }
-  return [list $width $height]
-}
-
 rename read_physical read_kit_physical
 proc read_physical {} {
   read_kit_physical
@@ -58,38 +48,11 @@ set partition_pin_reach 0.5
 set long_layers M6-M7
 set long_layer_adjustment 0.1
 
-# floorplan
-# Lanes stand two to a side of a north-south spine: the frame unit, with a
-# strip for the output slice below it and the top logic above it. Channels
-# are the widest that the specification allows, on the site and row grid.
-# The core stands a row inside the die's north and south edges, so that the
-# rails along them stay inside the die.
-lassign [lef_size [partition_file ecc_lane lef] ecc_lane] lane_width lane_height
-lassign [lef_size [partition_file ecc_frame lef] ecc_frame] frame_width frame_height
-set channel_limit 12.0
-set channel_width [expr {floor($channel_limit / $site_width) * $site_width}]
-set channel_height [expr {floor($channel_limit / $row_height) * $row_height}]
-set macro_halo 1.0
+# floorplan: channels, strips and die as the plan gives them
+source [file join $flow_dir spine.tcl]
+set spine [spine_plan [lef_size [partition_file ecc_lane lef] ecc_lane] [lef_size [partition_file ecc_frame lef] ecc_frame]]
+dict with spine {}
 set row_min_width 4.0
-
-# The output slice's strip has room for 200 flops (SDFHx1) with a BUFx4 each
-# at a quarter of its rows, beside the halo: its 131 registers, and the wires
-# of the skid registers that spill into the west channel, which overflowed
-# global routing at the channel's mouth in a strip for 150. The top logic's
-# planned 3,200 cells of about 0.12 um2 stand at half density across the
-# spine; the channels and the strips north of the lanes take what the trees
-# and repairs add.
-set spine_width [expr {max($frame_width, 95.0)}]
-set out_slice_rows [expr {int(ceil(200 * (0.3645 + 0.102) / 0.25 / $spine_width / $row_height))}]
-set out_slice_height [expr {$out_slice_rows * $row_height + ceil($macro_halo / $row_height) * $row_height}]
-set top_logic_height [expr {ceil(3200 * 0.12 / 0.5 / $spine_width / $row_height) * $row_height}]
-
-set spine_height [expr {$out_slice_height + $frame_height + $top_logic_height}]
-set side_height [expr {2 * $lane_height + $channel_height}]
-set die_width [expr {2 * $lane_width + 2 * $channel_width + $spine_width}]
-set core_margin $row_height
-set die_height [expr {max($spine_height, $side_height) + 2 * $core_margin}]
-set frame_y [expr {$core_margin + $out_slice_height}]
 
 # Pins: stream, fabric, clocks, resets and test north; corrected data south.
 # Each group keeps to a stretch of its edge: above the spine, above the west
@@ -195,6 +158,7 @@ set hold_margin -0.5
 # rst_n has a hold budget into the reset synchronizer in the shift mode
 # only. There the clock gates' test enables are held at 1, and sign-off,
 # which clocks the gated registers, takes its port reference among them,
-# 60 ps earlier than the flow's; the synchronizer's input gets this cell.
+# 60 ps earlier than the flow's. The synchronizer's input gets this cell,
+# and so does the reset register's, which rst_n reaches in test mode.
 set reset_delay_cell HB4xp67_ASAP7_75t_R
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

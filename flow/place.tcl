@@ -13,6 +13,12 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -incremental -timing_driven -density $place_density
 
+# The first placement's repair may buffer a long input net, which
+# buffer_ports then passes by, and the second may take that buffer out
+# again. Such inputs get their port buffer now. Outputs are left alone,
+# since a second call buffers every output once more.
+buffer_ports -inputs -buffer_cell $port_buffer
+
 # Electrical repair with the test ports free, so that scan_en gets a buffer
 # tree; held at 0 they would keep all their loads.
 unset_case_analysis [get_ports $test_ports]

@@ -162,12 +162,44 @@ foreach name $taking {
 if {[llength $slice] == 0} {
   error "no output slice registers found"
 }
+
+# The region spans the frame unit's out pins and the out ports with a margin
+# each side, widened where needed to hold its registers at 30% of its rows,
+# which legalizes. Spread across the spine, the slice needed repeaters.
+set out_boxes {}
+foreach iterm [[[block] findInst $frame] getITerms] {
+  if {[string match out_* [[$iterm getMTerm] getName]]} {
+    lappend out_boxes [$iterm getBBox]
+  }
+}
+foreach name [ports_matching out_*] {
+  lappend out_boxes [[[block] findBTerm $name] getBBox]
+}
+set out_west $die_width
+set out_east 0.0
+foreach box $out_boxes {
+  set out_west [expr {min($out_west, [microns [$box xMin]])}]
+  set out_east [expr {max($out_east, [microns [$box xMax]])}]
+}
+set slice_area 0.0
+foreach inst $slice {
+  set master [$inst getMaster]
+  set slice_area [expr {$slice_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set slice_margin 4.0
+set slice_density 0.3
+set slice_top [expr {$frame_y - $macro_halo}]
+set slice_width [expr {max($out_east - $out_west + 2 * $slice_margin, $slice_area / $slice_density / ($slice_top - $core_margin))}]
+set slice_centre [expr {($out_west + $out_east) / 2}]
+set slice_west [expr {max($spine_west, $slice_centre - $slice_width / 2)}]
+set slice_east [expr {min($spine_east, $slice_west + $slice_width)}]
 set region [odb::dbRegion_create [block] out_slice]
-odb::dbBox_create $region [dbu $spine_west] [dbu $core_margin] [dbu $spine_east] [dbu [expr {$frame_y - $macro_halo}]]
+odb::dbBox_create $region [dbu $slice_west] [dbu $core_margin] [dbu $slice_east] [dbu $slice_top]
 set group [odb::dbGroup_create $region out_slice]
 foreach inst $slice {
   $group addInst $inst
 }
-puts "output slice: [llength $slice] registers guided below the frame unit"
+puts [format "output slice: %d registers, %.1f um2, guided into x %.2f to %.2f below the frame unit, out pins over %.2f to %.2f" \
+  [llength $slice] $slice_area $slice_west $slice_east $out_west $out_east]
 
 save_stage floorplan

@@ -38,13 +38,12 @@ read_constraints func
 set_propagated_clock [all_clocks]
 repair_timing -setup -skip_pin_swap
 
-# a delay cell ahead of the reset synchronizer's first stage
-foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only] {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  if {[string match $synchronizer_first_stage $name]} {
-    set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $reset_delay_cell \
-      -buffer_name reset_delay -net_name reset_delay]
-  }
+# a delay cell ahead of each register that rst_n reaches: the reset
+# synchronizer's first stage, and the reset register through its test-mode
+# bypass, which the functional constraints switch off
+foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only -trace_arcs all] {
+  set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $reset_delay_cell \
+    -buffer_name reset_delay -net_name reset_delay]
 }
 repair_top_hold -global_routing
 detailed_placement
