@@ -46,7 +46,7 @@ Margins that meet but are thin:
 
 ## Open
 
-- The top holds 5,797 cells against 5,468 planned placed cells (`make check-cells`). Of its repeaters, 566 sit on the buses between the frame unit and the lanes, which run 35 to 53 um because the frame unit's lane pins stand near its middle rather than facing the lanes' pins across the channel.
+- The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). After the frame unit's lane pins were set opposite the lanes' pins, the flag buses still carry about 200 repeaters that setup repair adds at the lane-to-frame-unit boundary, which the length model does not count, so the top stands close to its bar.
 - The top's drop, 1.36% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
