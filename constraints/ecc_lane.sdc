@@ -46,10 +46,22 @@ set_load 4 [all_outputs]
 # Every port is registered inside the partition, which keeps 35% of the period in both modes.
 set outside [at_mean_arrival clk]
 set budget [expr {0.65 * $period}]
+# Layout repairs output hold to 10 ps beyond what sign-off asks, because flat
+# timing across the levels reads an output against the late clock mean of the
+# receiving level and found the frame unit's out_data 0.6 ps short at FF.
+if {$mode eq "flow"} {
+  set output_hold_margin 10
+} else {
+  set output_hold_margin 0
+}
 proc port_budget {direction ports} {
-  upvar 1 outside outside budget budget
+  upvar 1 outside outside budget budget output_hold_margin output_hold_margin
   set_${direction}_delay {*}$outside -max $budget $ports
-  set_${direction}_delay {*}$outside -min 0 $ports
+  if {$direction eq "output"} {
+    set_output_delay {*}$outside -min [expr {-$output_hold_margin}] $ports
+  } else {
+    set_input_delay {*}$outside -min 0 $ports
+  }
 }
 
 # reset and identity

@@ -125,6 +125,10 @@ port_budget $core input $delay [get_ports $core_scan_in]
 port_budget $core output $delay [get_ports $core_scan_out]
 port_budget $fabric input $delay [get_ports {scan_in[17]}]
 port_budget $fabric output $delay [get_ports {scan_out[17]}]
+# scan_en and test_mode change only between shift and capture, at the 10 ns
+# test clock, and no sign-off mode times them. The flow gives them the whole
+# clk period, still far stricter than shift mode's budget, since a 500 ps
+# budget left their tree 200 ps short and repair put up to 400 repeaters on it.
 if {$mode eq "flow"} {
-  port_budget $core input 500 [get_ports {scan_en test_mode}]
+  port_budget $core input 0 [get_ports {scan_en test_mode}]
 }
