@@ -29,6 +29,9 @@ RESETS_ecc_top = rst_n hresetn
 # Each stage is one process on flow/STAGE.tcl, which reads build/LEVEL/<previous>.odb and writes
 # build/LEVEL/STAGE.odb and .def. flow/checks.tcl checks the placed design and writes its netlist.
 LAYOUT_STAGES = floorplan pdn place cts route eco finish
+# the finished layout, whose netlist is final.v, and the last stage that extracts wires
+FINAL_STAGE = finish
+SPEF_STAGE = eco
 PREVIOUS_floorplan = synth.v
 PREVIOUS_pdn = floorplan.odb
 PREVIOUS_place = pdn.odb
@@ -211,15 +214,28 @@ test-bench:
 	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-bench
 
 # flat timing of the assembled decoder at SS and FF, from every level's final netlist and wires
-flat-timing: build/ecc_top/finish.odb $(PARTITIONS:%=build/%/finish.odb)
-	$(call layout_stage,ecc_top,flat_timing,flat_ss,FLAT_CORNER=ss)
-	$(call layout_stage,ecc_top,flat_timing,flat_ff,FLAT_CORNER=ff)
+FLAT_CORNERS = ss ff
+flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
 
-# full sign-off, one level at a time, partitions first, each on its finished layout
-signoff: $(LEVELS:%=build/%/finish.odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml
-	@failed=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
-	done; if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi
+define flat_rules
+.PHONY: flat-timing-$(1)
+flat-timing-$(1): build/ecc_top/$(FINAL_STAGE).odb $(PARTITIONS:%=build/%/$(FINAL_STAGE).odb)
+	$$(call layout_stage,ecc_top,flat_timing,flat_$(1),FLAT_CORNER=$(1) FLAT_PARASITICS=$(SPEF_STAGE))
+	@grep -E '^(port budgets|flat timing at)' build/ecc_top/flat_$(1).log
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(corner))))
+
+# full sign-off, one level at a time, partitions first, each on its finished layout, then the
+# project's own checks of the same layouts
+# The sign-off runs stay on a line of their own without $(MAKE), which make -n would otherwise run.
+signoff: $(LEVELS:%=build/%/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml
+	@mkdir -p build/signoff && rm -f build/signoff/levels_failed build/signoff/checks_failed
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || echo $$level >> build/signoff/levels_failed; \
+	done
+	@$(MAKE) --no-print-directory signoff-checks || touch build/signoff/checks_failed
+	@if [ -s build/signoff/levels_failed ]; then echo "sign-off not passed:" $$(cat build/signoff/levels_failed); exit 1; fi
+	@if [ -f build/signoff/checks_failed ]; then rm build/signoff/checks_failed; exit 1; fi
 
 # The top's feed points, as its power grid stage writes them, are committed
 # for the sign-off configuration, which reads them without a layout too.
@@ -307,5 +323,6 @@ clean:
 FORCE:
 .DELETE_ON_ERROR:
 
-# the project's own checks of what sign-off does not judge
+# the project's own checks of what sign-off does not judge, and their run after sign-off
 include scripts/checks.mk
+include scripts/signoff_checks.mk

@@ -4,15 +4,18 @@ source [file join [file dirname [info script]] common.tcl]
 # their final netlists with their own extracted wires, in place of their
 # timing views.
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "ss"}]
+set parasitics_stage [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "eco"}]
 set report $build/flat_$corner.rpt
 
+# Each partition is read from its own finished layout, never from a view that
+# another stage may have written.
 proc partition_result {master kind} {
-  set view [file rootname [partition_file $master lef]]
-  set own [dict get {netlist .v parasitics .spef} $kind]
-  if {[file exists $view$own]} {
-    return $view$own
-  }
-  return build/$master/[dict get {netlist final.v parasitics eco.spef} $kind]
+  return build/$master/[dict get [list netlist final.v parasitics $::parasitics_stage.spef] $kind]
+}
+foreach file [concat $build/final.v $build/$parasitics_stage.spef \
+    [lmap master $partition_masters {partition_result $master netlist}] \
+    [lmap master $partition_masters {partition_result $master parasitics}]] {
+  puts "flat timing reads $file"
 }
 
 foreach lib [stdcell_libs $corner] {
@@ -30,7 +33,7 @@ link_design $level
 
 # wires of every level, each partition's at its instances
 proc read_parasitics {} {
-  read_spef $::build/eco.spef
+  read_spef $::build/$::parasitics_stage.spef
   foreach inst [get_cells -filter "is_hierarchical == 1" *] {
     set master [get_property $inst ref_name]
     if {$master in $::partition_masters} {

@@ -231,13 +231,14 @@ def main():
     parser.add_argument("--settings", help="settings file to hold the layout to, default flow/LEVEL.tcl")
     parser.add_argument("--def", dest="def_file", help="placed DEF, default BUILD/place.def")
     parser.add_argument("--lef", help="LEF abstract, default BUILD/LEVEL.lef where it exists")
+    parser.add_argument("--finished", help="finished DEF, on which every check then runs")
     args = parser.parse_args()
 
     level = os.environ.get("LEVEL")
     if not level:
         raise SystemExit("check_floorplan: LEVEL is not set")
     build = os.environ.get("BUILD", f"build/{level}")
-    def_file = args.def_file or f"{build}/place.def"
+    def_file = args.finished or args.def_file or f"{build}/place.def"
     abstract = args.lef or (f"{build}/{level}.lef" if os.path.exists(f"{build}/{level}.lef") else None)
     for path in [def_file] + ([abstract] if abstract else []) + ([args.settings] if args.settings else []):
         if not os.path.exists(path):
@@ -269,7 +270,8 @@ def main():
         problems.append(f"height over width {height / width:.3f}, planned {settings['outline_aspect']}")
     check("outline", "outline", problems)
 
-    # utilization: cells and taps over the rows that macros and keep-outs leave
+    # utilization: cells and taps over the rows that macros and keep-outs leave,
+    # before the clock tree and hold repair
     cell_area = 0.0
     unknown = set()
     for comp in components.values():
@@ -289,12 +291,13 @@ def main():
     problems = [f"cells of unknown size: {sorted(unknown)[:3]}"] if unknown else []
     if not low <= utilization <= high:
         problems.append(f"planned {low:.0f}% to {high:.0f}% before the clock tree and hold repair")
-    check("utilization", f"utilization {utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2)", problems)
+    if not args.finished:
+        check("utilization", f"utilization {utilization:.1f}% ({cell_area:.0f} over {row_area:.0f} um2)", problems)
 
     # utilization of the routed partition, which the specification's figure
     # is, where the finished layout exists
-    finished = f"{build}/finish.def"
-    if not args.def_file and os.path.exists(finished):
+    finished = args.finished or f"{build}/finish.def"
+    if (args.finished or not args.def_file) and os.path.exists(finished):
         routed = read_def(finished)
         routed_area = 0.0
         for comp in routed["components"].values():

@@ -105,16 +105,145 @@ def wire_boxes(design, layer_name, width):
     return boxes
 
 
+def via_layer_rects(paths, layer_name):
+    """Rectangles of one layer in each fixed via of the LEFs and of a DEF's VIAS section, in um and DEF units."""
+    vias = {}
+    for path in paths:
+        name = layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "VIA":
+                    name, layer = words[1], None
+                elif name and words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif name and words[:1] == ["RECT"] and layer == layer_name:
+                    vias.setdefault(name, []).append(tuple(float(value) for value in words[1:5]))
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return vias
+
+
+def supply_pins(path, layer_name):
+    """Supply pin rectangles of one layer in an abstract, by net."""
+    pins = {}
+    pin = layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                pin, layer = words[1], None
+            elif pin and words[:1] == ["USE"] and words[1].rstrip(";") not in ("POWER", "GROUND"):
+                pin = None
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"] and layer == layer_name:
+                pins.setdefault(pin, []).append(tuple(float(value) for value in words[1:5]))
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+    return pins
+
+
+def layer_width(paths, layer_name):
+    """The default wire width of a routing layer in the technology LEF."""
+    for path in paths:
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["LAYER"] and len(words) == 2:
+                    layer = words[1]
+                elif layer == layer_name and words[:1] == ["WIDTH"] and len(words) == 3:
+                    return float(words[1])
+    raise SystemExit(f"check_floorplan_top: no width of {layer_name} in {paths}")
+
+
+def m6_shapes(path, via_rects, width):
+    """Every M6 shape of a routed DEF, as (net, box) in DEF units: signal wires at the layer's width,
+    their patches and via pads, and the supply straps."""
+    unit = 1.0
+    shapes = []
+    section = None
+    statement = []
+    def_vias = {}
+    half = width / 2
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                unit = float(words[3])
+            elif words[0] in ("VIAS", "NETS", "SPECIALNETS"):
+                section = words[0]
+            elif words[:2] == ["END", section]:
+                section = None
+            elif section:
+                statement.append(line.strip())
+                if not line.rstrip().endswith(";"):
+                    continue
+                text = " ".join(statement)
+                statement = []
+                if section == "VIAS":
+                    name = text.split()[1]
+                    for box in re.findall(r"RECT M6 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+                        def_vias.setdefault(name, []).append(tuple(float(value) for value in box))
+                    continue
+                net = text.split()[1]
+                for element in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", text)[1:]:
+                    parts = element.split()
+                    if parts[0] != "M6" and not any(name in via_rects or name in def_vias for name in parts):
+                        continue
+                    points = []
+                    for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", element):
+                        x = points[-1][0] if x == "*" else float(x)
+                        y = points[-1][1] if y == "*" else float(y)
+                        points.append((x, y))
+                    if section == "SPECIALNETS":
+                        if parts[0] == "M6" and len(points) == 2:
+                            strap = float(parts[1]) / 2
+                            (x1, y1), (x2, y2) = points
+                            if y1 == y2:
+                                shapes.append((net, (min(x1, x2), y1 - strap, max(x1, x2), y1 + strap)))
+                            else:
+                                shapes.append((net, (x1 - strap, min(y1, y2), x1 + strap, max(y1, y2))))
+                        continue
+                    if parts[0] == "M6":
+                        wire = half * unit
+                        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                            shapes.append((net, (min(x1, x2) - wire, min(y1, y2) - wire,
+                                                 max(x1, x2) + wire, max(y1, y2) + wire)))
+                        patch = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", element)
+                        if patch and points:
+                            x, y = points[-1]
+                            a, b, c, d = (float(value) for value in patch.groups())
+                            shapes.append((net, (x + a, y + b, x + c, y + d)))
+                    last = None
+                    for x, y, name in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)|(\S+)", element):
+                        if not name:
+                            last = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
+                            continue
+                        if last is None:
+                            continue
+                        for a, b, c, d in def_vias.get(name, []):
+                            shapes.append((net, (last[0] + a, last[1] + b, last[0] + c, last[1] + d)))
+                        for a, b, c, d in via_rects.get(name, []):
+                            shapes.append((net, (last[0] + a * unit, last[1] + b * unit,
+                                                 last[0] + c * unit, last[1] + d * unit)))
+    return shapes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="placed DEF, default BUILD/place.def")
     parser.add_argument("--routed", help="routed DEF, default BUILD/eco.def or else BUILD/route.def where one exists")
+    parser.add_argument("--finished", help="finished DEF, on which every check then runs")
     args = parser.parse_args()
 
     level = os.environ.get("LEVEL", "ecc_top")
     build = os.environ.get("BUILD", f"build/{level}")
-    def_file = args.def_file or f"{build}/place.def"
-    routed_file = args.routed
+    def_file = args.finished or args.def_file or f"{build}/place.def"
+    routed_file = args.finished or args.routed
     if not routed_file and not args.def_file:
         routed_file = next((f"{build}/{stage}.def" for stage in ("eco", "route") if os.path.exists(f"{build}/{stage}.def")), None)
     if not os.path.exists(def_file):
@@ -341,6 +470,51 @@ def main():
     else:
         problems.append("no routed layout to check") if args.routed else None
     check("routing", f"routing up to {settings['max_layer']}, over the partitions in the M6 stripes and on M7", problems)
+
+    # the M6 reservation: over a partition the top's M6 metal of every kind,
+    # via pads and supply straps included, lies in the stripes
+    # The top's straps meet each partition's M6 supply pins, which are the
+    # partition's own straps, and metal on such a pin adds nothing over it.
+    supplies = {}
+    for name, (master, orient, side, half) in PARTITIONS.items():
+        if name not in boxes:
+            continue
+        width, height = masters[master]["size"]
+        flip_x, flip_y = FLIPS.get(components[name]["orient"], (False, False))
+        x, y = boxes[name][:2]
+        for net, rects in supply_pins(settings["views"][master], "M6").items():
+            for x1, y1, x2, y2 in rects:
+                if flip_x:
+                    x1, x2 = width - x2, width - x1
+                if flip_y:
+                    y1, y2 = height - y2, height - y1
+                supplies.setdefault(net, []).append((x + x1, y + y1, x + x2, y + y2))
+
+    problems = []
+    shapes = 0
+    if routed_file and os.path.exists(routed_file) and len(boxes) == len(PARTITIONS):
+        tech = glob.glob(f"{platform}/asap7_tech_1x_*.lef")
+        period = settings["m6_period"]
+        stripe = settings["m6_reserved_width"]
+        for net, box in m6_shapes(routed_file, via_layer_rects(tech, "M6"), layer_width(tech, "M6")):
+            shape = tuple(um(value) for value in box)
+            if any(pin[0] - 1e-3 <= shape[0] and shape[2] <= pin[2] + 1e-3 and pin[1] - 1e-3 <= shape[1]
+                   and shape[3] <= pin[3] + 1e-3 for pin in supplies.get(net, [])):
+                continue
+            for block, outline in boxes.items():
+                if not overlaps(shape, outline):
+                    continue
+                shapes += 1
+                centre = (outline[1] + outline[3]) / 2
+                index = round(((shape[1] + shape[3]) / 2 - centre) / period)
+                bottom = centre + index * period - stripe / 2
+                if shape[1] < bottom - 1e-3 or shape[3] > bottom + stripe + 1e-3:
+                    problems.append(f"{net} on M6 at y {shape[1]:.3f} to {shape[3]:.3f} over {block} "
+                                    f"outside the stripe {bottom:.3f} to {bottom + stripe:.3f}")
+    elif args.routed or args.finished:
+        problems.append(f"no routed layout of {len(boxes)} placed partitions to check")
+    check("reservation", f"M6 of the top over the partitions in the stripes ({shapes} shapes off their supply pins)",
+          problems)
 
     # abstracts: each partition's own M6 wires are obstructions in its LEF,
     # and the stripes are open

@@ -35,9 +35,13 @@ $(CELL_MODELS): scripts/cell_models.py
 # netlists as the flow writes them, stitched chains included; the placed one
 # comes with the checks of the placed design
 CHECK_STAGE ?= place
-CHECK_NETLIST_ecc_lane = build/ecc_lane/$(CHECK_STAGE).v
-CHECK_NETLIST_ecc_frame = build/ecc_frame/$(CHECK_STAGE).v
-CHECK_NETLIST_ecc_top = build/ecc_top/$(CHECK_STAGE).v $(CHECK_NETLIST_ecc_lane) $(CHECK_NETLIST_ecc_frame)
+FINAL_STAGE ?= finish
+SPEF_STAGE ?= eco
+# the finished layout writes its netlist as final.v
+stage_netlist = build/$(1)/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).v
+CHECK_NETLIST_ecc_lane = $(call stage_netlist,ecc_lane,$(CHECK_STAGE))
+CHECK_NETLIST_ecc_frame = $(call stage_netlist,ecc_frame,$(CHECK_STAGE))
+CHECK_NETLIST_ecc_top = $(call stage_netlist,ecc_top,$(CHECK_STAGE)) $(CHECK_NETLIST_ecc_lane) $(CHECK_NETLIST_ecc_frame)
 CHECK_NETLIST_LEVELS_ecc_lane = ecc_lane
 CHECK_NETLIST_LEVELS_ecc_frame = ecc_frame
 CHECK_NETLIST_LEVELS_ecc_top = ecc_top ecc_lane ecc_frame
@@ -70,8 +74,9 @@ check-xprop-case: $(CELL_MODELS)
 	python3 scripts/verdict.py --expect-fail $@ $$status $(XPROP_CASE_DIR)/sim.log
 
 # cell figures of each level's latest layout, or of its synthesized netlist
-# before layout
-cells_layout = $(or $(lastword $(wildcard $(foreach stage,place cts route eco finish,build/$(1)/$(stage).def))),build/$(1)/synth.v)
+# before layout; CELLS_STAGE names one layout, which must then exist
+CELLS_STAGE ?=
+cells_layout = $(if $(CELLS_STAGE),build/$(1)/$(CELLS_STAGE).def,$(or $(lastword $(wildcard $(foreach stage,place cts route eco finish,build/$(1)/$(stage).def))),build/$(1)/synth.v))
 
 define cells_rules
 check-cells-$(1): build/$(1)/synth.v
@@ -121,11 +126,10 @@ check-scan-case: $(CELL_MODELS)
 
 # clock figures of the assembled decoder, flat, at each corner, from the
 # levels' final netlists and parasitics
-CLOCK_STAGE ?= finish
 CLOCK_CORNERS = ss ff tt
 CLOCK_LIMITS ?= scripts/clock_limits.txt
-CLOCK_NETLISTS = build/ecc_top/$(CLOCK_STAGE).v build/ecc_lane/$(CLOCK_STAGE).v build/ecc_frame/$(CLOCK_STAGE).v
-CLOCK_SPEF = $(foreach level,$(CHECK_LEVELS),$(level) build/$(level)/$(CLOCK_STAGE).spef)
+CLOCK_NETLISTS = $(foreach level,ecc_top ecc_lane ecc_frame,$(call stage_netlist,$(level),$(FINAL_STAGE)))
+CLOCK_SPEF = $(foreach level,$(CHECK_LEVELS),$(level) build/$(level)/$(SPEF_STAGE).spef)
 clock_environment = CLOCK_CORNER=$(1) CLOCK_LIMITS=$(2) CLOCK_NETLISTS="$(CLOCK_NETLISTS)" CLOCK_SPEF="$(CLOCK_SPEF)"
 
 check-clock: $(CLOCK_CORNERS:%=check-clock-%)

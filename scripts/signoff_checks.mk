@@ -1,0 +1,94 @@
+SIGNOFF_CHECKS_DIR = build/checks/signoff
+SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload
+
+.PHONY: signoff-checks check-drop check-floorplan-final $(SIGNOFF_PARTS:%=signoff-part-%)
+.NOTPARALLEL: signoff-checks
+
+# each part's targets, all on the finished layouts of every level
+FINAL_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(call stage_netlist,$(level),$(FINAL_STAGE)))
+FINAL_SPEF = $(foreach level,$(CHECK_LEVELS),build/$(level)/$(SPEF_STAGE).spef)
+FINAL_DEF = $(foreach level,$(CHECK_LEVELS),build/$(level)/$(FINAL_STAGE).def)
+SIGNOFF_REPORTS = $(foreach level,$(CHECK_LEVELS),build/signoff/$(level)/report.json)
+
+PART_TARGETS_flat-timing = flat-timing
+PART_INPUTS_flat-timing = $(FINAL_NETLISTS) $(FINAL_SPEF) $(CHECK_LEVELS:%=build/%/$(FINAL_STAGE).odb)
+PART_TARGETS_clock = check-clock
+PART_INPUTS_clock = $(FINAL_NETLISTS) $(FINAL_SPEF)
+PART_TARGETS_cells = check-cells
+PART_INPUTS_cells = $(FINAL_DEF)
+PART_TARGETS_drop = check-drop
+PART_INPUTS_drop = $(SIGNOFF_REPORTS)
+PART_TARGETS_floorplan = check-floorplan-final
+PART_INPUTS_floorplan = $(FINAL_DEF)
+PART_TARGETS_xprop = check-xprop check-xprop-netlist
+PART_INPUTS_xprop = $(FINAL_NETLISTS)
+PART_TARGETS_scan = check-scan
+PART_INPUTS_scan = $(FINAL_NETLISTS)
+PART_TARGETS_workload = check-workload-netlist
+PART_INPUTS_workload = $(FINAL_NETLISTS)
+
+# One part: its targets run to the end under -k, and the part's line, with its wall time, goes to
+# SIGNOFF_CHECKS_DIR/PART.line. A target that make does not know counts as a part that cannot run.
+define part_rules
+signoff-part-$(1):
+	@mkdir -p $(SIGNOFF_CHECKS_DIR)
+	@echo "== $(1)"
+	@start=$$$$(date +%s); status=0; \
+	missing="$$(strip $$(filter-out $$(wildcard $$(PART_INPUTS_$(1))),$$(PART_INPUTS_$(1))))"; \
+	if [ -z "$$$$missing" ]; then \
+	  $(MAKE) -k --no-print-directory CHECK_STAGE=$(FINAL_STAGE) CELLS_STAGE=$(FINAL_STAGE) $$(PART_TARGETS_$(1)) \
+	    > $(SIGNOFF_CHECKS_DIR)/$(1).log 2>&1 || status=$$$$?; \
+	else \
+	  echo "missing $$$$missing" > $(SIGNOFF_CHECKS_DIR)/$(1).log; status=2; \
+	fi; \
+	grep -E '^(PASS|FAIL|OPEN|pass|fail|pending|check_floorplan|flat timing at|port budgets|Error|make: \*\*\*)' \
+	  $(SIGNOFF_CHECKS_DIR)/$(1).log | cut -c1-220; \
+	python3 scripts/signoff_part.py --missing "$$$$missing" $(1) $$$$status $$$$(( $$$$(date +%s) - start )) \
+	  $(SIGNOFF_CHECKS_DIR)/$(1).log > $(SIGNOFF_CHECKS_DIR)/$(1).line; \
+	cat $(SIGNOFF_CHECKS_DIR)/$(1).line; \
+	! grep -q '^FAIL' $(SIGNOFF_CHECKS_DIR)/$(1).line
+endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call part_rules,$(part))))
+
+# every part, then one line each and the verdict; a part left open counts as not passed, but only a
+# failure or a part that cannot run fails the run
+signoff-checks:
+	@rm -f $(SIGNOFF_PARTS:%=$(SIGNOFF_CHECKS_DIR)/%.line)
+	@for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory signoff-part-$$part || true; \
+	done; \
+	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts:"; \
+	passed=0; failed=0; open=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  line=$(SIGNOFF_CHECKS_DIR)/$$part.line; \
+	  if [ ! -s $$line ]; then echo "FAIL $$part: cannot run, no result" > $$line; fi; \
+	  cat $$line; \
+	  case $$(head -c 4 $$line) in \
+	    PASS) passed=$$((passed + 1)) ;; \
+	    OPEN) open=$$((open + 1)) ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
+	done; \
+	if [ $$failed -eq 0 ] && [ $$open -eq 0 ]; then \
+	  echo "every part passed: $$passed of $(words $(SIGNOFF_PARTS)), so the project's checks sign off"; \
+	else \
+	  echo "not every part passed: $$passed passed, $$open open, $$failed failed or cannot run, so the design is not signed off"; \
+	fi; \
+	[ $$failed -eq 0 ]
+
+# static drop of each level and rail as its own sign-off's ir check gives it
+check-drop:
+	@python3 scripts/drop_figures.py --stage $(FINAL_STAGE) $(SIGNOFF_REPORTS)
+
+# floorplan checks of each level on its finished layout
+check-floorplan-final:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  script=scripts/check_floorplan.py; \
+	  [ $$level = ecc_top ] && script=scripts/check_floorplan_top.py; \
+	  echo "floorplan check of $$level on build/$$level/$(FINAL_STAGE).def"; \
+	  LEVEL=$$level BUILD=build/$$level python3 $$script --finished build/$$level/$(FINAL_STAGE).def \
+	    > build/$$level/check_floorplan_final.log 2>&1 || status=1; \
+	  cat build/$$level/check_floorplan_final.log; \
+	done; \
+	exit $$status

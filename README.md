@@ -53,7 +53,7 @@ A layout stage reruns when its thread count changes, since results are kept only
 
 ## Building
 
-`make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
+`make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, floorplan, four-state reset, scan shift and the workload on the assembled netlist), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
 
 ## Tests
 
