@@ -65,7 +65,25 @@ define_pdn_grid -name partitions -macro -cells $partition_masters -voltage_domai
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
+# The core grid's M5 and M6 straps belong to the top's own rows. Where a
+# partition's abstract leaves a gap on those layers, pdngen would run a strap
+# through it, over the partition and outside its M6 stripes, so the
+# partitions are blocked on M5 and M6 while the grid is built.
+set strap_blockages {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $partition_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend strap_blockages [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach blockage $strap_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # IR feed points on the M9 straps, standing for the controller's grid
 set sources [open $build/power_sources.toml w]
