@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, and its record is the file of the same name. The top's H-tree row rests on modelled partition trees, and the flat row times the assembled decoder across both levels. Slack is in ps at the SS corner with 5% OCV in the functional mode, hold at the FF corner, on extracted parasitics once routed. Overflow is in tracks over the global router's derated capacity. Cell area counts standard cells and taps, not SRAMs.
+Each row is a run that decided something, and its record is the file of the same name. The top's H-tree row rests on modelled partition trees, and the flat row times the assembled decoder across both levels. Slack is in ps at the SS corner with 5% OCV in the functional mode, hold at the FF corner, on extracted parasitics once routed. Overflow is in tracks over the global router's derated capacity. Cell area counts standard cells and taps, not SRAMs. A run of every level gives its worst slack over the levels and the top's cell area.
 
 ==========================  =======  ========  ========  =====  ========  ===  =============
 record                      stage    WNS (ps)  TNS (ps)  hold   overflow  DRC  cell area um2
@@ -26,4 +26,5 @@ ecc_top_signoff_2           signoff  +26.6     0         +7.6   0         2    8
 ecc_top_signoff_3           signoff  +25.4     0         +7.9   0         0    876.2
 ecc_top_netlist_workload_1  netlist
 bench_2                     bench
+make_signoff_1              signoff  +6.3      0         +5.5   0         0    804.4
 ==========================  =======  ========  ========  =====  ========  ===  =============

@@ -1,18 +1,24 @@
 name,figure,value
 ecc_frame,bench_frame_cycles,636.7
-ecc_frame,cell_area_um2,7155.7
+ecc_frame,bench_latency_idle_cycles,264
+ecc_frame,bench_latency_workload_cycles,262.8
+ecc_frame,bench_latency_workload_max_cycles,270
+ecc_frame,cell_area_um2,7139.23
 ecc_frame,core_area_um2,19317.9
 ecc_frame,die_area_um2,19317.9
 ecc_frame,excepted_endpoints,0
 ecc_frame,exceptions,4
-ecc_frame,hold_slack_ns,0.007915
+ecc_frame,hold_slack_ns,0.008497
 ecc_frame,period_ns,1
-ecc_frame,power_mw,36.0535
-ecc_frame,setup_slack_ns,0.012035
+ecc_frame,power_mw,35.5269
+ecc_frame,setup_slack_ns,0.006323
 ecc_frame,synth_cells,35269
 ecc_frame,timed_endpoints,44196
-ecc_frame,wire_length_um,361503
+ecc_frame,wire_length_um,342618
 ecc_lane,bench_frame_cycles,636.7
+ecc_lane,bench_latency_idle_cycles,264
+ecc_lane,bench_latency_workload_cycles,262.8
+ecc_lane,bench_latency_workload_max_cycles,270
 ecc_lane,cell_area_um2,2021.75
 ecc_lane,core_area_um2,7652.75
 ecc_lane,die_area_um2,7652.75
@@ -26,16 +32,19 @@ ecc_lane,synth_cells,13358
 ecc_lane,timed_endpoints,8980
 ecc_lane,wire_length_um,105918
 ecc_top,bench_frame_cycles,636.7
-ecc_top,cell_area_um2,876.2
+ecc_top,bench_latency_idle_cycles,264
+ecc_top,bench_latency_workload_cycles,262.8
+ecc_top,bench_latency_workload_max_cycles,270
+ecc_top,cell_area_um2,804.393
 ecc_top,core_area_um2,62272.7
 ecc_top,die_area_um2,62433.2
 ecc_top,excepted_endpoints,874
 ecc_top,exceptions,11
-ecc_top,hold_slack_ns,0.007897
+ecc_top,hold_slack_ns,0.005524
 ecc_top,max_delays_ns,11
 ecc_top,period_ns,1
-ecc_top,power_mw,134.187
-ecc_top,setup_slack_ns,0.025387
+ecc_top,power_mw,133.563
+ecc_top,setup_slack_ns,0.024072
 ecc_top,synth_cells,3190
-ecc_top,timed_endpoints,7279
-ecc_top,wire_length_um,82790.6
+ecc_top,timed_endpoints,7281
+ecc_top,wire_length_um,62205.1

@@ -2,52 +2,59 @@
 
 Spurfowl-ECC is the product-code BCH decoder of an enterprise NVMe SSD controller. It corrects frames of 256 x 256 bits whose rows and columns are words of one shortened three-error BCH code over GF(2^9), by alternating row and column passes, at 64 Gb/s sustained with 48 random errors a frame. It is built in ASAP7 for a 1.0 GHz core clock as two levels: four identical decoding lanes and a frame unit, each a hardened partition, under a top level that holds the AHB-Lite register file, the clock crossings, the frame sequencer, the crossbar between lanes and a scripted H-tree. The decoder holds 28 SRAMs.
 
-<img src="runs/ecc_top_signoff_3.png" width="360" alt="finished top level, M4 to M7">
+<img src="runs/make_signoff_1.png" width="360" alt="finished top level, M4 to M7">
 
-The finished top: frame unit in the spine, two mirrored lanes on each side, top logic at the north end (record `runs/ecc_top_signoff_3.rst`).
+The finished top: frame unit in the spine, two mirrored lanes on each side, top logic at the north end (record `runs/make_signoff_1.rst`).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the notes for chip integration are `doc/integration.rst`. Run records are in `runs/`, with their table in `runs/README.rst`.
 
 ## Status
 
-Every level gave SIGNOFF PASS in a whole sign-off of its final layout: the lane and the frame unit (records ecc_lane_signoff_1 and ecc_frame_signoff_1) and then the top on their views, with their power counted from their own runs (record ecc_top_signoff_3). The project's own checks that stay open are listed in `signoff/pending`. The RTL is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. Figures below are from the runs named, made on that RTL.
+One `make signoff` from a clean checkout of commit aa301e5 (build/ empty, 4 threads a tool) gave SIGNOFF PASS at every level, the lane and the frame unit and then the top on their views, and every one of the project's own checks after them passed (record make_signoff_1). Nothing stands in `signoff/pending`. The RTL is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. The figures below are from that run unless another run is named.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.35 ps; sign-off: lane +19.7 ps, frame unit +12.0 ps, top +25.4 ps | ecc_top_signoff_3, ecc_lane_signoff_1, ecc_frame_signoff_1 |
-| hold at SS and FF, 10 ps hold uncertainty | flat +9.45 ps at SS, +5.75 ps at FF; sign-off: lane +6.7, frame unit +7.9, top +7.9 ps | same |
-| decoder closes flat with extracted parasitics across both levels | met at SS and FF | ecc_top_signoff_3 |
-| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | no partition bus outside its budget flat; the top's slack, sdc and electrical checks pass on the partitions' views | ecc_top_signoff_2 |
-| sustained workload at most 1,024 cycles a frame | 636.7 cycles in every level's bench check; every run passes on the final netlists of all three levels | sign-off bench and gatesim |
-| utilization 52% in a square lane | 52.1% routed, 87.48 um square | ecc_lane_route_1 (layout unchanged since, bar grid vias) |
-| utilization 54% in a 2:1 frame unit | 54.7% routed, 98.28 x 196.56 um | ecc_frame_route_2 |
-| plain channels at most 12 um | 11.88 and 11.988 um | ecc_top_route_1 |
-| partition taps within 20 ps | 15.2 ps at SS, 8.1 ps at FF | ecc_top_signoff_3 |
-| insertion at most 590 ps, skew 100 ps | 552.7 ps and 63.6 ps at SS over all 18,787 registers, SRAM clock pins included | ecc_top_signoff_3 |
-| hold buffers under 10% of cell area per level | lane 1.6%, frame unit 4.7%, top 5.4% | make check-cells |
-| SLVT at most 28% of cells | lane 1.9%, frame unit 0.9%, top 4.0% | make check-cells |
-| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.27%; top 1.36% (VDD) and 1.25% (VSS) with the partitions' power counted, fed at points at most 30 um apart | ecc_lane_signoff_1, ecc_frame_signoff_1, ecc_top_signoff_3 |
-| total power against 95 mW | 134.2 mW on the workload (the top's sign-off, partitions counted by their own runs), of which 102.4 mW are the memories' estimated power; over 95 mW, so the feed pitch was tightened to 30 um, as the specification provides, and the top's drop meets its share at that power | ecc_top_signoff_3 |
-| full scan | 18 chains, every flip-flop on one, each pattern out after exactly its length | make check-scan |
-| no control output unknown after reset | every level's RTL and the placed partition netlists | make check-xprop |
-| mutants, coverage | lane 29 of 30 and 18 of 20, frame unit 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20; lines and branches lane 100% and 100%, frame unit 94.3% and 99.0%, top 99.8% and 98.9% | the sign-off records, bench_1 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.3 ps; sign-off: lane +19.7 ps, frame unit +6.3 ps, top +24.1 ps | make_signoff_1 |
+| hold at SS and FF, 10 ps hold uncertainty | flat +11.8 ps at SS, +6.2 ps at FF; sign-off: lane +6.7, frame unit +8.5, top +5.5 ps | make_signoff_1 |
+| decoder closes flat with extracted parasitics across both levels | met at SS and FF | make_signoff_1 |
+| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | every level's slack, sdc and electrical checks pass; no partition bus outside its budget flat | make_signoff_1 |
+| sustained workload at most 1,024 cycles a frame | 636.7 cycles in every level's bench check, and 636.7 on the assembled final netlists of the top, the lanes and the frame unit | make_signoff_1 |
+| utilization 52% in a square lane | 52.1% routed, 87.48 um square | make_signoff_1 |
+| utilization 54% in a 2:1 frame unit | 54.6% routed, 98.28 x 196.56 um | make_signoff_1 |
+| plain channels at most 12 um | 11.88 and 11.988 um | make_signoff_1 |
+| partition taps within 20 ps | 18.1 ps at SS, 11.2 ps at FF, 13.5 ps at TT | make_signoff_1 |
+| insertion at most 590 ps, skew 100 ps | 524.4 ps and 53.0 ps at SS over all 18,787 clock pins, the 28 SRAM clock pins included | make_signoff_1 |
+| hold buffers under 10% of cell area per level | lane 1.6%, frame unit 4.7%, top 5.9% | make_signoff_1 |
+| SLVT at most 28% of cells | lane 1.9%, frame unit 0.3%, top 2.6% | make_signoff_1 |
+| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57% and 0.54%, frame unit 0.24% and 0.26%, top 1.33% and 1.25% (VDD and VSS) with the partitions' power counted, fed at points at most 30 um apart | make_signoff_1 |
+| total power against 95 mW | 133.6 mW on the workload, of which about 102 mW are the memories' estimated power; over 95 mW, so the feed pitch was tightened to 30 um, as the specification provides, and the top's drop meets its share at that power | make_signoff_1 |
+| full scan | 18 chains, every flip-flop on one, each pattern out after exactly its length, on the final netlists | make_signoff_1 |
+| no control output unknown after reset | every level's RTL and final netlist | make_signoff_1 |
+| mutants, coverage | lane 29 of 30 and 18 of 20, frame unit 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20; lines and branches lane 100% and 100%, frame unit 94.3% and 99.0%, top 99.8% and 98.9% | make_signoff_1, bench_2 |
 
 Figures that rest on the fakeram timing and power views, which are abstract and typical only, are estimates.
 
-The sign-off counts each memory at its Liberty power plus the specification's allowance for it, so the power and drop figures are upper bounds against the specification's memory figures (1.5 mW for a 256 x 128 or 64 x 256 memory, 0.3 mW for a 64 x 28). Of the top's 134.2 mW, 102.4 mW (76%) are the memories, where the specification allows 22.8 mW. The power grid is sized for the sign-off's figure and is kept as it is.
+The sign-off counts each memory at its Liberty power plus the specification's allowance for it, so the power and drop figures are upper bounds against the specification's memory figures (1.5 mW for a 256 x 128 or 64 x 256 memory, 0.3 mW for a 64 x 28). Of the top's 133.6 mW, about 102 mW (76%) are the memories, where the specification allows 22.8 mW. The power grid is sized for the sign-off's figure and is kept as it is.
 
 Margins that meet but are thin:
 
 | margin | figure | run |
 |---|---|---|
-| flat hold at FF | +5.75 ps | ecc_top_signoff_3 (flat timing on its layouts) |
-| tightest partition-bus early margin | 2.6 ps, frame unit scan_out at FF (1.2 ps, syn1_addr, in ecc_top_flat_1) | ecc_top_signoff_3 (flat timing on its layouts) |
-| the top's static drop | 1.36% against 1.4% (VDD), 1.25% (VSS) | ecc_top_signoff_3 |
+| flat hold at FF | +6.2 ps (+5.75 ps in ecc_top_signoff_3) | make_signoff_1 |
+| tightest partition-bus early margin | 5.5 ps, lanes 2 and 3 pass_corrections at FF (2.6 ps in ecc_top_signoff_3, 1.2 ps in ecc_top_flat_1) | make_signoff_1 |
+| the top's static drop | 1.33% against 1.4% (VDD), 1.25% (VSS) | make_signoff_1 |
+| the frame unit's setup slack | +6.3 ps on an input port path (+12.0 ps in ecc_frame_signoff_1) | make_signoff_1 |
+| the top's hold slack | +5.5 ps on a shift path in the output slice (+7.9 ps in ecc_top_signoff_3) | make_signoff_1 |
+| the top's cell count | 5,154 against at most 5,377 | make_signoff_1 |
 
 ## Open
 
-- The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). After the frame unit's lane pins were set opposite the lanes' pins, the flag buses still carry about 200 repeaters that setup repair adds at the lane-to-frame-unit boundary, which the length model does not count, so the top stands close to its bar.
-- The top's drop, 1.36% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
+Nothing is open in `signoff/pending`. Weaknesses that stay listed:
+
+- The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). The flag buses between the lanes and the frame unit still carry repeaters that setup repair adds at that boundary, which the length model does not count, so the top stands close to its bar.
+- The top's drop, 1.33% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
+- Two mutants survive at the top and reach only a flag memory's chip enable, whose extra reads no output uses (record bench_2).
+- A beat that moves at the clk edge at which the core reset reaches the input slice, the fourth after rst_n falls, is dropped with the frames in the decoder; the interface describes it.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
 
