@@ -11,12 +11,12 @@ Outlines
 =========  ======================  ===================================  ===================
 level      die, um                 core, um                             run
 =========  ======================  ===================================  ===================
-ecc_lane   87.48 x 87.48           the die                              ecc_lane_signoff_1
-ecc_frame  98.28 x 196.56          the die                              ecc_frame_signoff_1
-ecc_top    297.216 x 210.06        297.216 x 209.52, from y = 0.27      ecc_top_signoff_3
+ecc_lane   87.48 x 87.48           the die                              make_signoff_1
+ecc_frame  98.28 x 196.56          the die                              make_signoff_1
+ecc_top    297.216 x 210.06        297.216 x 209.52, from y = 0.27      make_signoff_1
 =========  ======================  ===================================  ===================
 
-The top's core stands one row (0.27 um) inside the die's north and south edges. The partitions are placed in the top as follows (lower left and upper right corners, in um):
+The top's core stands one row (0.27 um) inside the die's north and south edges. The partitions are placed in the top as follows (make_signoff_1, lower left and upper right corners, in um):
 
 ========  ===========  ========================================
 instance  orientation  outline in the top
@@ -33,7 +33,7 @@ The channels are 11.88 um wide on the west side (between the lanes and beside th
 Pins
 ----
 
-Every signal pin of the top is on M5. Positions are those of the finished layout (ecc_top_signoff_3), as x along the edge in um.
+Every signal pin of the top is on M5. Positions are those of the finished layout (make_signoff_1), as x along the edge in um.
 
 ===========  =====  ==================================================  ==================
 edge         layer  pins                                                x, um
@@ -41,29 +41,32 @@ edge         layer  pins                                                x, um
 north        M5     hsel, haddr, htrans, hwrite, hsize, hwdata,         10.1 to 97.3
                     hready, hreadyout, hresp, hrdata, irq, hclk,
                     hresetn
-north        M5     in_valid, in_ready, in_data, in_last                118.4 to 177.9
-north        M5     clk, rst_n                                          148.5, 147.4
-north        M5     scan_en, test_mode                                  125.1, 141.7
+north        M5     in_valid, in_ready, in_data, in_last                117.7 to 178.9
+north        M5     clk, rst_n                                          148.5, 151.8
+north        M5     scan_en, test_mode                                  133.6, 142.8
 north        M5     scan_in, scan_out                                   0.7 to 210.4
-south        M5     out_valid, out_ready, out_data, out_last,           116.1 to 146.1
+south        M5     out_valid, out_ready, out_data, out_last,           152.6 to 187.9
                     out_error
 whole die    M9     VDD, VSS (the M9 straps, under Power)
 ===========  =====  ==================================================  ==================
 
-The partitions' pins, in their R0 orientation, are those of their finished layouts (ecc_lane_signoff_1, ecc_frame_signoff_1). Each partition's clock pin is a short M6 shape at its centre, where the top's tap reaches it from M7.
+The partitions' pins, in their R0 orientation, are those of their abstracts from the same run (make_signoff_1). Each partition's clock pin is a short M6 shape at its centre, where the top's tap reaches it from M7.
 
 ==================  =====  ================================================================================
 edge                layer  pins
 ==================  =====  ================================================================================
-lane, east          M4     every signal port from y = 2.1 to 38.7 um: scan, crossbar, pass control,
-                           fill_start and lane_id to y = 18.1, then syndrome load, rst_n and flag read
+lane, east          M4     every signal port from y = 2.1 to 38.7 um: scan_in, test_mode, crossbar, pass
+                           control, fill, lane_id and scan_en to y = 18.1, then syndrome load, flag read,
+                           scan_out and rst_n
 lane, centre        M6     clk at (43.728, 43.728)
 frame unit, north   M5     in_*, rst_n, fill_*, drain_*, scan_in, scan_out, scan_en, test_mode
-frame unit, south   M5     out_*, from x = 20.6 to 42.7 um
-frame unit, west    M4     lane 0 (syn0_*, flag0_*) from y = 98.4 to 118.0 um, lane 1 from y = 81.7 to 98.3 um
-frame unit, east    M4     lane 2 from y = 98.4 to 119.0 um, lane 3 from y = 81.7 to 97.2 um
+frame unit, south   M5     out_*, from x = 51.3 to 84.7 um
+frame unit, west    M4     lane 0 (syn0_*, flag0_*) from y = 116.0 to 132.9 um, lane 1 from y = 43.7 to 60.6 um
+frame unit, east    M4     lane 2 from y = 116.0 to 132.9 um, lane 3 from y = 43.7 to 60.6 um
 frame unit, centre  M6     clk at (49.168, 98.256)
 ==================  =====  ================================================================================
+
+Each port synL_* or flagL_* of the frame unit stands opposite the port of the same name of lane L across the channel, in the same order and at the same pitch (0.096 um), so that no bit crosses another. Lanes 1 and 3 are mirrored top to bottom in the top, so their ports run in the reverse order of those of lanes 0 and 2. In the finished top every one of these 696 frame unit ports stands 0.768 um south of its lane pin.
 
 Routing layers and keep-outs
 ----------------------------
@@ -90,21 +93,21 @@ clk    1.0 GHz    100 MHz     core, reaches every partition and the top
 hclk   500 MHz    100 MHz     fabric, AHB-Lite slave and registers only
 =====  =========  ==========  ==========================================
 
-The two clocks are asynchronous to each other, and the block crosses between them itself. clk enters at the north edge over the spine and runs down an H-tree on M6 and M7 to a tap at the clock pin of each partition. The lanes' taps end the H's legs, and the frame unit's tap, at its centre, hangs from the middle of the H's crossbar. The taps are set apart, within the specification's 20 ps, so that the partitions' registers rather than their clock pins meet, because the frame unit's own tree is about 24 ps shorter than a lane's. The top's own core registers hang from three points of the H and are delayed to the partitions' registers. hclk has an ordinary tree in the top.
+The two clocks are asynchronous to each other, and the block crosses between them itself. clk enters at the north edge over the spine and runs down an H-tree on M6 and M7 to a tap at the clock pin of each partition. The lanes' taps end the H's legs, and the frame unit's tap, at its centre, hangs from the middle of the H's crossbar. The taps are set apart, within the specification's 20 ps, so that the partitions' registers rather than their clock pins meet, because the frame unit's own tree is shorter than a lane's. The top's own core registers hang from three points of the H and are delayed to the partitions' registers. hclk has an ordinary tree in the top.
 
-The table gives, from flat timing with the extracted wires of every level on the layouts of ecc_top_signoff_3, the latency from the clk pin to each partition's clock pin (taken at its first clock cell), which is the latency that each partition expects at its clock pin in this top, and the partition's own tree from there to the mean of its registers.
+The table gives, from flat timing with the extracted wires of every level on the layouts of make_signoff_1, the latency from the clk pin to each partition's clock pin (taken at its first clock cell), which is the latency that each partition expects at its clock pin in this top, and the partition's own tree from there to the mean of its registers.
 
 =========  ===============  ===============  ===============  ===============
 instance   tap at SS, ps    tap at FF, ps    own tree SS, ps  own tree FF, ps
 =========  ===============  ===============  ===============  ===============
-u_frame    181.4            102.9            301.3            165.2
-u_lane0    167.1            95.5             325.2            169.9
-u_lane1    167.1            95.4             325.2            169.8
-u_lane2    166.3            94.9             325.3            169.9
-u_lane3    166.2            94.8             325.3            169.9
+u_frame    185.6            107.1            295.9            163.0
+u_lane0    169.1            97.3             324.5            169.7
+u_lane1    169.0            97.2             324.5            169.7
+u_lane2    167.4            95.8             324.5            169.7
+u_lane3    167.3            95.8             324.4            169.7
 =========  ===============  ===============  ===============  ===============
 
-The taps spread by 15.2 ps at SS and 8.1 ps at FF. From the clk pin to any register the insertion is at most 552.7 ps at SS and 299.8 ps at FF, and the registers of the decoder (18,787, SRAM clock pins included) spread by 63.6 ps at SS and 33.1 ps at FF (ecc_top_signoff_3, flat timing).
+The taps spread by 18.3 ps at SS and 11.3 ps at FF. From the clk pin to any register the insertion is at most 550.6 ps at SS and 301.6 ps at FF, and the registers of the decoder (18,787, SRAM clock pins included) spread by 52.9 ps at SS and 29.3 ps at FF (make_signoff_1, flat timing with OCV derates). The project's clock check, on the same netlists and wires without derates, gives a tap spread of 18.1 ps, an insertion of 524.4 ps and a skew of 53.0 ps at SS, and 11.2, 287.3 and 31.1 ps at FF (make_signoff_1).
 
 Port budgets
 ------------
@@ -114,10 +117,10 @@ Every port budget counts from the mean arrival of the port's clock at the regist
 ==============================  =================  =================  =================  ===================
 reference                       SS, ps             TT, ps             FF, ps             run
 ==============================  =================  =================  =================  ===================
-ecc_top, clk port registers     491.5              344.0              260.3              ecc_top_signoff_3
-ecc_top, hclk port registers    176.1              123.0              93.2               ecc_top_signoff_3
-ecc_lane, from its clock pin    321.0              223.0              167.7              ecc_lane_signoff_1
-ecc_frame, from its clock pin   318.1              223.5              170.9              ecc_frame_signoff_1
+ecc_top, clk port registers     490.1              343.5              260.1              make_signoff_1
+ecc_top, hclk port registers    184.5              128.7              97.2               make_signoff_1
+ecc_lane, from its clock pin    321.0              223.0              167.7              make_signoff_1
+ecc_frame, from its clock pin   320.2              225.4              171.9              make_signoff_1
 ==============================  =================  =================  =================  ===================
 
 The table gives the largest outside delay at each of the top's ports, and the specification's Port timing section gives what is left inside. The smallest outside delay is 0 at every port, so a neighbour's input may change at the reference and the block's outputs hold until then.
@@ -136,7 +139,7 @@ rst_n                                                 clk    none (below)   3.0 
 
 In the functional mode rst_n only has to reach the first stage of its synchronizer within a clk period. scan_en and test_mode are held constant in each mode.
 
-A partition gives 65% of the period outside its ports and keeps 35% inside, in both modes: 650 ps outside in func and 6.5 ns in shift, with 0 as the smallest outside delay. Its budgets count from the mean arrival of clk at its own port registers (the table above), and the top's taps bring the partitions' registers together, so that the budgets of the two levels add up in flat timing. Flat timing on the layouts of ecc_top_signoff_3 found no partition port bus outside its budget.
+A partition gives 65% of the period outside its ports and keeps 35% inside, in both modes: 650 ps outside in func and 6.5 ns in shift, with 0 as the smallest outside delay. Its budgets count from the mean arrival of clk at its own port registers (the table above), and the top's taps bring the partitions' registers together, so that the budgets of the two levels add up in flat timing. Flat timing on the layouts of make_signoff_1 found no partition port bus outside its budget at SS or FF.
 
 Power
 -----
@@ -153,17 +156,17 @@ M8     1.6        10.8, VDD and VSS 5.4 apart   the whole die
 M9     3.2        29.6, VDD and VSS 14.8 apart  the whole die, VSS centred at x = 7.4 um and VDD at 22.2 um, then every 29.6 um
 =====  =========  ============================  ============================================================
 
-The controller's grid must feed the block at points on its M9 straps at most 30 um apart: 70 for each rail, seven on each of the ten straps at y = 15.228 um and every 29.934 um above. The top's power grid stage writes them, and the top's sign-off reads them from signoff/ecc_top.power.toml. The static drop limit of 2% for each rail is shared as 0.6% inside each partition, from its M6 pins, and 1.4% in the top, from the feed points. Measured on the workload, the drop is 0.57% in a lane (ecc_lane_signoff_1), 0.27% in the frame unit (ecc_frame_signoff_1) and 1.36% on VDD and 1.25% on VSS in the top with the partitions' power counted (ecc_top_signoff_3). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
+The controller's grid must feed the block at points on its M9 straps at most 30 um apart: 70 for each rail, seven on each of the ten straps at y = 15.228 um and every 29.934 um above. The top's power grid stage writes them, and the top's sign-off reads them from signoff/ecc_top.power.toml, which holds the points that make_signoff_1 wrote. The static drop limit of 2% for each rail is shared as 0.6% inside each partition, from its M6 pins, and 1.4% in the top, from the feed points. Measured on the workload (make_signoff_1), the drop is 0.57% on VDD and 0.54% on VSS in a lane, 0.24% on VDD and 0.26% on VSS in the frame unit, and 1.33% on VDD and 1.25% on VSS in the top with the partitions' power counted. The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
 
 The currents below are each partition's sign-off power on the sustained workload at the typical corner, divided by its 0.7 V. Each partition draws its current through its M6 pins from the top's M7 straps. The sign-off power counts each memory at its Liberty power plus the specification's allowance, so these figures are upper bounds and estimates.
 
 ==========================  ==========  ===============  ==================  ==========================
 level                       power, mW   memories, mW     current, mA         run
 ==========================  ==========  ===============  ==================  ==========================
-ecc_lane, each of four      23.98       21.1             34.3                ecc_lane_signoff_1
-ecc_frame                   36.05       17.9             51.5                ecc_frame_signoff_1
-ecc_top, its own cells      2.2                          3.1                 ecc_top_signoff_3
-block                       134.2       102.4            191.7               ecc_top_signoff_3
+ecc_lane, each of four      23.98       21.1             34.3                make_signoff_1
+ecc_frame                   35.53       17.7             50.8                make_signoff_1
+ecc_top, its own cells      2.10                         3.0                 make_signoff_1
+block                       133.56      102.2            190.8               make_signoff_1
 ==========================  ==========  ===============  ==================  ==========================
 
 The top's own figure is the block's less the four lanes and the frame unit.
@@ -188,10 +191,10 @@ The block has 18 scan chains, from scan_in[17:0] to scan_out[17:0]. Each runs on
 =============  ======================  =====  ===============  ===================
 bits           chains                  clock  length, flops    run
 =============  ======================  =====  ===============  ===================
-2L, 2L + 1     lane L (L = 0 to 3)     clk    914 each         ecc_lane_place_1
-8 to 15        frame unit              clk    1,309 or 1,310   ecc_frame_place_1
-16             top, core domain        clk    971              ecc_top_place_1
-17             top, fabric domain      hclk   188              ecc_top_place_1
+2L, 2L + 1     lane L (L = 0 to 3)     clk    914 each         make_signoff_1
+8 to 15        frame unit              clk    1,309 or 1,310   make_signoff_1
+16             top, core domain        clk    971              make_signoff_1
+17             top, fabric domain      hclk   188              make_signoff_1
 =============  ======================  =====  ===============  ===================
 
 Shift runs both clocks at 100 MHz with scan_en and test_mode at 1, and a load of the longest chain takes 1,310 shift cycles. In func mode both are 0. test_mode bypasses the core reset synchronizer, and scan_en opens every clock gate. Only the two modes, func and shift, are timed. A capture cycle with test_mode at 1 and scan_en at 0 is not.
@@ -216,6 +219,7 @@ LEVEL_MODE.sdc     the constraints after the clock tree                   func, 
 The SRAMs are empty cells in every GDS, as the kit has no layout of them. A partition's abstract is the one that the block's top was built on. The block's abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 open between its supply straps, which are its VDD and VSS pins. The LVS netlist leaves out fill and tap cells, as the final netlist does.
 
 Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. Its area is the cell area, the partitions' included, and the LEF gives the outline. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame). The SDC files are written by the timer with every corner loaded, so that each port delay refers to one register clock pin, the one nearest the mean clock arrival at all three corners, and they source no other file. Times are in ps and loads in fF, as in the kit's Liberty.
+
 ECO
 ---
 

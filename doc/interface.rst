@@ -62,10 +62,10 @@ figure                                           value                         r
 ===============================================  ============================  =====================================================================
 latency, decoder idle                            264 cycles                    bench_2 (latency_idle_cycles)
 latency, sustained workload                      262.8 cycles, 270 at most     bench_2 (latency_workload_cycles)
-frame time, sustained workload                   636.7 cycles                  ecc_top_signoff_3 (bench check, bench_frame_cycles)
+frame time, sustained workload                   636.7 cycles                  make_signoff_1 (bench check, bench_frame_cycles)
 ===============================================  ============================  =====================================================================
 
-The frame time is measured on the RTL, and the assembled final netlists of the top, the lanes and the frame unit give the same 636.7 cycles (ecc_top_netlist_workload_1). The latency figures come from seed 1 of the workload and depend on its frames. A sink that stalls holds the output, and once both slots are full it holds the input as well.
+The frame time is measured on the RTL, and the assembled final netlists of the top, the lanes and the frame unit give the same 636.7 cycles (make_signoff_1, workload check on the netlists). The latency figures come from seed 1 of the workload and depend on its frames. A sink that stalls holds the output, and once both slots are full it holds the input as well.
 
 AHB-Lite
 --------

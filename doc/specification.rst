@@ -349,7 +349,7 @@ fakeram7_64x28    16     0.3 mW      4.8 mW
 all               28                 22.8 mW
 ================  =====  ==========  =======
 
-The SRAM figures are fixed allowances, because the fakeram models are abstract and have a typical view only, so every power and drop figure that includes them is an estimate. The sign-off's power check counts each memory at its Liberty power plus the allowance above, so its figures are upper bounds against this table. In the top's sign-off of the workload (run ecc_top_signoff_3) the memories came to 102.4 mW of 134.2 mW, 76%, where this table allows 22.8 mW. With the table's figures the decoder would draw about 54.6 mW. The power grid is sized for the sign-off's figure and is kept as it is, so the drop figures are upper bounds too. Static drop on a strap mesh fed at points grows with the power density and with the square of the feed pitch. At a 40 um pitch the top's 1.4% holds up to about 1.3 W/mm2, which is about 95 mW over the die's core. The first power figure of the sustained workload is checked against 95 mW. If it is higher, the feed pitch is tightened, and at 30 um the same drop holds about 1.8 times the power.
+The SRAM figures are fixed allowances, because the fakeram models are abstract and have a typical view only, so every power and drop figure that includes them is an estimate. The sign-off's power check counts each memory at its Liberty power plus the allowance above, so its figures are upper bounds against this table. In the top's sign-off of the workload (run make_signoff_1) the memories came to 102.2 mW of 133.6 mW, 77%, where this table allows 22.8 mW. With the table's figures the decoder would draw about 54 mW. The power grid is sized for the sign-off's figure and is kept as it is, so the drop figures are upper bounds too. Static drop on a strap mesh fed at points grows with the power density and with the square of the feed pitch. At a 40 um pitch the top's 1.4% holds up to about 1.3 W/mm2, which is about 95 mW over the die's core. The first power figure of the sustained workload is checked against 95 mW. If it is higher, the feed pitch is tightened, and at 30 um the same drop holds about 1.8 times the power.
 
 Corners and margins
 -------------------

@@ -34,7 +34,7 @@ One `make signoff` from a clean checkout of commit aa301e5 (build/ empty, 4 thre
 
 Figures that rest on the fakeram timing and power views, which are abstract and typical only, are estimates.
 
-The sign-off counts each memory at its Liberty power plus the specification's allowance for it, so the power and drop figures are upper bounds against the specification's memory figures (1.5 mW for a 256 x 128 or 64 x 256 memory, 0.3 mW for a 64 x 28). Of the top's 133.6 mW, about 102 mW (76%) are the memories, where the specification allows 22.8 mW. The power grid is sized for the sign-off's figure and is kept as it is.
+The sign-off counts each memory at its Liberty power plus the specification's allowance for it, so the power and drop figures are upper bounds against the specification's memory figures (1.5 mW for a 256 x 128 or 64 x 256 memory, 0.3 mW for a 64 x 28). Of the top's 133.6 mW, about 102 mW (77%) are the memories, where the specification allows 22.8 mW. The power grid is sized for the sign-off's figure and is kept as it is.
 
 Margins that meet but are thin:
 
