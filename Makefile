@@ -251,7 +251,10 @@ HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(2)/$(1)/$(1),.gds .lef .v _pg.v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level),$(HANDOFF_DIR)))
+# the eco stage's scripts, with which a later change is applied to a routed database
+HANDOFF_ECO_SCRIPTS = flow/eco.tcl flow/eco_repair.tcl flow/top_eco.tcl
+HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level),$(HANDOFF_DIR))) \
+  $(HANDOFF_ECO_SCRIPTS:flow/%=$(HANDOFF_DIR)/eco/%)
 handoff_environment = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 # a partition's timing view at a corner, the slow one without a suffix
 partition_lib = build/$(1)/$(1)$(if $(filter ss,$(2)),,_$(2)).lib
@@ -262,6 +265,9 @@ HANDOFF_VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(foreach corner,$(HAN
 
 handoff: $(HANDOFF_FILES)
 	@python3 scripts/handoff_manifest.py --output $(HANDOFF_DIR)/manifest.txt $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/eco/%.tcl: flow/%.tcl
+	@mkdir -p $(@D) && cp $< $@
 
 define handoff_rules
 build/$(1)/handoff.inputs: build/$(1)/$(HANDOFF_STAGE).odb $(HANDOFF_VIEWS_$(1)) FORCE

@@ -216,7 +216,7 @@ LEVEL_CORNER.spef  parasitics of the level's own wires                    ss, tt
 LEVEL_MODE.sdc     the constraints after the clock tree                   func, shift
 =================  =====================================================  ================
 
-The SRAMs are empty cells in every GDS, as the kit has no layout of them. A partition's abstract is the one that the block's top was built on. The block's abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 open between its supply straps, which are its VDD and VSS pins. The LVS netlist leaves out fill and tap cells, as the final netlist does.
+``build/handoff/eco/`` holds the eco stage's scripts (eco.tcl and eco_repair.tcl for a partition, top_eco.tcl for the block), with which a later change is applied to a routed database as described under ECO. The SRAMs are empty cells in every GDS, as the kit has no layout of them. A partition's abstract is the one that the block's top was built on. The block's abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 open between its supply straps, which are its VDD and VSS pins. The LVS netlist leaves out fill and tap cells, as the final netlist does.
 
 Each Liberty view is written from a session with one corner loaded and from constraints without a driving cell on the clock port, so that the model's arcs hold neither another corner's delays nor the driver's. Its area is the cell area, the partitions' included, and the LEF gives the outline. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. A partition's SPEF belongs at the path of its instance in the top (u_lane0 to u_lane3, u_frame). The SDC files are written by the timer with every corner loaded, so that each port delay refers to one register clock pin, the one nearest the mean clock arrival at all three corners, and they source no other file. Times are in ps and loads in fF, as in the kit's Liberty.
 
