@@ -62,6 +62,10 @@ A layout stage reruns when its thread count changes, since results are kept only
 
 `make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, floorplan, four-state reset, scan shift and the workload on the assembled netlist), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
 
+## Hand-off
+
+`make handoff`, after `make signoff`, writes into `build/handoff/LEVEL/` for each of ecc_lane, ecc_frame and ecc_top: the merged GDS, the LEF abstract (for a partition, the one the top was built on, with its M6 stripes open), Liberty at SS, TT and FF, the final netlist and one with supply pins for LVS, SPEF for each corner, and the SDC of each mode as the timer writes it after the clock tree. The eco stage's scripts go into `build/handoff/eco/`. `build/handoff/manifest.txt` lists every file with its size, sha256 and the commit it was built from, and a missing or empty view fails the goal. The views are described in `doc/integration.rst`.
+
 ## Tests
 
 `make test` runs what CI runs and ends with a count of passed and failed parts:
@@ -73,4 +77,4 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the early sign-off of every level, on the placed partitions and on the synthesized top with the partitions' views,
 - the project's own checks of synthesized size and of the floorplan.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run took under 30 minutes with 4 threads a tool on a fresh clone, beside other runs.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run took about 12 minutes with 4 threads a tool on a fresh clone, beside other runs.
