@@ -27,4 +27,5 @@ ecc_top_signoff_3           signoff  +25.4     0         +7.9   0         0    8
 ecc_top_netlist_workload_1  netlist
 bench_2                     bench
 make_signoff_1              signoff  +6.3      0         +5.5   0         0    804.4
+drc_draws_1                 drc                                           0
 ==========================  =======  ========  ========  =====  ========  ===  =============

@@ -1,9 +1,11 @@
 """Count the distinct 10 um windows that the sign-off's DRC draws checked.
 
 Each drawn window is streamed as drc/windowN.gds: its cells' shapes, flat,
-with the context that reaches a little past the window. The window is found
-as the 10 um grid square under the centre of the window's small shapes (cuts,
-pins and cell pieces under 2 um), since long wires run on past it.
+with the context that reaches a little past the window, and the die's
+outline. The die is cut into the fewest equal windows of at most 10 um on
+each axis (30 x 22 of 9.91 x 9.55 um on a die of 297.216 x 210.06 um). Long
+wires run on past a window, so it is found under the centre of its small
+shapes (cuts, pins and cell pieces under 2 um).
 Run with a Python that has the klayout module.
 """
 
@@ -24,6 +26,7 @@ def window_of(path):
     layout.read(path)
     top = layout.top_cell()
     box = db.DBox()
+    die = top.dbbox()
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             bounds = shape.dbbox()
@@ -32,7 +35,11 @@ def window_of(path):
     if box.empty():
         raise SystemExit(f"drc windows: no small shapes in {path}")
     centre = box.center()
-    return (math.floor(centre.x / WINDOW_UM), math.floor(centre.y / WINDOW_UM))
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+    column = min(columns - 1, max(0, math.floor((centre.x - die.left) / (die.width() / columns))))
+    row = min(rows - 1, max(0, math.floor((centre.y - die.bottom) / (die.height() / rows))))
+    return (column, row)
 
 
 def main():
