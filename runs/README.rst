@@ -28,4 +28,5 @@ ecc_top_netlist_workload_1  netlist
 bench_2                     bench
 make_signoff_1              signoff  +6.3      0         +5.5   0         0    804.4
 drc_draws_1                 drc                                           0
+release_1_0                 signoff  +6.3      0         +5.5   0         0    804.4
 ==========================  =======  ========  ========  =====  ========  ===  =============
