@@ -7,12 +7,29 @@ define synthesize
 	gatesyn tools/synth.tcl > build/$(1)/synth.log 2>&1 || { tail -40 build/$(1)/synth.log; exit 1; }
 endef
 
+# synthesis of a level from other sources into another folder, for a change applied to copies
+# $(call synthesize_files,LEVEL,FOLDER,FILES)
+define synthesize_files
+	@echo "synthesis of $(1) into $(2)"; mkdir -p $(2); LEVEL=$(1) BUILD=$(2) THREADS=$(THREADS) \
+	SYNTH_VT="$(VT_FLAVOURS)" SYNTH_MACROS="$(MACROS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=constraints/$(1).sdc SYNTH_FILES="$(3)" \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+endef
+
 # layout stage: one process per stage, on flow/STAGE.tcl
 # $(call layout_stage,LEVEL,STAGE[,LOG,ENVIRONMENT])
 define layout_stage
 	@echo "$(2) of $(1) $(4)"; LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(4) \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > build/$(1)/$(or $(3),$(2)).log 2>&1 \
 	  || { tail -40 build/$(1)/$(or $(3),$(2)).log; exit 1; }
+endef
+
+# layout script of a level in another folder, for a change applied to a built layout
+# $(call layout_script,LEVEL,FOLDER,SCRIPT,LOG,ENVIRONMENT)
+define layout_script
+	@echo "$(3) of $(1) in $(2) $(5)"; mkdir -p $(2); LEVEL=$(1) BUILD=$(2) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(5) \
+	laypnr -exit -no_splash -threads $(THREADS) $(3) > $(2)/$(4).log 2>&1 \
+	  || { tail -40 $(2)/$(4).log; exit 1; }
 endef
 
 # floorplan check of one level: a Tcl script runs in the layout tool, any other as a program
