@@ -332,3 +332,4 @@ FORCE:
 # the project's own checks of what sign-off does not judge, and their run after sign-off
 include scripts/checks.mk
 include scripts/signoff_checks.mk
+include scripts/reset_gate.mk
