@@ -333,3 +333,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/reset_gate.mk
+include scripts/reset_gate_bench.mk
