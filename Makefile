@@ -5,6 +5,27 @@ LEVELS = ecc_lane ecc_frame ecc_top
 PARTITIONS = ecc_lane ecc_frame
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# release: 1.1 is the released top with the ECO reset_gate, whose views and checks stand for
+# the top; 1.0 is the released top itself
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+TOP_BUILD ?= build/ecc_top_reset_gate
+TOP_CONFIG ?= ecc_top_reset_gate
+TOP_SOURCES ?= build/reset_gate/src
+TOP_SYNTH ?= build/reset_gate/synth/synth.v
+WORKLOAD_NEW_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(RESET_GATE_NEW_RUNS)))
+else ifeq ($(RELEASE),1.0)
+TOP_BUILD ?= build/ecc_top
+TOP_CONFIG ?= ecc_top
+TOP_SOURCES ?=
+TOP_SYNTH ?= build/ecc_top/synth.v
+WORKLOAD_NEW_TESTS ?=
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+# a level's layout folder in the release
+check_build = $(if $(filter ecc_top,$(1)),$(TOP_BUILD),build/$(1))
+
 # sources
 # One module per file. The package comes first. The top is built with both partitions as black boxes.
 RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -199,7 +220,7 @@ check-floorplan-level:
 
 # what CI runs: each part counts, and any failure fails the whole
 # The test stops at placement, so the partitions' views come from their placed layouts.
-TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check
+TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check reset-gate-bench reset-gate-bench-base
 test:
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
@@ -219,19 +240,22 @@ flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
 
 define flat_rules
 .PHONY: flat-timing-$(1)
-flat-timing-$(1): build/ecc_top/$(FINAL_STAGE).odb $(PARTITIONS:%=build/%/$(FINAL_STAGE).odb)
-	$$(call layout_stage,ecc_top,flat_timing,flat_$(1),FLAT_CORNER=$(1) FLAT_PARASITICS=$(SPEF_STAGE))
-	@grep -E '^(port budgets|flat timing at)' build/ecc_top/flat_$(1).log
+flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(PARTITIONS:%=build/%/$(FINAL_STAGE).odb)
+	$$(call layout_script,ecc_top,$$(TOP_BUILD),flow/flat_timing.tcl,flat_$(1),FLAT_CORNER=$(1) FLAT_PARASITICS=$(SPEF_STAGE))
+	@grep -E '^(port budgets|flat timing at|reset path to)' $$(TOP_BUILD)/flat_$(1).log
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(corner))))
 
-# full sign-off, one level at a time, partitions first, each on its finished layout, then the
-# project's own checks of the same layouts
+# full sign-off, one configuration at a time, partitions first, each on its finished layout: the
+# released levels, then the released top with the ECO reset_gate, which ships in release 1.1; then
+# the project's own checks of the design that ships
 # The sign-off runs stay on a line of their own without $(MAKE), which make -n would otherwise run.
-signoff: $(LEVELS:%=build/%/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml
+SIGNOFF_CONFIGS = $(LEVELS) ecc_top_reset_gate
+signoff: $(LEVELS:%=build/%/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml \
+  reset-gate-sources reset-gate-synth reset-gate-layout
 	@mkdir -p build/signoff && rm -f build/signoff/levels_failed build/signoff/checks_failed
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || echo $$level >> build/signoff/levels_failed; \
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || echo $$config >> build/signoff/levels_failed; \
 	done
 	@$(MAKE) --no-print-directory signoff-checks || touch build/signoff/checks_failed
 	@if [ -s build/signoff/levels_failed ]; then echo "sign-off not passed:" $$(cat build/signoff/levels_failed); exit 1; fi
@@ -243,6 +267,7 @@ signoff/ecc_top.power.toml: build/ecc_top/pdn.odb
 	@cmp -s build/ecc_top/power_sources.toml $@ || cp build/ecc_top/power_sources.toml $@
 
 # hand-off views of every level, from its last stage, into build/handoff/LEVEL
+# The top's views come from the release's top, TOP_BUILD.
 # A partition hands over the abstract and timing views that the top was built
 # on, and the top's own are written from its finished layout. manifest.txt
 # lists every file with its size and sha256, and the commit.
@@ -270,25 +295,25 @@ $(HANDOFF_DIR)/eco/%.tcl: flow/%.tcl
 	@mkdir -p $(@D) && cp $< $@
 
 define handoff_rules
-build/$(1)/handoff.inputs: build/$(1)/$(HANDOFF_STAGE).odb $(HANDOFF_VIEWS_$(1)) FORCE
-	$$(call inputs,$(1),handoff,build/$(1)/$(HANDOFF_STAGE).odb $(sort $(VIEW_FILES_$(1)) $(HANDOFF_VIEWS_$(1))) flow/handoff.tcl flow/$(1).tcl $$(call sourced,handoff) constraints/$(1).sdc,$(HANDOFF_STAGE) $(HANDOFF_CORNERS))
+$(call check_build,$(1))/handoff.inputs: $(call check_build,$(1))/$(HANDOFF_STAGE).odb $(HANDOFF_VIEWS_$(1)) FORCE
+	$$(call inputs,$(notdir $(call check_build,$(1))),handoff,$(call check_build,$(1))/$(HANDOFF_STAGE).odb $(sort $(VIEW_FILES_$(1)) $(HANDOFF_VIEWS_$(1))) flow/handoff.tcl flow/$(1).tcl $$(call sourced,handoff) constraints/$(1).sdc,$(HANDOFF_STAGE) $(HANDOFF_CORNERS))
 
-$(HANDOFF_DIR)/$(1)/$(1)_pg.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef) $(if $(filter $(1),$(PARTITIONS)),,$(HANDOFF_DIR)/$(1)/$(1).lef) &: build/$(1)/handoff.inputs
-	$$(call layout_stage,$(1),handoff,handoff_layout,HANDOFF_VIEW=layout $$(call handoff_environment,$(1)))
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef) $(if $(filter $(1),$(PARTITIONS)),,$(HANDOFF_DIR)/$(1)/$(1).lef) &: $(call check_build,$(1))/handoff.inputs
+	$$(call layout_script,$(1),$(call check_build,$(1)),flow/handoff.tcl,handoff_layout,HANDOFF_VIEW=layout $$(call handoff_environment,$(1)))
 
 # the merged layout and the netlist, as the last stage wrote them
-$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/$(HANDOFF_STAGE).odb
-	@mkdir -p $$(@D) && cp build/$(1)/$(HANDOFF_STAGE).gds $$@
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call check_build,$(1))/$(HANDOFF_STAGE).odb
+	@mkdir -p $$(@D) && cp $(call check_build,$(1))/$(HANDOFF_STAGE).gds $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/$(HANDOFF_STAGE).odb
-	@mkdir -p $$(@D) && cp build/$(1)/final.v $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call check_build,$(1))/$(HANDOFF_STAGE).odb
+	@mkdir -p $$(@D) && cp $(call check_build,$(1))/final.v $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # constraints of each mode as the timer writes them after the clock tree
 define handoff_mode_rules
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: build/$(1)/handoff.inputs $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef)
-	$$(call layout_stage,$(1),handoff,handoff_$(2),HANDOFF_VIEW=sdc HANDOFF_MODE=$(2) $$(call handoff_environment,$(1)))
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(call check_build,$(1))/handoff.inputs $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.spef)
+	$$(call layout_script,$(1),$(call check_build,$(1)),flow/handoff.tcl,handoff_$(2),HANDOFF_VIEW=sdc HANDOFF_MODE=$(2) $$(call handoff_environment,$(1)))
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
 
@@ -297,8 +322,8 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # this file.
 define handoff_corner_rules
 ifeq ($(filter $(1),$(PARTITIONS)),)
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: build/$(1)/handoff.inputs $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef
-	$$(call layout_stage,$(1),handoff,handoff_$(2),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(2) $$(call handoff_environment,$(1)))
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call check_build,$(1))/handoff.inputs $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef
+	$$(call layout_script,$(1),$(call check_build,$(1)),flow/handoff.tcl,handoff_$(2),HANDOFF_VIEW=liberty HANDOFF_CORNER=$(2) $$(call handoff_environment,$(1)))
 else
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call partition_lib,$(1),$(2))
 	@mkdir -p $$(@D) && cp $$< $$@
@@ -307,8 +332,8 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
 
 define handoff_abstract_rules
-$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef build/ecc_top/$(HANDOFF_STAGE).odb
-	@grep -q "^$$$$(sha256sum < $$< | cut -d' ' -f1)  $$<$$$$" build/ecc_top/$(HANDOFF_STAGE).inputs \
+$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef $(TOP_BUILD)/$(HANDOFF_STAGE).odb
+	@grep -q "^$$$$(sha256sum < $$< | cut -d' ' -f1)  $$<$$$$" $(TOP_BUILD)/$(HANDOFF_STAGE).inputs \
 	  || { echo "FAIL handoff: $$< is not the abstract that the top's $(HANDOFF_STAGE) stage read"; exit 1; }
 	@mkdir -p $$(@D) && cp $$< $$@
 endef

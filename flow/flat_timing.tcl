@@ -202,6 +202,25 @@ puts $handle $text
 close $handle
 puts $text
 
+# Where the stream handshakes are gated with the core reset, the reset
+# register starts a path to each of those ports.
+set reset_register {reset_n$_DFF_P_}
+with_output_to_variable text {
+  foreach port {in_ready out_valid} {
+    set path [lindex [find_timing_paths -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max] 0]
+    if {$path eq ""} {
+      puts "reset path to $port: none"
+      continue
+    }
+    puts [format "reset path to %s: setup slack %.1f ps at %s" $port [get_property $path slack] $corner]
+    report_checks -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max -fields {capacitance slew} -digits 1
+  }
+}
+set handle [open $report a]
+puts $handle $text
+close $handle
+puts $text
+
 # the run fails on any miss
 with_output_to_variable text {
   report_worst_slack -max

@@ -15,6 +15,12 @@ check-cells: $(CHECK_LEVELS:%=check-cells-%)
 check-scan: $(CHECK_LEVELS:%=check-scan-%)
 check-bad-inputs: check-xprop-case check-cells-case check-scan-case check-handoff-case
 
+# synthesized netlist of a level, and the top's sources,
+# copies of rtl/ and tb/ where the release patches them
+check_synth = $(if $(filter ecc_top,$(1)),$(TOP_SYNTH),build/$(1)/synth.v)
+top_sources = $(if $(TOP_SOURCES),$(addprefix $(TOP_SOURCES)/,$(1)),$(1))
+TOP_SOURCES_READY = $(if $(TOP_SOURCES),$(TOP_SOURCES)/ready)
+
 # A check that fails stops make unless signoff/pending lists its target, so
 # that a known miss can stand open with its figure.
 # $(call check_open,TARGET)
@@ -25,6 +31,10 @@ CHECK_RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(so
 CHECK_RTL_ecc_lane = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 CHECK_RTL_ecc_frame = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/frame/*.sv))
 CHECK_RTL_ecc_top = $(CHECK_RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/frame/*.sv rtl/top/*.sv))
+CHECK_SOURCES_ecc_lane = $(CHECK_RTL_ecc_lane)
+CHECK_SOURCES_ecc_frame = $(CHECK_RTL_ecc_frame)
+CHECK_SOURCES_ecc_top = $(call top_sources,$(CHECK_RTL_ecc_top))
+CHECK_SOURCES_READY_ecc_top = $(TOP_SOURCES_READY)
 SRAM_MODELS = $(sort $(wildcard models/*.v))
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 
@@ -38,22 +48,22 @@ CHECK_STAGE ?= place
 FINAL_STAGE ?= finish
 SPEF_STAGE ?= eco
 # the finished layout writes its netlist as final.v
-stage_netlist = build/$(1)/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).v
+stage_netlist = $(call check_build,$(1))/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).v
 CHECK_NETLIST_ecc_lane = $(call stage_netlist,ecc_lane,$(CHECK_STAGE))
 CHECK_NETLIST_ecc_frame = $(call stage_netlist,ecc_frame,$(CHECK_STAGE))
 CHECK_NETLIST_ecc_top = $(call stage_netlist,ecc_top,$(CHECK_STAGE)) $(CHECK_NETLIST_ecc_lane) $(CHECK_NETLIST_ecc_frame)
 CHECK_NETLIST_LEVELS_ecc_lane = ecc_lane
 CHECK_NETLIST_LEVELS_ecc_frame = ecc_frame
 CHECK_NETLIST_LEVELS_ecc_top = ecc_top ecc_lane ecc_frame
-check_netlist_needs = $(if $(filter place,$(CHECK_STAGE)),$(foreach level,$(CHECK_NETLIST_LEVELS_$(1)),build/$(level)/checks.rpt))
+check_netlist_needs = $(if $(filter place,$(CHECK_STAGE)),$(foreach level,$(CHECK_NETLIST_LEVELS_$(1)),$(call check_build,$(level))/checks.rpt))
 
 # four-state reset: from X everywhere, both resets at their minimum length,
 # then idle and one frame, every control output known
 define xprop_rules
-check-xprop-rtl-$(1): $(CELL_MODELS)
+check-xprop-rtl-$(1): $(CELL_MODELS) $$(CHECK_SOURCES_READY_$(1))
 	@mkdir -p $(CHECKS_DIR)/xprop
-	@echo "four-state reset check of $(1), RTL"
-	@status=0; $$(call check_simulate,xprop_$(1),$$(CHECK_RTL_$(1)) $$(SRAM_MODELS) scripts/xprop_$(1).sv,$$(CELL_MODELS),$(CHECKS_DIR)/xprop/$(1)_rtl.log) || status=$$$$?; \
+	@echo "four-state reset check of $(1), RTL$$(if $$(CHECK_SOURCES_READY_$(1)), in $$(TOP_SOURCES))"
+	@status=0; $$(call check_simulate,xprop_$(1),$$(CHECK_SOURCES_$(1)) $$(SRAM_MODELS) scripts/xprop_$(1).sv,$$(CELL_MODELS),$(CHECKS_DIR)/xprop/$(1)_rtl.log) || status=$$$$?; \
 	python3 scripts/verdict.py xprop-$(1) $$$$status $(CHECKS_DIR)/xprop/$(1)_rtl.log || { $$(call check_open,$$@) || exit 1; }
 
 check-xprop-netlist-$(1): $(CELL_MODELS) $$(call check_netlist_needs,$(1))
@@ -76,10 +86,10 @@ check-xprop-case: $(CELL_MODELS)
 # cell figures of each level's latest layout, or of its synthesized netlist
 # before layout; CELLS_STAGE names one layout, which must then exist
 CELLS_STAGE ?=
-cells_layout = $(if $(CELLS_STAGE),build/$(1)/$(CELLS_STAGE).def,$(or $(lastword $(wildcard $(foreach stage,place cts route eco finish,build/$(1)/$(stage).def))),build/$(1)/synth.v))
+cells_layout = $(if $(CELLS_STAGE),$(call check_build,$(1))/$(CELLS_STAGE).def,$(or $(lastword $(wildcard $(foreach stage,place cts route eco finish,$(call check_build,$(1))/$(stage).def))),$(call check_synth,$(1))))
 
 define cells_rules
-check-cells-$(1): build/$(1)/synth.v
+check-cells-$(1): $$(call check_synth,$(1))
 	@mkdir -p $(CHECKS_DIR)/cells
 	@status=0; python3 scripts/cell_figures.py $$(call cells_layout,$(1)) > $(CHECKS_DIR)/cells/$(1).log 2>&1 || status=$$$$?; \
 	python3 scripts/verdict.py cells-$(1) $$$$status $(CHECKS_DIR)/cells/$(1).log || { $$(call check_open,$$@) || exit 1; }
@@ -129,7 +139,7 @@ check-scan-case: $(CELL_MODELS)
 CLOCK_CORNERS = ss ff tt
 CLOCK_LIMITS ?= scripts/clock_limits.txt
 CLOCK_NETLISTS = $(foreach level,ecc_top ecc_lane ecc_frame,$(call stage_netlist,$(level),$(FINAL_STAGE)))
-CLOCK_SPEF = $(foreach level,$(CHECK_LEVELS),$(level) build/$(level)/$(SPEF_STAGE).spef)
+CLOCK_SPEF = $(foreach level,$(CHECK_LEVELS),$(level) $(call check_build,$(level))/$(SPEF_STAGE).spef)
 clock_environment = CLOCK_CORNER=$(1) CLOCK_LIMITS=$(2) CLOCK_NETLISTS="$(CLOCK_NETLISTS)" CLOCK_SPEF="$(CLOCK_SPEF)"
 
 check-clock: $(CLOCK_CORNERS:%=check-clock-%)
@@ -154,10 +164,10 @@ check-clock-case:
 # the top's final netlist with both partitions' and the memory models
 WORKLOAD_STAGE ?= finish
 WORKLOAD_LIMITS ?= signoff/ecc_top.limits.toml
-WORKLOAD_TESTS = workload reset_core reset_fabric reset_both
+WORKLOAD_TESTS = workload reset_core reset_fabric reset_both $(WORKLOAD_NEW_TESTS)
 WORKLOAD_DIR = $(CHECKS_DIR)/workload
 WORKLOAD_NETLIST = $(if $(filter finish,$(WORKLOAD_STAGE)),final,$(WORKLOAD_STAGE))
-WORKLOAD_NETLISTS = $(foreach level,ecc_top ecc_lane ecc_frame,build/$(level)/$(WORKLOAD_NETLIST).v)
+WORKLOAD_NETLISTS = $(foreach level,ecc_top ecc_lane ecc_frame,$(call check_build,$(level))/$(WORKLOAD_NETLIST).v)
 WORKLOAD_BENCH = tb/ecc_model_pkg.sv tb/ecc_tb.sv
 
 # one log and one line in runs.txt (test, exit, milliseconds) a run, then the
@@ -167,21 +177,21 @@ define workload_runs
 rm -rf $(1) && mkdir -p $(1); \
 for test in $(2); do \
   start=$$(date +%s%N); run_status=0; \
-  $(call check_bench,ecc_tb,$(WORKLOAD_NETLISTS) $(SRAM_MODELS) $(WORKLOAD_BENCH),$(CELL_MODELS),+test=$$test,$(1)/$$test.log) || run_status=$$?; \
+  $(call check_bench,ecc_tb,$(WORKLOAD_NETLISTS) $(SRAM_MODELS) $(call top_sources,$(WORKLOAD_BENCH)),$(CELL_MODELS),+test=$$test,$(1)/$$test.log) || run_status=$$?; \
   echo "$$test $$run_status $$(( ($$(date +%s%N) - start) / 1000000 ))" >> $(1)/runs.txt; \
 done; \
 python3 scripts/workload_figures.py --limits $(3) $(addprefix --netlist ,$(WORKLOAD_NETLISTS)) $(1) $(2) > $(1)/summary.log 2>&1
 endef
 
-check-workload-netlist: $(CELL_MODELS)
-	@echo "workload and reset runs of the testbench on $(WORKLOAD_NETLISTS)"
+check-workload-netlist: $(CELL_MODELS) $(TOP_SOURCES_READY)
+	@echo "workload and reset runs of the testbench$(if $(TOP_SOURCES), in $(TOP_SOURCES)) on $(WORKLOAD_NETLISTS)"
 	@status=0; $(call workload_runs,$(WORKLOAD_DIR),$(WORKLOAD_TESTS),$(WORKLOAD_LIMITS)) || status=$$?; \
 	python3 scripts/verdict.py workload-netlist $$status $(WORKLOAD_DIR)/summary.log || { $(call check_open,$@) || exit 1; }
 
 # bad input: a frame time of 600 cycles, below the measured one; the workload
 # run must reach its figure, so a run that fails to run is no catch
 WORKLOAD_CASE_DIR = $(CHECKS_DIR)/workload_case
-check-workload-netlist-case: $(CELL_MODELS)
+check-workload-netlist-case: $(CELL_MODELS) $(TOP_SOURCES_READY)
 	@echo "workload run with tests/cases/workload_limits_tight.toml"
 	@status=0; $(call workload_runs,$(WORKLOAD_CASE_DIR),workload,tests/cases/workload_limits_tight.toml) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "FAIL $@: the workload run did not reach its figure (exit $$status)"; cat $(WORKLOAD_CASE_DIR)/summary.log; exit 1; fi; \

@@ -16,9 +16,8 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def level_lines(report_path, layout):
+def level_lines(report_path, layout, level):
     """The ir check's figure and verdict for each rail, as the sign-off report gives them."""
-    level = os.path.basename(os.path.dirname(report_path))
     if not os.path.isfile(report_path):
         return [f"FAIL drop {level}: no sign-off report {report_path}"], True
     try:
@@ -51,14 +50,21 @@ def level_lines(report_path, layout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="finish", help="layout stage that the sign-off reads")
-    parser.add_argument("reports", nargs="+", help="build/signoff/LEVEL/report.json of each level")
+    parser.add_argument("reports", nargs="+",
+                        help="build/signoff/LEVEL/report.json of each level, or REPORT=LAYOUT for a report "
+                             "elsewhere or a layout outside build/LEVEL")
     arguments = parser.parse_args()
 
     failed = False
     missing = False
-    for path in arguments.reports:
-        level = os.path.basename(os.path.dirname(path))
-        lines, absent = level_lines(path, f"build/{level}/{arguments.stage}.def")
+    for argument in arguments.reports:
+        path, _, layout = argument.partition("=")
+        if layout:
+            level = os.path.basename(os.path.dirname(layout))
+        else:
+            level = os.path.basename(os.path.dirname(path))
+            layout = f"build/{level}/{arguments.stage}.def"
+        lines, absent = level_lines(path, layout, level)
         for line in lines:
             print(line)
         failed |= any(line.startswith("FAIL") for line in lines)

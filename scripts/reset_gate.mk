@@ -61,3 +61,12 @@ $(RESET_GATE_TOP)/finish.inputs: $(RESET_GATE_TOP)/eco.odb FORCE
 
 $(RESET_GATE_TOP)/finish.odb: $(RESET_GATE_TOP)/finish.inputs
 	$(call layout_script,ecc_top,$(RESET_GATE_TOP),flow/top_finish.tcl,finish)
+
+# the gated handshakes' port paths from the core reset at SS, on the parasitics that the
+# configuration's last whole sign-off extracted
+RESET_GATE_SIGNOFF = build/signoff/ecc_top_reset_gate
+.PHONY: reset-gate-paths
+reset-gate-paths: $(RESET_GATE_TOP)/finish.odb
+	@test -s $(RESET_GATE_SIGNOFF)/parasitics/SS.spef || { echo "FAIL reset-gate-paths: no sign-off parasitics in $(RESET_GATE_SIGNOFF)"; exit 1; }
+	$(call layout_script,ecc_top,$(RESET_GATE_TOP),$(RESET_GATE)/paths.tcl,reset_paths,PATHS_SPEF=$(RESET_GATE_SIGNOFF)/parasitics/SS.spef PATHS_REPORT=$(RESET_GATE_TOP)/reset_paths.rpt)
+	@grep -E '^(in_ready|out_valid):' $(RESET_GATE_TOP)/reset_paths.rpt

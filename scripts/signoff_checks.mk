@@ -1,17 +1,20 @@
 SIGNOFF_CHECKS_DIR = build/checks/signoff
-SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload
+SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload $(if $(filter 1.1,$(RELEASE)),reset-paths)
 
 .PHONY: signoff-checks check-drop check-floorplan-final $(SIGNOFF_PARTS:%=signoff-part-%)
 .NOTPARALLEL: signoff-checks
 
 # each part's targets, all on the finished layouts of every level
 FINAL_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(call stage_netlist,$(level),$(FINAL_STAGE)))
-FINAL_SPEF = $(foreach level,$(CHECK_LEVELS),build/$(level)/$(SPEF_STAGE).spef)
-FINAL_DEF = $(foreach level,$(CHECK_LEVELS),build/$(level)/$(FINAL_STAGE).def)
-SIGNOFF_REPORTS = $(foreach level,$(CHECK_LEVELS),build/signoff/$(level)/report.json)
+FINAL_SPEF = $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(SPEF_STAGE).spef)
+FINAL_DEF = $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(FINAL_STAGE).def)
+# the top's report from its own configuration, or from a run elsewhere
+TOP_REPORT ?= build/signoff/$(TOP_CONFIG)/report.json
+PARTITION_REPORTS = $(foreach level,$(PARTITIONS),build/signoff/$(level)/report.json)
+SIGNOFF_REPORTS = $(PARTITION_REPORTS) $(TOP_REPORT)
 
 PART_TARGETS_flat-timing = flat-timing
-PART_INPUTS_flat-timing = $(FINAL_NETLISTS) $(FINAL_SPEF) $(CHECK_LEVELS:%=build/%/$(FINAL_STAGE).odb)
+PART_INPUTS_flat-timing = $(FINAL_NETLISTS) $(FINAL_SPEF) $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(FINAL_STAGE).odb)
 PART_TARGETS_clock = check-clock
 PART_INPUTS_clock = $(FINAL_NETLISTS) $(FINAL_SPEF)
 PART_TARGETS_cells = check-cells
@@ -21,11 +24,13 @@ PART_INPUTS_drop = $(SIGNOFF_REPORTS)
 PART_TARGETS_floorplan = check-floorplan-final
 PART_INPUTS_floorplan = $(FINAL_DEF)
 PART_TARGETS_xprop = check-xprop check-xprop-netlist
-PART_INPUTS_xprop = $(FINAL_NETLISTS)
+PART_INPUTS_xprop = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
 PART_TARGETS_scan = check-scan
 PART_INPUTS_scan = $(FINAL_NETLISTS)
+PART_TARGETS_reset-paths = reset-gate-paths
+PART_INPUTS_reset-paths = $(RESET_GATE_SIGNOFF)/parasitics/SS.spef $(TOP_BUILD)/$(FINAL_STAGE).odb
 PART_TARGETS_workload = check-workload-netlist
-PART_INPUTS_workload = $(FINAL_NETLISTS)
+PART_INPUTS_workload = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
 
 # One part: its targets run to the end under -k, and the part's line, with its wall time, goes to
 # SIGNOFF_CHECKS_DIR/PART.line. A target that make does not know counts as a part that cannot run.
@@ -41,7 +46,7 @@ signoff-part-$(1):
 	else \
 	  echo "missing $$$$missing" > $(SIGNOFF_CHECKS_DIR)/$(1).log; status=2; \
 	fi; \
-	grep -E '^(PASS|FAIL|OPEN|pass|fail|pending|check_floorplan|flat timing at|port budgets|Error|make: \*\*\*)' \
+	grep -E '^(PASS|FAIL|OPEN|pass|fail|pending|check_floorplan|flat timing at|port budgets|reset path to|in_ready:|out_valid:|Error|make: \*\*\*)' \
 	  $(SIGNOFF_CHECKS_DIR)/$(1).log | cut -c1-220; \
 	python3 scripts/signoff_part.py --missing "$$$$missing" $(1) $$$$status $$$$(( $$$$(date +%s) - start )) \
 	  $(SIGNOFF_CHECKS_DIR)/$(1).log > $(SIGNOFF_CHECKS_DIR)/$(1).line; \
@@ -57,7 +62,7 @@ signoff-checks:
 	@for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory signoff-part-$$part || true; \
 	done; \
-	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts:"; \
+	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts of release $(RELEASE):"; \
 	passed=0; failed=0; open=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  line=$(SIGNOFF_CHECKS_DIR)/$$part.line; \
@@ -78,17 +83,19 @@ signoff-checks:
 
 # static drop of each level and rail as its own sign-off's ir check gives it
 check-drop:
-	@python3 scripts/drop_figures.py --stage $(FINAL_STAGE) $(SIGNOFF_REPORTS)
+	@python3 scripts/drop_figures.py --stage $(FINAL_STAGE) $(PARTITION_REPORTS) \
+	  $(TOP_REPORT)=$(TOP_BUILD)/$(FINAL_STAGE).def
 
 # floorplan checks of each level on its finished layout
 check-floorplan-final:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  script=scripts/check_floorplan.py; \
-	  [ $$level = ecc_top ] && script=scripts/check_floorplan_top.py; \
-	  echo "floorplan check of $$level on build/$$level/$(FINAL_STAGE).def"; \
-	  LEVEL=$$level BUILD=build/$$level python3 $$script --finished build/$$level/$(FINAL_STAGE).def \
-	    > build/$$level/check_floorplan_final.log 2>&1 || status=1; \
-	  cat build/$$level/check_floorplan_final.log; \
+	  build=build/$$level; \
+	  [ $$level = ecc_top ] && script=scripts/check_floorplan_top.py && build=$(TOP_BUILD); \
+	  echo "floorplan check of $$level on $$build/$(FINAL_STAGE).def"; \
+	  LEVEL=$$level BUILD=$$build python3 $$script --finished $$build/$(FINAL_STAGE).def \
+	    > $$build/check_floorplan_final.log 2>&1 || status=1; \
+	  cat $$build/check_floorplan_final.log; \
 	done; \
 	exit $$status

@@ -6,7 +6,8 @@ import sys
 # the lines of each part's log that carry its key figures
 FIGURES = {
     "flat-timing": [r"^flat timing at (\w+) met: (.*)", r"flat timing at (\w+): (setup .*)",
-                    r"(port budgets): (\d+ bus\(es\) outside)"],
+                    r"(port budgets): (\d+ bus\(es\) outside)", r"^reset path to (\w+): (setup slack [-\d.]+ ps at \w+)"],
+    "reset-paths": [r"^(in_ready|out_valid): ([-\d.]+ ps of slack at ss)"],
     "clock": [r"(?:PASS|FAIL) clock (\w+): (tap spread [\d.]+ ps)", r"(?:PASS|FAIL) clock (\w+): (insertion [\d.]+ ps)",
               r"(?:PASS|FAIL) clock (\w+): (skew [\d.]+ ps over \d+ clock pins \(\d+ of SRAMs\))"],
     "cells": [r"(?:PASS|FAIL) cells (\w+): (SLVT share [\d.]+%)", r"(?:PASS|FAIL) cells (\w+): (hold buffers [\d.]+%)"],

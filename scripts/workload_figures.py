@@ -99,10 +99,11 @@ def main():
 
     timings = read_timings(os.path.join(arguments.directory, "runs.txt"))
     figure = None
+    width = max(14, max(len(test) for test in arguments.tests) + 2)
     for test in arguments.tests:
         log_path = os.path.join(arguments.directory, f"{test}.log")
         summary, run_figure, run_failures = judge_run(test, timings.get(test), log_path)
-        print(f"  {test:<14s}{summary}")
+        print(f"  {test:<{width}s}{summary}")
         failures += run_failures
         if run_figure is not None:
             figure = run_figure

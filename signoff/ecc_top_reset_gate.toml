@@ -33,6 +33,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the cells of the south port's reset path, which take the fastest flavour
+# in place: six buffers of the reset tree, the gate, an inverter and the
+# port buffer
+[[goal]]
+figure = "cells_resized"
+max = 9
+
 # each gate's output, each register's output and each buffer that loses
 # loads to a gate (one on each output slice register), and the two reset
 # nets that the gates tap
