@@ -19,6 +19,18 @@ if {[info exists ::env(LAYERS)]} {
   }
 }
 lappend options -display_option {Instances/Physical/Fill\ cell false}
+
+# cells and nets to pick out, such as an ECO's
+if {[info exists ::env(HIGHLIGHT_CELLS)]} {
+  foreach pattern $::env(HIGHLIGHT_CELLS) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  foreach pattern $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
 if {[info exists ::env(AREA)]} {
   lappend options -area $::env(AREA)
 }
