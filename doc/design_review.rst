@@ -96,3 +96,33 @@ The last column names the bench run, by its plusargs, or the sign-off check that
      - The floorplan check of the routed lane's utilization (make check-floorplan): 52.3% routed, record ecc_lane_route_1.
 
 The review also recomputed and found sound the frame period of max(576, (1088 + D) / 2) cycles with D near 300 for 48 random errors, the errored rows of the busiest lane, the field polynomial and syndrome layout, the count of 28 SRAMs, the one-cycle syndrome read-modify-write (about 400 ps of the 1,000 ps period), the port budgets against die distances, the insertion of about 550 ps, hold across subtrees at FF, the M6 reservation against the crossing buses, the split of the IR limit, and the SLVT limit, which nothing in the plan presses against.
+
+Release 1.1 change
+------------------
+
+Release 1.1 gates in_ready and out_valid, and the frame unit's in_valid and out_ready, with the registered core reset, as a functional ECO (reset_gate) on the released top. The change was reviewed against the requirements and the plan before it was made, and the plan was corrected for each finding below. Row 15's bench check began at the fifth clk edge of a core reset, one edge after the beat that release 1.0 took at the fourth, which is how that beat went unseen. The 1.1 bench checks from the fourth edge (the second in test_mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 17
+     - Output beats that move at edges 1 to 3 of a core reset are already at the sink, and the open frame never gets out_last. With one frame in its output, the sink always ready and rst_n falling at beat 200, beats 200 to 202 reach the sink, the rest of the frame is lost, and a clean frame after the reset gives the sink 715 beats between two out_last beats, none flagged. With out_ready low, out_valid falls at edge 3 with no transfer.
+     - serious
+     - The interface states that a core reset alone ends the open output frame without out_last or out_error and withdraws out_valid at edge 3 whether or not its beat has moved, the only withdrawal, so a sink that is not reset with the decoder drops its open frame when rst_n is asserted (Resets).
+     - +test=reset_core,reset_window,reset_output_cut in the 1.1 bench: rst_n at output beats 0, 200 and 511 with the sink ready and at beat 511 with out_ready low, each followed by a clean frame checked whole against the reference model; the sink's check in every run allows a withdrawal only at edge 3 of a core reset. The same runs on the assembled 1.1 netlists in make signoff (record eco_reset_gate_1).
+   * - 18
+     - Rewiring every load of a handshake register would move a scan-in pin or scan_out to the new gate. The register drives the next flip-flop's SI on its chain, and in shift mode the core reset register is itself a scan flip-flop carrying pattern bits, so a pattern loses its bits wherever it holds 0. Neither the frozen check nor the equivalence check, which works in functional mode, sees it.
+     - serious
+     - The ECO moves only the functional loads of each register, taking a buffer whole only where it serves functional loads alone. Scan-in pins stay on the register, and so does a buffer that drives one (two such buffers on the output slice's registers).
+     - The scan shift simulation through every chain of the 1.1 top's final netlist in make signoff (18 chains, record eco_reset_gate_1).
+   * - 19
+     - No free site is empty in the routed 1.0 top, so placing the gates takes out filler, which a frozen placement check of every 1.0 cell could report as removed cells, failing a correct ECO.
+     - minor
+     - The ECO takes out the filler round each gate and fills again after routing. The sign-off's frozen check leaves filler out of its comparison by itself, and refuses an exception that matches no change, so the configuration lists none and states why.
+     - The frozen check of the 1.1 configuration on the ECO's layout: cells_removed 0 with 324 fillers taken out and placed again (record eco_reset_gate_1).

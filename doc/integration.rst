@@ -202,7 +202,7 @@ Shift runs both clocks at 100 MHz with scan_en and test_mode at 1, and a load of
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block and of each partition into ``build/handoff/LEVEL/``, from the last stage of every level, once every level has been routed. Nothing of it is committed. ``build/handoff/manifest.txt`` lists each file with its size and sha256, and the commit it was built from, marked dirty where the checkout had changes. A missing or empty view, or constraints that source another file, fail the target, and no manifest is then written.
+``make handoff`` writes the views of the block and of each partition into ``build/handoff/LEVEL/``, from the last stage of every level, once every level has been routed. The block's views are those of the release 1.1 top, with the ECO reset_gate (see ECO), and the partitions' are those of release 1.0. Nothing of it is committed. ``build/handoff/manifest.txt`` lists each file with its size and sha256, and the commit it was built from, marked dirty where the checkout had changes. A missing or empty view, or constraints that source another file, fail the target, and no manifest is then written.
 
 =================  =====================================================  ================
 file               content                                                corners or modes
@@ -223,9 +223,9 @@ Each Liberty view is written from a session with one corner loaded and from cons
 ECO
 ---
 
-The flow has an eco stage between routing and the finish stage, with its own checkpoint (build/LEVEL/eco.odb). It keeps the routed wires and routes only what it changes, so a later change does not move the rest of the layout. No ECO has been made.
+The flow has an eco stage between routing and the finish stage, with its own checkpoint (build/LEVEL/eco.odb). It keeps the routed wires and routes only what it changes, so a later change does not move the rest of the layout.
 
-A later functional or metal-only change is applied in that stage, as a script on the frozen design's routed database. The frozen design's RTL, tests and flow scripts stay as they are, so that make still rebuilds that database. An RTL or test change is kept as a patch in eco/, which make applies to a copy of the sources. The change has its own sign-off configuration, which includes the same limits, and its own targets, given as goals in that configuration. Its [frozen] table names what must stay as it was:
+A later functional or metal-only change is applied as a script on the frozen design's finished database. The frozen design's RTL, tests and flow scripts stay as they are, so that make still rebuilds that database. An RTL or test change is kept as a patch in eco/, which make applies to a copy of the sources. The change has its own sign-off configuration, which includes the same limits, and its own targets, given as goals in that configuration. Its [frozen] table names what must stay as it was:
 
 =================  ===================================================================================
 key                meaning
@@ -238,4 +238,37 @@ frozen.except      names that may differ all the same, as the check prints them
 frozen.reason      the written reason for those exceptions
 =================  ===================================================================================
 
-``make signoff`` rebuilds every level, its ECOs included, and runs each sign-off configuration.
+Release 1.1 carries one such change, reset_gate, on the released top. It gates in_ready, out_valid and the frame unit's in_valid and out_ready with the registered core reset (interface, Resets). The lanes and the frame unit are those of release 1.0, unchanged.
+
+================================  ==================================================================================
+file                              content
+================================  ==================================================================================
+eco/reset_gate/rtl.patch          the change to ecc_top_slice: up_ready and down_valid are the handshake registers
+                                  ANDed with the slice's rst_n, and accept and take use the gated signals
+eco/reset_gate/tb.patch           the testbench's tighter core reset check, the sink's one allowed withdrawal, the
+                                  runs reset_window and reset_output_cut, and lists of tests in +test
+eco/reset_gate/design.json        the patched sources and the 1.1 bench list, for the sign-off configuration
+eco/reset_gate/eco.tcl            the layout change on the released top's finished database
+eco/reset_gate/paths.tcl          the gated handshakes' port paths from the core reset register at SS
+signoff/ecc_top_reset_gate.toml   the sign-off configuration of the 1.1 top
+scripts/reset_gate.mk             the make rules that apply the change
+================================  ==================================================================================
+
+Make applies the change in three steps, each rerun when the content of its inputs changes. ``make reset-gate-sources`` copies rtl/ and tb/ into build/reset_gate/src and applies both patches there, and applies the testbench patch alone to a copy of the released RTL in build/reset_gate/base. ``make reset-gate-synth`` synthesizes the patched top, as the released one was, into build/reset_gate/synth, which the equivalence check takes as its reference. ``make reset-gate-layout`` runs eco/reset_gate/eco.tcl on build/ecc_top/finish.odb and writes its checkpoint, build/ecc_top_reset_gate/eco.odb, with the parasitics extracted from it, then runs the released finish stage (flow/top_finish.tcl) in that folder, which fills again and writes finish.odb, finish.def, finish.gds and the netlist final.v.
+
+The script puts one OR2 gate beside each handshake register. The registers have an inverted output only, so each gate takes that output and the inverted core reset, which the reset register drives through buffers, from the buffered net that passes nearest. Only the register's functional loads move to the gate. A buffer that serves functional loads alone moves whole, and a scan-in pin, or a buffer that drives one, stays on the register, so every chain shifts as in release 1.0. Sites come from the filler round each gate, and fill goes in again after routing. Only the nets whose pins changed are routed again.
+
+==========================  ======================  ==============  ===================
+gate                        register                loads moved     inverted reset from
+==========================  ======================  ==============  ===================
+reset_gate_in_ready         u_in_slice.up_ready     1, an inverter  net183, north
+reset_gate_frame_in_valid   u_in_slice.down_valid   1, an inverter  net183, north
+reset_gate_frame_out_ready  u_out_slice.up_ready    1, an inverter  net1361, south
+reset_gate_out_valid        u_out_slice.down_valid  5               net1361, south
+==========================  ======================  ==============  ===================
+
+The core reset register stands at the north end, so the reset reaches the south through six buffers of its tree, and the first routing left the path from it to out_valid 48.7 ps short of the 450 ps output budget at SS. The script then gives every cell of that path but the register the SLVT flavour in place (six tree buffers, the gate, an inverter and the port buffer), which has the same footprint and pins, so no wire moves. The configuration bounds those changes by goals: exactly four cells added, none removed or moved, at most nine resized and at most twelve nets routed again (each gate's output, each register's output, the two buffers that lose loads to a gate, and the two reset nets that the gates tap).
+
+The configuration signoff/ecc_top_reset_gate.toml includes the top's limits and feed points unchanged, takes the patched sources and bench (eco/reset_gate/design.json), the patched synthesis and the ECO's layout, and holds the ports, pins, pin order, outline, placement and clock tree of build/ecc_top/finish.def in its [frozen] table. The frozen check leaves filler out of its comparison by itself and refuses an exception that matches no change, so the table lists no filler.
+
+``make signoff`` rebuilds every level and the ECO, and runs each sign-off configuration: the lane, the frame unit, the released top and the top with reset_gate. The project's own checks then judge the design that ships in release 1.1, with the reset_gate top. RELEASE=1.0 on make's command line gives the released top to the own checks and to ``make handoff`` instead.

@@ -44,9 +44,9 @@ Input and output budgets count from the mean arrival of the port's clock at the 
 Streams
 -------
 
-Both streams use valid and ready. A beat moves in a cycle in which valid and ready are both high. valid, once high, stays high with its data unchanged until the beat moves. The input side does not depend on in_valid to raise in_ready, and the output side does not depend on out_ready to raise out_valid.
+Both streams use valid and ready. A beat moves in a cycle in which valid and ready are both high. valid, once high, stays high with its data unchanged until the beat moves, except that a core reset withdraws out_valid (see Resets). The input side does not depend on in_valid to raise in_ready, and the output side does not depend on out_ready to raise out_valid.
 
-Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats. While out_valid is low, out_data, out_last and out_error keep the values of the last beat taken, or are 0 if no beat has been taken since a core reset made them known.
+Input beat 2r carries columns 0 to 127 of row r, bit k being column k, and beat 2r + 1 carries columns 128 to 255. The output has the same layout. Every output frame is exactly 512 beats, with out_last on beat 511 only, except a frame that rst_n cuts short, which stops without out_last. out_error is valid only with out_last and is 0 on other beats. While out_valid is low, out_data, out_last and out_error keep the values of the last beat offered, or are 0 if no beat has been offered since a core reset made them known.
 
 Framing rules are in the specification. A framing error and an uncorrectable frame both set out_error; the registers tell them apart.
 
@@ -101,16 +101,16 @@ rst_n passes two synchronizer stages and a register in the top before it reaches
 ===============================  ==========================================================  ==============================================================
 port                             while rst_n is low                                          after rst_n rises
 ===============================  ==========================================================  ==============================================================
-in_ready                         low from edge 4                                             low at least to edge 5, and until the cycle after the core is configured
-out_valid                        low from edge 4                                             low until a frame taken after the reset has been decoded
-out_data, out_last, out_error    0 from edge 6, and at edges 4 and 5 they may change with    0 until the first beat after the reset
+in_ready                         low from edge 3                                             low at least to edge 5, and until the cycle after the core is configured
+out_valid                        low from edge 3, whether or not its beat has moved          low until a frame taken after the reset has been decoded
+out_data, out_last, out_error    0 from edge 6, and at edges 3 to 5 they may change with     0 until the first beat after the reset
                                  out_valid low
 hreadyout, hresp, hrdata, irq    not affected                                                not affected
 ===============================  ==========================================================  ==============================================================
 
 The core is configured at most 25 ns after rst_n rises, with the pass limit that CTRL holds. The frame unit clears its column accumulators for 64 cycles after its own reset ends, so the input may take two beats into its register slice and then hold in_ready low until that clear is done.
 
-A beat that moves at edges 1 to 4 is dropped together with every frame in the decoder, and both slots are freed. An output beat that moves at those edges is delivered, and the output frame then stops without out_last. Input beats taken after the reset start a new frame, so a source that carries on in mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters clear. The fabric registers keep their values, and the snapshot registers show the state before the reset until the handshake refreshes them, within two loops after the core leaves reset. Events that the handshake has not yet carried into IRQ_STATUS when the core's reset acts are lost with the counters.
+in_ready and out_valid are gated with the core reset that the top registers, so they are low from the edge at which it is asserted (edge 3), and both change only at clk edges. No beat moves on either stream at edge 4 or later while rst_n is low. An input beat that moves at edges 1 to 3 is taken before any logic behind the port is in reset, and is dropped together with every frame in the decoder, and both slots are freed. An output beat that moves at edges 1 to 3 is delivered, and the open output frame then ends without out_last or out_error. If its beat has not moved, out_valid falls at edge 3 all the same. This is the only case in which a beat is withdrawn, so a sink that is not reset together with the decoder must drop its open frame when rst_n is asserted. Release 1.0 lowered in_ready and out_valid only at edge 4, the edge at which the register slices behind the ports are cleared, so a beat that moved at that edge was lost. Input beats taken after the reset start a new frame, so a source that carries on in mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters clear. The fabric registers keep their values, and the snapshot registers show the state before the reset until the handshake refreshes them, within two loops after the core leaves reset. Events that the handshake has not yet carried into IRQ_STATUS when the core's reset acts are lost with the counters.
 
 ===============================  ==========================================================  ==============================================================
 port                             while hresetn is low                                        after hresetn rises

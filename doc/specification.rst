@@ -189,11 +189,11 @@ The clocks are asynchronous. Modes are func (scan_en = 0, test_mode = 0) and shi
 
 Both resets are active low and synchronous in use; no flip-flop has an asynchronous clear or set.
 
-rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. in_ready and out_valid are low from the first clk edge at which the logic behind them is in reset until it has left reset and the core holds a configuration received after that reset. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles. This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
+rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. In each stream slice, in_ready and out_valid, and the frame unit's in_valid and out_ready, are the handshake registers ANDed with the registered core reset, so they are low from the clk edge at which that reset is asserted, the third after rst_n falls (the first in test_mode), until the logic behind them has left reset and the core holds a configuration received after that reset. The frame unit enters reset one edge later, so no beat moves into or out of it while it is in reset. Release 1.0 lowered them one edge later, at the edge at which the slices are cleared, so a beat could move into a slice in reset and was lost. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles. This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
 
 hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. From the first hclk edge at which it is low, hreadyout is high, hresp is OKAY and transfers are ignored. A transfer whose address phase is in the first cycle after it rises completes normally. hresetn must stay low for at least 4 hclk cycles. When both resets fall together, as at power-up, that is also long enough for the core's acknowledge, known from the fourth clk edge, to pass the fabric side's synchronizer before the fabric side leaves reset.
 
-Control outputs are never unknown once their reset has acted, even from an unknown state. At the top, in_ready and out_valid are known from the fourth clk edge after rst_n falls, out_last and out_error from the sixth (the output slice loads them from the frame unit), and hreadyout, hresp and irq from the first hclk edge after hresetn falls. A partition's control outputs are known from the second clk edge after its own rst_n port falls, which is the fifth after rst_n falls at the top.
+Control outputs are never unknown once their reset has acted, even from an unknown state. At the top, in_ready and out_valid are known from the third clk edge after rst_n falls, out_last and out_error from the sixth (the output slice loads them from the frame unit), and hreadyout, hresp and irq from the first hclk edge after hresetn falls. A partition's control outputs are known from the second clk edge after its own rst_n port falls, which is the fifth after rst_n falls at the top.
 
 Configuration and status cross between the clocks in a handshake loop that runs all the time. The fabric side holds a request toggle and the core side an acknowledge toggle. Each reaches the other clock through a two-stage synchronizer, and both reset to 0.
 
@@ -217,7 +217,7 @@ The bounds count the reset path (3 clk cycles for rst_n), two loops and the 2 cl
 
 A reset of one domain alone:
 
-* rst_n alone: every frame in the decoder is dropped and both slots are freed. An output frame stops where it is, without out_last. Input beats after reset start a new frame, so a source that carries on mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters and event bits clear. The fabric registers keep their values.
+* rst_n alone: every frame in the decoder is dropped and both slots are freed. An output frame stops where it is, without out_last or out_error, and out_valid falls at the third clk edge whether or not its beat has moved, so a sink that is not reset with the decoder drops its open frame when rst_n is asserted. Input beats after reset start a new frame, so a source that carries on mid-frame gives one short frame with a framing error, and the stream realigns at its in_last. The core's counters and event bits clear. The fabric registers keep their values.
 * hresetn alone: the fabric registers return to their reset values and IRQ_STATUS clears. The core keeps decoding and receives the default configuration within two loops. Frames that start their first pass before then use the configuration that the core held.
 
 Port timing

@@ -48,3 +48,20 @@ ecc_top,setup_slack_ns,0.024072
 ecc_top,synth_cells,3190
 ecc_top,timed_endpoints,7281
 ecc_top,wire_length_um,62205.1
+ecc_top_reset_gate,bench_frame_cycles,636.7
+ecc_top_reset_gate,bench_latency_idle_cycles,264
+ecc_top_reset_gate,bench_latency_workload_cycles,262.8
+ecc_top_reset_gate,bench_latency_workload_max_cycles,270
+ecc_top_reset_gate,cell_area_um2,804.743
+ecc_top_reset_gate,core_area_um2,62272.7
+ecc_top_reset_gate,die_area_um2,62433.2
+ecc_top_reset_gate,excepted_endpoints,874
+ecc_top_reset_gate,exceptions,11
+ecc_top_reset_gate,hold_slack_ns,0.005524
+ecc_top_reset_gate,max_delays_ns,11
+ecc_top_reset_gate,period_ns,1
+ecc_top_reset_gate,power_mw,133.563
+ecc_top_reset_gate,setup_slack_ns,0.023884
+ecc_top_reset_gate,synth_cells,3187
+ecc_top_reset_gate,timed_endpoints,7281
+ecc_top_reset_gate,wire_length_um,62222.8
