@@ -29,4 +29,5 @@ bench_2                     bench
 make_signoff_1              signoff  +6.3      0         +5.5   0         0    804.4
 drc_draws_1                 drc                                           0
 release_1_0                 signoff  +6.3      0         +5.5   0         0    804.4
+eco_reset_gate_1            eco      +23.9     0         +5.5             0    804.7
 ==========================  =======  ========  ========  =====  ========  ===  =============
