@@ -10,27 +10,27 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-Release 1.0 is commit 30f8e9f. From a clean checkout of it (build/ empty, 4 threads a tool), `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at every level, the lane and the frame unit and then the top on their views, under the release bars with nothing open, every one of the project's own checks after them passed, and `make handoff` built every view of every level (record release_1_0). The same layouts had first been signed off with `--record` from a clean checkout of commit aa301e5 (record make_signoff_1), and four further DRC draws of each level passed on them (record drc_draws_1). The RTL is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. The figures below are from the release run unless another run is named.
+Release 1.1 is commit bb4c2e6: the lanes and the frame unit of release 1.0, and the released top with one functional ECO, reset_gate, which gates in_ready, out_valid and the frame unit's in_valid and out_ready with the core reset, so that no beat moves into or out of logic in reset (record eco_reset_gate_1). From a clean checkout of it (build/ empty, 4 threads a tool), `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane, the frame unit, the released top and the top with the ECO, under the release bars with nothing open, every one of the project's own checks on the 1.1 design passed after them, and `make handoff` built every view, the top's from the ECO top and the partitions' the same as release 1.0's (record release_1_1). Release 1.0 is commit 30f8e9f (record release_1_0), and make still builds and signs off its top. The RTL of the levels is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. The 1.1 change to the top's stream slices is the patch eco/reset_gate/rtl.patch. The figures below are from the 1.1 release run unless another run is named.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.3 ps; sign-off: lane +19.7 ps, frame unit +6.3 ps, top +24.1 ps | release_1_0 |
-| hold at SS and FF, 10 ps hold uncertainty | flat +11.8 ps at SS, +6.2 ps at FF; sign-off: lane +6.7, frame unit +8.5, top +5.5 ps | release_1_0 |
-| decoder closes flat with extracted parasitics across both levels | met at SS and FF | release_1_0 |
-| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | every level's slack, sdc and electrical checks pass; no partition bus outside its budget flat | release_1_0 |
-| sustained workload at most 1,024 cycles a frame | 636.7 cycles in every level's bench check, and 636.7 on the assembled final netlists of the top, the lanes and the frame unit | release_1_0 |
-| utilization 52% in a square lane | 52.1% routed, 87.48 um square | release_1_0 |
-| utilization 54% in a 2:1 frame unit | 54.6% routed, 98.28 x 196.56 um | release_1_0 |
-| plain channels at most 12 um | 11.88 and 11.988 um | release_1_0 |
-| partition taps within 20 ps | 18.1 ps at SS, 11.2 ps at FF, 13.5 ps at TT | release_1_0 |
-| insertion at most 590 ps, skew 100 ps | 524.4 ps and 53.0 ps at SS over all 18,787 clock pins, the 28 SRAM clock pins included | release_1_0 |
-| hold buffers under 10% of cell area per level | lane 1.6%, frame unit 4.7%, top 5.9% | release_1_0 |
-| SLVT at most 28% of cells | lane 1.9%, frame unit 0.3%, top 2.6% | release_1_0 |
-| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57% and 0.54%, frame unit 0.24% and 0.26%, top 1.33% and 1.25% (VDD and VSS) with the partitions' power counted, fed at points at most 30 um apart | release_1_0 |
-| total power against 95 mW | 133.6 mW on the workload, of which about 102 mW are the memories' estimated power; over 95 mW, so the feed pitch was tightened to 30 um, as the specification provides, and the top's drop meets its share at that power | release_1_0 |
-| full scan | 18 chains, every flip-flop on one, each pattern out after exactly its length, on the final netlists | release_1_0 |
-| no control output unknown after reset | every level's RTL and final netlist | release_1_0 |
-| mutants, coverage | lane 29 of 30 and 18 of 20, frame unit 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20; lines and branches lane 100% and 100%, frame unit 94.3% and 99.0%, top 99.8% and 98.9% | release_1_0, bench_2 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | flat setup +12.3 ps; sign-off: lane +19.7 ps, frame unit +6.3 ps, top +23.9 ps | release_1_1 |
+| hold at SS and FF, 10 ps hold uncertainty | flat +11.8 ps at SS, +6.2 ps at FF; sign-off: lane +6.7, frame unit +8.5, top +5.5 ps | release_1_1 |
+| decoder closes flat with extracted parasitics across both levels | met at SS and FF | release_1_1 |
+| port budgets: in_* 500 ps, out_* 450 ps, AHB-Lite 800 ps, budgets of the partitions | every level's slack, sdc and electrical checks pass; no partition bus outside its budget flat | release_1_1 |
+| sustained workload at most 1,024 cycles a frame | 636.7 cycles in every level's bench check, and 636.7 on the assembled final netlists of the top, the lanes and the frame unit | release_1_1 |
+| utilization 52% in a square lane | 52.1% routed, 87.48 um square | release_1_1 |
+| utilization 54% in a 2:1 frame unit | 54.6% routed, 98.28 x 196.56 um | release_1_1 |
+| plain channels at most 12 um | 11.88 and 11.988 um | release_1_1 |
+| partition taps within 20 ps | 18.1 ps at SS, 11.2 ps at FF, 13.5 ps at TT | release_1_1 |
+| insertion at most 590 ps, skew 100 ps | 524.4 ps and 53.0 ps at SS over all 18,787 clock pins, the 28 SRAM clock pins included | release_1_1 |
+| hold buffers under 10% of cell area per level | lane 1.6%, frame unit 4.7%, top 5.9% | release_1_1 |
+| SLVT at most 28% of cells | lane 1.9%, frame unit 0.3%, top 2.7% | release_1_1 |
+| static IR drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57% and 0.54%, frame unit 0.24% and 0.26%, top 1.33% and 1.25% (VDD and VSS) with the partitions' power counted, fed at points at most 30 um apart | release_1_1 |
+| total power against 95 mW | 133.6 mW on the workload, of which about 102 mW are the memories' estimated power; over 95 mW, so the feed pitch was tightened to 30 um, as the specification provides, and the top's drop meets its share at that power | release_1_1 |
+| full scan | 18 chains, every flip-flop on one, each pattern out after exactly its length, on the final netlists | release_1_1 |
+| no control output unknown after reset | every level's RTL and final netlist | release_1_1 |
+| mutants, coverage | lane 29 of 30 and 18 of 20, frame unit 29 of 30 and 18 of 20, top 28 of 30 and 19 of 20; lines and branches lane 100% and 100%, frame unit 94.3% and 99.0%, top 99.8% and 98.9% | release_1_1, bench_2, eco_reset_gate_1 |
 
 Figures that rest on the fakeram timing and power views, which are abstract and typical only, are estimates.
 
@@ -40,12 +40,12 @@ Margins that meet but are thin:
 
 | margin | figure | run |
 |---|---|---|
-| flat hold at FF | +6.2 ps (+5.75 ps in ecc_top_signoff_3) | release_1_0 |
-| tightest partition-bus early margin | 5.5 ps, lanes 2 and 3 pass_corrections at FF (2.6 ps in ecc_top_signoff_3, 1.2 ps in ecc_top_flat_1) | release_1_0 |
-| the top's static drop | 1.33% against 1.4% (VDD), 1.25% (VSS) | release_1_0 |
-| the frame unit's setup slack | +6.3 ps on an input port path (+12.0 ps in ecc_frame_signoff_1) | release_1_0 |
-| the top's hold slack | +5.5 ps on a shift path in the output slice (+7.9 ps in ecc_top_signoff_3) | release_1_0 |
-| the top's cell count | 5,154 against at most 5,377 | release_1_0 |
+| flat hold at FF | +6.2 ps (+5.75 ps in ecc_top_signoff_3) | release_1_1 |
+| tightest partition-bus early margin | 5.5 ps, lanes 2 and 3 pass_corrections at FF (2.6 ps in ecc_top_signoff_3, 1.2 ps in ecc_top_flat_1) | release_1_1 |
+| the top's static drop | 1.33% against 1.4% (VDD), 1.25% (VSS) | release_1_1 |
+| the frame unit's setup slack | +6.3 ps on an input port path (+12.0 ps in ecc_frame_signoff_1) | release_1_1 |
+| the top's hold slack | +5.5 ps on a shift path in the output slice (+7.9 ps in ecc_top_signoff_3) | release_1_1 |
+| the top's cell count | 5,158 against at most 5,377 | release_1_1 |
 
 ## Open
 
@@ -54,13 +54,15 @@ Nothing is open in `signoff/pending`, and the decoder is signed off. Weaknesses 
 - The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). The flag buses between the lanes and the frame unit still carry repeaters that setup repair adds at that boundary, which the length model does not count, so the top stands close to its bar.
 - The top's drop, 1.33% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
 - Two mutants survive at the top and reach only a flag memory's chip enable, whose extra reads no output uses (record bench_2).
-- A beat that moves at the clk edge at which the core reset reaches the input slice, the fourth after rst_n falls, is dropped with the frames in the decoder; the interface describes it.
+- The ECO's bench list runs reset_core, reset_window and reset_output_cut in one run (`+test=reset_core,reset_window,reset_output_cut`), since the sign-off allows twelve runs. In the sign-off's gate-level runs from random and all-ones starts, only the first of them starts from that state; the other two start after a reset from where the one before left the decoder. The make targets also run them alone.
+- A third mutant survives at the 1.1 top (record eco_reset_gate_1): a frame buffer memory's chip enable stuck at 1, which adds only reads that no output takes. The released top's run had set it aside by the sign-off's rule for such mutants.
+- The south port's reset path in the 1.1 top runs through nine cells moved to SLVT in place, and keeps 99.9 ps of its 450 ps budget at SS on the sign-off's parasitics.
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
 
 ## Building
 
-`make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, floorplan, four-state reset, scan shift and the workload on the assembled netlist), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
+Release 1.1 is the released top with one functional ECO, reset_gate, which gates the stream handshakes with the core reset (`eco/reset_gate/`, described under ECO in `doc/integration.rst`). `RELEASE=1.0` on make's command line gives the own checks and the hand-off the released top instead of the 1.1 one. `make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level and the ECO from a clean checkout to GDS and runs the sign-off command on each configuration (the lane, the frame unit, the released top and the top with the ECO), partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, floorplan, four-state reset, scan shift and the workload on the assembled netlist), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
 
 ## Hand-off
 
@@ -75,6 +77,7 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the equivalence of the placed lane netlist with its RTL,
 - the frame unit through placement, with the same checks, and the partitions' timing views,
 - the early sign-off of every level, on the placed partitions and on the synthesized top with the partitions' views,
-- the project's own checks of synthesized size and of the floorplan.
+- the project's own checks of synthesized size and of the floorplan,
+- the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run took about 12 minutes with 4 threads a tool on a fresh clone, beside other runs.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit bb4c2e6 took 849 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 8 parts of 8.
