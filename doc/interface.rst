@@ -9,7 +9,7 @@ Ports
 =================  =====  ======  =====================================================
 port               dir    clock   function
 =================  =====  ======  =====================================================
-clk                in             core clock, 1.0 GHz
+clk                in             core clock, 1.0 GHz, or 1.2 GHz in grade 1200
 rst_n              in             core reset, active low, asynchronous to clk
 hclk               in             fabric clock, 500 MHz
 hresetn            in     hclk    fabric reset, active low, released synchronously
@@ -136,6 +136,8 @@ hresetn  4 hclk cycles   both resets falling together: the core's acknowledge, k
                          fabric side's two-stage synchronizer before the fabric side leaves reset
 =======  ==============  =======================================================================================
 
+The lengths are those of grade 1000. Grade 1200 asks for 18 clk cycles of rst_n (Speed grade 1200).
+
 =============================================  ================================================================================
 in the first cycle after the reset ends        outcome
 =============================================  ================================================================================
@@ -161,3 +163,36 @@ CTRL written mid-frame                             the frame in decode keeps its
 AHB write and a status snapshot in one cycle        independent registers; the snapshot updates, the write lands
 a write whose data phase hresetn cuts              the reset wins and the write is lost
 =================================================  ===========================================================
+
+Speed grade 1200
+----------------
+
+Grade 1200 has the ports, registers, function and cycle behaviour of release 1.1, with clk at 1.2 GHz. Every count of clk edges or cycles in this document holds in both grades, the minimum length of rst_n excepted, and so do the latency in cycles and the frame time limit of 1,024 cycles. hclk stays at 500 MHz.
+
+The port budgets keep their values in picoseconds, counted from the mean arrival of the port's clock at the registers behind the ports.
+
+=======================================================  =====  ========  =======  ========
+ports                                                    clock  period    outside  inside
+=======================================================  =====  ========  =======  ========
+in_valid, in_data, in_last, in_ready                     clk    0.833 ns  500 ps   303 ps
+out_valid, out_data, out_last, out_error, out_ready      clk    0.833 ns  450 ps   353 ps
+AHB-Lite inputs and outputs, irq                         hclk   2.0 ns    800 ps   1170 ps
+every port in shift mode                                 both   10 ns     3.0 ns   6.97 ns
+=======================================================  =====  ========  =======  ========
+
+Inside is what is left after the 30 ps of setup uncertainty. The smallest outside delay is 0 at every port.
+
+The figures of the Resets section that are times, or that span both clocks, differ between the grades as follows.
+
+=====================================================  =====================  =====================
+item                                                   grade 1000             grade 1200
+=====================================================  =====================  =====================
+rst_n, minimum length                                  16 clk cycles, 16 ns   18 clk cycles, 15.0 ns
+hresetn, minimum length                                4 hclk cycles          4 hclk cycles
+core configured after rst_n rises, rst_n alone         25 ns                  24.2 ns
+core configured after hresetn rises, hresetn alone     22 ns                  21.7 ns
+core configured after the later rise, both resets      25 ns                  24.2 ns
+STATUS shows the configuration after a reset or write  70 ns                  70 ns
+=====================================================  =====================  =====================
+
+in_ready rises in the cycle after the core is configured in both grades.
