@@ -108,7 +108,7 @@ scripts/eco_windows.py compares the released top's finished DEF with the ECO's a
   17 of 18 changed windows checked by the draws
   not checked: (20, 4)
 
-After thirteen draws, window (20, 4), which holds rebuffer1363 in its new flavour and a stretch of net1361 in the east channel, had not been drawn. No draw on the released top reached it either. It was checked instead by scripts/window_drc.py (``make reset-gate-window-drc``), which runs the flow's KLayout deck on the window cut with 1 um round it from both layouts: 601 markers in 36 rules before and after, none more after the change. The markers in that cut are the stock rules' and those that the cut's edges make, so the check shows that the change added no marker, not that the window is clean by the sign-off's measure. It was seen to fail on the ECO top with one 10 nm M2 wire added in the window (``FAIL window drc: M2.W.1 has 3 markers after the change, 2 before``). The window count reads two files of seeds 6, 11 and 14 as one window at the lanes' west edge (131 distinct of 132); neither is a changed window. scripts/eco_windows.py was seen to fail while windows were still unchecked (exit 1, ``not checked: (20, 2) (20, 3) (20, 4)`` after the first three draws).
+After thirteen draws, window (20, 4), which holds rebuffer1363 in its new flavour and a stretch of net1361 in the east channel, had not been drawn. No draw on the released top reached it either. It was checked instead by scripts/window_drc.py (``make reset-gate-window-drc``), which runs the flow's KLayout deck on the window cut with 1 um round it from both layouts: 601 markers in 36 rules before and after, none more after the change. The markers in that cut are the stock rules' and those that the cut's edges make, so the check shows that the change added no marker, not that the window is clean by the sign-off's measure. It was seen to fail on the ECO top with one 10 nm M2 wire added in the window (``FAIL window drc: M2.W.1 has 3 markers after the change, 2 before``). The window count reads two files of seeds 6, 11 and 14 as one window at the lanes' west edge (131 distinct of 132); neither is a changed window. scripts/eco_windows.py was seen to fail while windows were still unchecked (exit 1, ``not checked: (20, 2) (20, 3) (20, 4)`` after the first three draws). The differential check and its bad input were later taken out of the project, because the only DRC that the project runs is the sign-off's, so the result above stands as a record and no longer covers the window.
 
 The picture shows the output slice's corner of the ECO top, M1 to M7, with the two southern gates and the nets that they touch picked out (``openroad -gui`` on flow/top_picture.tcl, AREA 160 0 210 45, HIGHLIGHT_CELLS reset_gate_* and the south's rerouted nets).
 
@@ -118,4 +118,4 @@ The picture shows the output slice's corner of the ECO top, M1 to M7, with the t
 Not checked
 -----------
 
-Window (20, 4) was not reached by any sign-off draw and rests on the differential deck run above. The gate-level sign-off runs start only reset_core of the combined run from random and all-ones states. The bench checks the ports only, so the gating of the frame unit's in_valid and out_ready rests on the equivalence and RTL checks against the patched RTL. The flat hold of the new paths was not reported separately; flat timing's worst hold at FF is unchanged at +6.2 ps.
+Window (20, 4) was not reached by any sign-off draw. The differential deck run above found no marker added there, but that check has since been taken out, so no check that the project keeps covers the window. The gate-level sign-off runs start only reset_core of the combined run from random and all-ones states. The bench checks the ports only, so the gating of the frame unit's in_valid and out_ready rests on the equivalence and RTL checks against the patched RTL. The flat hold of the new paths was not reported separately; flat timing's worst hold at FF is unchanged at +6.2 ps.

@@ -68,4 +68,4 @@ Hand-off
 Not run
 -------
 
-The DRC draws beyond the sign-off's own were not repeated on this build, since its ECO layout is that of eco_reset_gate_1, where thirteen draws checked 17 of the 18 changed windows and the differential window check covered the last. The top's mutants include a third survivor, a frame buffer memory's chip enable stuck at 1, which adds only unused reads (record eco_reset_gate_1). CI ran ``.ci/run`` on a fresh clone of the same commit with an empty HOME: 8 parts passed, 0 failed, in 849 s.
+The DRC draws beyond the sign-off's own were not repeated on this build, since its ECO layout is that of eco_reset_gate_1, where thirteen draws checked 17 of the 18 changed windows. The last, window (20, 4), was covered only by the differential window check of that record, which has since been taken out, so no sign-off draw has checked it. The top's mutants include a third survivor, a frame buffer memory's chip enable stuck at 1, which adds only unused reads (record eco_reset_gate_1). CI ran ``.ci/run`` on a fresh clone of the same commit with an empty HOME: 8 parts passed, 0 failed, in 849 s.

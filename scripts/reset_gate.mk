@@ -70,25 +70,3 @@ reset-gate-paths: $(RESET_GATE_TOP)/finish.odb
 	@test -s $(RESET_GATE_SIGNOFF)/parasitics/SS.spef || { echo "FAIL reset-gate-paths: no sign-off parasitics in $(RESET_GATE_SIGNOFF)"; exit 1; }
 	$(call layout_script,ecc_top,$(RESET_GATE_TOP),$(RESET_GATE)/paths.tcl,reset_paths,PATHS_SPEF=$(RESET_GATE_SIGNOFF)/parasitics/SS.spef PATHS_REPORT=$(RESET_GATE_TOP)/reset_paths.rpt)
 	@grep -E '^(in_ready|out_valid):' $(RESET_GATE_TOP)/reset_paths.rpt
-
-# DRC of a changed window that no sign-off draw reached: the flow's deck on the window cut from
-# the released top and from the ECO top, no rule with more markers after the change
-WINDOW_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-RESET_GATE_UNDRAWN = 20,4
-.PHONY: reset-gate-window-drc check-window-drc-case
-reset-gate-window-drc: $(RESET_GATE_TOP)/finish.odb
-	@for window in $(RESET_GATE_UNDRAWN); do \
-	  $(PYTHON_EXE) scripts/window_drc.py --deck $(WINDOW_DRC_DECK) --window $$window \
-	    --out build/window_drc/$$window build/ecc_top/$(FINAL_STAGE).gds $(RESET_GATE_TOP)/finish.gds || exit 1; \
-	done
-
-# bad input: the ECO top with one M2 wire under the minimum width in the window
-check-window-drc-case: $(RESET_GATE_TOP)/finish.odb
-	@mkdir -p build/window_drc/case
-	@$(PYTHON_EXE) tests/cases/window_drc_narrow_m2.py $(RESET_GATE_TOP)/finish.gds 20 4 build/window_drc/case/narrow.gds
-	@status=0; $(PYTHON_EXE) scripts/window_drc.py --deck $(WINDOW_DRC_DECK) --window 20,4 --out build/window_drc/case \
-	  build/ecc_top/$(FINAL_STAGE).gds build/window_drc/case/narrow.gds > build/window_drc/case/check.log 2>&1 || status=$$?; \
-	cat build/window_drc/case/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL window drc: M2' build/window_drc/case/check.log; then \
-	  echo "PASS check-window-drc-case: the check fails on its bad input, as it must"; \
-	else echo "FAIL check-window-drc-case: the narrow M2 wire was not caught (exit $$status)"; exit 1; fi
