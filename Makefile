@@ -5,10 +5,33 @@ LEVELS = ecc_lane ecc_frame ecc_top
 PARTITIONS = ecc_lane ecc_frame
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# release: 1.1 is the released top with the ECO reset_gate, whose views and checks stand for
-# the top; 1.0 is the released top itself
+# speed grade: 1000 is the 1.0 GHz grade of releases 1.0 and 1.1, 1200 the 1.2 GHz grade, whose levels
+# are built in build/LEVEL_1200 and signed off by signoff/LEVEL_1200.toml
+GRADE ?= 1000
+export GRADE
+ifeq ($(GRADE),1000)
+GRADE_SUFFIX =
+else ifeq ($(GRADE),1200)
+GRADE_SUFFIX = _1200
+else
+$(error GRADE must be 1000 or 1200, not $(GRADE))
+endif
+level_build = build/$(1)$(GRADE_SUFFIX)
+level_config = $(1)$(GRADE_SUFFIX)
+# a faster grade's own settings beside each level's
+GRADE_SETTINGS = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).tcl)
+
+# release of grade 1000: 1.1 is the released top with the ECO reset_gate, whose views and checks
+# stand for the top; 1.0 is the released top itself. Grade 1200's top is built from the 1.1 RTL with
+# the grade's own patch.
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+ifeq ($(GRADE),1200)
+TOP_BUILD = build/ecc_top_1200
+TOP_CONFIG = ecc_top_1200
+TOP_SOURCES = build/grade_1200/src
+TOP_SYNTH = build/ecc_top_1200/synth.v
+WORKLOAD_NEW_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(RESET_GATE_NEW_RUNS)))
+else ifeq ($(RELEASE),1.1)
 TOP_BUILD ?= build/ecc_top_reset_gate
 TOP_CONFIG ?= ecc_top_reset_gate
 TOP_SOURCES ?= build/reset_gate/src
@@ -24,7 +47,7 @@ else
 $(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
 endif
 # a level's layout folder in the release
-check_build = $(if $(filter ecc_top,$(1)),$(TOP_BUILD),build/$(1))
+check_build = $(if $(filter ecc_top,$(1)),$(TOP_BUILD),$(call level_build,$(1)))
 
 # sources
 # One module per file. The package comes first. The top is built with both partitions as black boxes.
@@ -32,6 +55,11 @@ RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(sort $(w
 RTL_ecc_lane = $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 RTL_ecc_frame = $(RTL_COMMON) $(sort $(wildcard rtl/frame/*.sv))
 RTL_ecc_top = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/ecc_lane.sv rtl/frame/ecc_frame.sv
+# grade 1200's top is synthesized from its patched copies
+ifeq ($(GRADE),1200)
+RTL_ecc_top := $(addprefix $(TOP_SOURCES)/,$(RTL_ecc_top))
+SOURCES_READY_ecc_top = $(TOP_SOURCES)/ready
+endif
 
 # synthesis settings
 # Flip-flops and clock buffers take the first flavour. SLVT stays out unless timing needs it.
@@ -62,11 +90,11 @@ PREVIOUS_eco = route.odb
 PREVIOUS_finish = eco.odb
 # The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views.
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
-VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib)
-VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lib build/$(partition)/$(partition).lef)
+VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(partition).lib)
+VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),$(addprefix $(call level_build,$(partition))/$(partition),.lib .lef))
 # The frame unit puts its lane ports opposite the pins of the lane's abstract.
-VIEWS_ecc_frame = build/ecc_lane/ecc_lane.lib
-VIEW_FILES_ecc_frame = build/ecc_lane/ecc_lane.lef
+VIEWS_ecc_frame = $(call level_build,ecc_lane)/ecc_lane.lib
+VIEW_FILES_ecc_frame = $(call level_build,ecc_lane)/ecc_lane.lef
 
 # A stage's inputs include the flow scripts that it, flow/common.tcl and the level's settings source.
 # $(call sourced,STAGE,LEVEL)
@@ -98,74 +126,74 @@ endef
 synth: $(LEVELS:%=%-synth)
 
 define synth_rules
-$(1)-synth: build/$(1)/synth.v
+$(1)-synth: $(call level_build,$(1))/synth.v
 
-build/$(1)/synth.inputs: FORCE
-	$$(call inputs,$(1),synth,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).sdc,$$(VT_FLAVOURS) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)))
+$(call level_build,$(1))/synth.inputs: $(SOURCES_READY_$(1)) FORCE
+	$$(call inputs,$(notdir $(call level_build,$(1))),synth,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).sdc,$$(VT_FLAVOURS) $$(MACROS_$(1)) $$(BLACKBOXES_$(1)) $$(RESETS_$(1)))
 
-build/$(1)/synth.v: build/$(1)/synth.inputs
+$(call level_build,$(1))/synth.v: $(call level_build,$(1))/synth.inputs
 	$$(call synthesize,$(1))
-	@cat build/$(1)/synth_counts.txt
+	@cat $(call level_build,$(1))/synth_counts.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # layout stages
 define stage_rules
-$(1)-$(2): build/$(1)/$(2).odb
+$(1)-$(2): $(call level_build,$(1))/$(2).odb
 
-build/$(1)/$(2).inputs: build/$(1)/$(PREVIOUS_$(2)) $(VIEWS_$(1)) FORCE
-	$$(call inputs,$(1),$(2),build/$(1)/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
+$(call level_build,$(1))/$(2).inputs: $(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEWS_$(1)) FORCE
+	$$(call inputs,$(notdir $(call level_build,$(1))),$(2),$(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
 
-build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+$(call level_build,$(1))/$(2).odb: $(call level_build,$(1))/$(2).inputs
 	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # placed design checks: constraints, placement, macros and supplies
 define checks_rules
-$(1)-checks: build/$(1)/checks.rpt
+$(1)-checks: $(call level_build,$(1))/checks.rpt
 
-build/$(1)/checks.inputs: build/$(1)/place.odb $(VIEWS_$(1)) FORCE
-	$$(call inputs,$(1),checks,build/$(1)/place.odb $(VIEW_FILES_$(1)) flow/checks.tcl flow/$(1).tcl $$(call sourced,checks,$(1)) constraints/$(1).sdc,$$(THREADS))
+$(call level_build,$(1))/checks.inputs: $(call level_build,$(1))/place.odb $(VIEWS_$(1)) FORCE
+	$$(call inputs,$(notdir $(call level_build,$(1))),checks,$(call level_build,$(1))/place.odb $(VIEW_FILES_$(1)) flow/checks.tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,checks,$(1)) constraints/$(1).sdc,$$(THREADS))
 
-build/$(1)/checks.rpt: build/$(1)/checks.inputs
+$(call level_build,$(1))/checks.rpt: $(call level_build,$(1))/checks.inputs
 	$$(call layout_stage,$(1),checks)
-	@tail -12 build/$(1)/checks.rpt
+	@tail -12 $(call level_build,$(1))/checks.rpt
 endef
 $(foreach level,$(LEVELS),$(eval $(call checks_rules,$(level))))
 
 # timing views and abstract of a partition, one corner a session, from its last stage
 VIEW_STAGE = $(if $(wildcard flow/finish.tcl),finish,place)
 define views_rules
-$(1)-views: build/$(1)/$(1).lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
+$(1)-views: $(addprefix $(call level_build,$(1))/$(1),.lib _tt.lib _ff.lib)
 
-build/$(1)/views.inputs: build/$(1)/$(VIEW_STAGE).odb FORCE
-	$$(call inputs,$(1),views,build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $$(call sourced,views,$(1)) constraints/$(1).sdc,$(VIEW_STAGE))
+$(call level_build,$(1))/views.inputs: $(call level_build,$(1))/$(VIEW_STAGE).odb FORCE
+	$$(call inputs,$(notdir $(call level_build,$(1))),views,$(call level_build,$(1))/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,views,$(1)) constraints/$(1).sdc,$(VIEW_STAGE))
 
-build/$(1)/$(1).lib: build/$(1)/views.inputs
+$(call level_build,$(1))/$(1).lib: $(call level_build,$(1))/views.inputs
 	$$(call layout_stage,$(1),views,views_ss,VIEW_CORNER=ss VIEW_STAGE=$(VIEW_STAGE))
 
-build/$(1)/$(1)_tt.lib: build/$(1)/views.inputs
+$(call level_build,$(1))/$(1)_tt.lib: $(call level_build,$(1))/views.inputs
 	$$(call layout_stage,$(1),views,views_tt,VIEW_CORNER=tt VIEW_STAGE=$(VIEW_STAGE))
 
-build/$(1)/$(1)_ff.lib: build/$(1)/views.inputs
+$(call level_build,$(1))/$(1)_ff.lib: $(call level_build,$(1))/views.inputs
 	$$(call layout_stage,$(1),views,views_ff,VIEW_CORNER=ff VIEW_STAGE=$(VIEW_STAGE))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
 
 # equivalence of the lane's placed netlist, or of its synthesized one, with the RTL
-equiv-lane: build/ecc_lane/checks.rpt build/ecc_lane/synth.v
-	$(call equiv_lane,build/ecc_lane/place.v)
+equiv-lane: $(call level_build,ecc_lane)/checks.rpt $(call level_build,ecc_lane)/synth.v
+	$(call equiv_lane,$(call level_build,ecc_lane)/place.v)
 
-equiv-lane-synth: build/ecc_lane/synth.v
-	$(call equiv_lane,build/ecc_lane/synth.v)
+equiv-lane-synth: $(call level_build,ecc_lane)/synth.v
+	$(call equiv_lane,$(call level_build,ecc_lane)/synth.v)
 
 # early sign-off: constraints and taps on the placed DEF where it exists, else on the netlist
 # The top is judged with the partitions' views of every corner, so that paths into them count.
 EARLY_NEEDS_ecc_top = $(PARTITIONS:%=%-views)
 define early_rules
-$(1)-early: build/$(1)/synth.v $(EARLY_NEEDS_$(1))
-	signoff run signoff/$(1).toml -j $(THREADS) --early $$(if $$(wildcard build/$(1)/place.def),build/$(1)/place.def,build/$(1)/synth.v)
+$(1)-early: $(call level_build,$(1))/synth.v $(EARLY_NEEDS_$(1))
+	signoff run signoff/$(call level_config,$(1)).toml -j $(THREADS) --early $$(if $$(wildcard $(call level_build,$(1))/place.def),$(call level_build,$(1))/place.def,$(call level_build,$(1))/synth.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
@@ -174,7 +202,7 @@ early: $(LEVELS:%=%-early)
 # the project's own checks, and the cases that show each of them failing on a bad input
 check: check-size check-floorplan check-cases check-xprop check-xprop-netlist-ecc_lane check-xprop-netlist-ecc_frame check-cells check-scan-ecc_lane check-scan-ecc_frame check-bad-inputs
 
-check-cases: build/ecc_lane/place.odb
+check-cases: $(call level_build,ecc_lane)/place.odb
 	@status=0; \
 	for case in $(sort $(wildcard tests/cases/check_*.sh)); do \
 	  bash $$case || status=1; \
@@ -185,7 +213,7 @@ check-cases: build/ecc_lane/place.odb
 PLANNED_CELLS_ecc_lane = 19000
 PLANNED_CELLS_ecc_frame = 24000
 PLANNED_CELLS_ecc_top = 10000
-check-size: $(LEVELS:%=build/%/synth.v)
+check-size: $(foreach level,$(LEVELS),$(call level_build,$(level))/synth.v)
 	@status=0; \
 	for level in $(LEVELS); do \
 	  case $$level in \
@@ -193,7 +221,7 @@ check-size: $(LEVELS:%=build/%/synth.v)
 	    ecc_frame) planned=$(PLANNED_CELLS_ecc_frame) ;; \
 	    ecc_top) planned=$(PLANNED_CELLS_ecc_top) ;; \
 	  esac; \
-	  cells=$$(awk '$$1 == "logic_cells" { print $$2 }' build/$$level/synth_counts.txt); \
+	  cells=$$(awk '$$1 == "logic_cells" { print $$2 }' build/$$level$(GRADE_SUFFIX)/synth_counts.txt); \
 	  limit=$$((planned * 3 / 2)); \
 	  if [ -n "$$cells" ] && [ $$cells -le $$limit ]; then \
 	    echo "$$level: $$cells cells, at most $$limit"; \
@@ -204,12 +232,12 @@ check-size: $(LEVELS:%=build/%/synth.v)
 	exit $$status
 
 # floorplan and scan targets of every placed level, the lane at least
-check-floorplan: build/ecc_lane/place.odb
+check-floorplan: $(call level_build,ecc_lane)/place.odb
 	@script=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
 	if [ -z "$$script" ]; then echo "check-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
 	status=0; \
 	for level in $(LEVELS); do \
-	  [ -f build/$$level/place.odb ] || continue; \
+	  [ -f build/$$level$(GRADE_SUFFIX)/place.odb ] || continue; \
 	  own=$$(ls scripts/check_floorplan_$${level#ecc_}.* 2>/dev/null | head -1); \
 	  $(MAKE) --no-print-directory check-floorplan-level LEVEL_TO_CHECK=$$level SCRIPT=$${own:-$$script} || status=1; \
 	done; \
@@ -240,31 +268,65 @@ flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
 
 define flat_rules
 .PHONY: flat-timing-$(1)
-flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(PARTITIONS:%=build/%/$(FINAL_STAGE).odb)
+flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(FINAL_STAGE).odb)
 	$$(call layout_script,ecc_top,$$(TOP_BUILD),flow/flat_timing.tcl,flat_$(1),FLAT_CORNER=$(1) FLAT_PARASITICS=$(SPEF_STAGE))
 	@grep -E '^(port budgets|flat timing at|reset path to)' $$(TOP_BUILD)/flat_$(1).log
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(corner))))
 
-# full sign-off, one configuration at a time, partitions first, each on its finished layout: the
-# released levels, then the released top with the ECO reset_gate, which ships in release 1.1; then
-# the project's own checks of the design that ships
+# full sign-off of every grade, one grade after the other, with one verdict line each
+SIGNOFF_GRADES = 1000 1200
+.PHONY: signoff-grade
+signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_GRADES:%=build/signoff/grade_%.line)
+	@for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || true; \
+	done
+	@echo; status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  line=build/signoff/grade_$$grade.line; \
+	  [ -s $$line ] || echo "grade $$grade: FAIL, the grade's sign-off did not finish" > $$line; \
+	  cat $$line; grep -q ': PASS' $$line || status=1; \
+	done; \
+	exit $$status
+
+# one grade: one configuration at a time, partitions first, each on its finished layout, then the
+# project's own checks of the grade's design. Grade 1000 signs off the released levels and the
+# released top with the ECO reset_gate, which ships in release 1.1.
 # The sign-off runs stay on a line of their own without $(MAKE), which make -n would otherwise run.
+ifeq ($(GRADE),1200)
+SIGNOFF_CONFIGS = $(LEVELS:%=%_1200)
+SIGNOFF_NEEDS = grade-sources grade-power-sources
+else
 SIGNOFF_CONFIGS = $(LEVELS) ecc_top_reset_gate
-signoff: $(LEVELS:%=build/%/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) signoff/ecc_top.power.toml \
-  reset-gate-sources reset-gate-synth reset-gate-layout
-	@mkdir -p build/signoff && rm -f build/signoff/levels_failed build/signoff/checks_failed
+SIGNOFF_NEEDS = signoff/ecc_top.power.toml reset-gate-sources reset-gate-synth reset-gate-layout
+endif
+GRADE_LINE = build/signoff/grade_$(GRADE).line
+signoff-grade: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) $(SIGNOFF_NEEDS)
+	@mkdir -p build/signoff && rm -f build/signoff/levels_failed build/signoff/checks_failed $(GRADE_LINE)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || echo $$config >> build/signoff/levels_failed; \
 	done
 	@$(MAKE) --no-print-directory signoff-checks || touch build/signoff/checks_failed
-	@if [ -s build/signoff/levels_failed ]; then echo "sign-off not passed:" $$(cat build/signoff/levels_failed); exit 1; fi
-	@if [ -f build/signoff/checks_failed ]; then rm build/signoff/checks_failed; exit 1; fi
+	@checks=$$(tail -1 $(SIGNOFF_CHECKS_DIR)/verdict.txt 2>/dev/null || echo "no verdict of the own checks"); \
+	if [ -s build/signoff/levels_failed ] || [ -f build/signoff/checks_failed ]; then \
+	  echo "grade $(GRADE): FAIL, sign-off not passed: $$(cat build/signoff/levels_failed 2>/dev/null | tr '\n' ' '); $$checks" > $(GRADE_LINE); \
+	else \
+	  echo "grade $(GRADE): PASS, SIGNOFF PASS for $(SIGNOFF_CONFIGS); $$checks" > $(GRADE_LINE); \
+	fi; \
+	cat $(GRADE_LINE); rm -f build/signoff/checks_failed; grep -q ': PASS' $(GRADE_LINE)
 
 # The top's feed points, as its power grid stage writes them, are committed
 # for the sign-off configuration, which reads them without a layout too.
 signoff/ecc_top.power.toml: build/ecc_top/pdn.odb
 	@cmp -s build/ecc_top/power_sources.toml $@ || cp build/ecc_top/power_sources.toml $@
+
+# A faster grade keeps the M9 straps and so the feed points, which the grade's
+# top must write exactly as committed.
+.PHONY: grade-power-sources
+grade-power-sources: $(TOP_BUILD)/pdn.odb
+	@cmp $(TOP_BUILD)/power_sources.toml signoff/ecc_top.power.toml \
+	  || { echo "FAIL grade-power-sources: $(TOP_BUILD) is fed at other points than signoff/ecc_top.power.toml"; exit 1; }
 
 # hand-off views of every level, from its last stage, into build/handoff/LEVEL
 # The top's views come from the release's top, TOP_BUILD.
@@ -272,7 +334,7 @@ signoff/ecc_top.power.toml: build/ecc_top/pdn.odb
 # on, and the top's own are written from its finished layout. manifest.txt
 # lists every file with its size and sha256, and the commit.
 HANDOFF_STAGE = $(lastword $(LAYOUT_STAGES))
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = build/handoff$(GRADE_SUFFIX)
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 handoff_files = $(addprefix $(2)/$(1)/$(1),.gds .lef .v _pg.v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
@@ -282,13 +344,21 @@ HANDOFF_FILES = $(foreach level,$(LEVELS),$(call handoff_files,$(level),$(HANDOF
   $(HANDOFF_ECO_SCRIPTS:flow/%=$(HANDOFF_DIR)/eco/%)
 handoff_environment = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 # a partition's timing view at a corner, the slow one without a suffix
-partition_lib = build/$(1)/$(1)$(if $(filter ss,$(2)),,_$(2)).lib
+partition_lib = $(call level_build,$(1))/$(1)$(if $(filter ss,$(2)),,_$(2)).lib
 # The top's views read the partitions' at every corner.
 HANDOFF_VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call partition_lib,$(partition),$(corner))))
 
 .PHONY: handoff check-handoff-case
 
-handoff: $(HANDOFF_FILES)
+# each grade's views, with a manifest of their own
+HANDOFF_GRADES = 1000 1200
+.PHONY: handoff-grade
+handoff:
+	@for grade in $(HANDOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade handoff-grade || exit 1; \
+	done
+
+handoff-grade: $(HANDOFF_FILES)
 	@python3 scripts/handoff_manifest.py --output $(HANDOFF_DIR)/manifest.txt $(HANDOFF_FILES)
 
 $(HANDOFF_DIR)/eco/%.tcl: flow/%.tcl
@@ -332,7 +402,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
 
 define handoff_abstract_rules
-$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef $(TOP_BUILD)/$(HANDOFF_STAGE).odb
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(call level_build,$(1))/$(1).lef $(TOP_BUILD)/$(HANDOFF_STAGE).odb
 	@grep -q "^$$$$(sha256sum < $$< | cut -d' ' -f1)  $$<$$$$" $(TOP_BUILD)/$(HANDOFF_STAGE).inputs \
 	  || { echo "FAIL handoff: $$< is not the abstract that the top's $(HANDOFF_STAGE) stage read"; exit 1; }
 	@mkdir -p $$(@D) && cp $$< $$@
@@ -347,7 +417,7 @@ check-handoff-case:
 # build products only: each level's scratch folder stays
 clean:
 	for level in $(LEVELS); do \
-	  (cd build/$$level 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
+	  (cd build/$$level$(GRADE_SUFFIX) 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
 	done
 	rm -rf $(HANDOFF_DIR)
 
@@ -359,3 +429,4 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/reset_gate.mk
 include scripts/reset_gate_bench.mk
+include scripts/grade.mk

@@ -1,5 +1,12 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
+
+# speed grade: 1000 as released, 1200 for 1.2 GHz in build/LEVEL_1200
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1000}]
+set grade_suffix [expr {$grade == 1000 ? "" : "_$grade"}]
+proc level_build {name} {
+  return build/$name$::grade_suffix
+}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -281,3 +288,9 @@ proc ports_matching {patterns} {
 }
 
 source $flow_dir/$level.tcl
+
+# A faster grade keeps the level's floorplan and changes only what its own
+# settings name.
+if {$grade != 1000} {
+  source $flow_dir/${level}_$grade.tcl
+}

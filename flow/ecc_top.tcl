@@ -7,7 +7,7 @@ set partition_masters {ecc_lane ecc_frame}
 set partition_memories {fakeram7_64x28 fakeram7_64x256 fakeram_256x128}
 
 proc partition_file {master ext} {
-  foreach folder [list build/$master build/ecc_top/scratch] {
+  foreach folder [list [level_build $master] build/ecc_top/scratch] {
     if {[file exists $folder/$master.lef]} {
       return $folder/$master.$ext
     }

@@ -10,7 +10,7 @@ set report $build/flat_$corner.rpt
 # Each partition is read from its own finished layout, never from a view that
 # another stage may have written.
 proc partition_result {master kind} {
-  return build/$master/[dict get [list netlist final.v parasitics $::parasitics_stage.spef] $kind]
+  return [level_build $master]/[dict get [list netlist final.v parasitics $::parasitics_stage.spef] $kind]
 }
 foreach file [concat $build/final.v $build/$parasitics_stage.spef \
     [lmap master $partition_masters {partition_result $master netlist}] \
@@ -203,17 +203,18 @@ close $handle
 puts $text
 
 # Where the stream handshakes are gated with the core reset, the reset
-# register starts a path to each of those ports.
-set reset_register {reset_n$_DFF_P_}
+# register, or the south slice's copy of it, starts a path to each of those
+# ports.
+set reset_clocks [get_pins -quiet {reset_n$_DFF_P_/CLK reset_south_n$_DFF_P_/CLK}]
 with_output_to_variable text {
   foreach port {in_ready out_valid} {
-    set path [lindex [find_timing_paths -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max] 0]
+    set path [lindex [find_timing_paths -from $reset_clocks -to [get_ports $port] -path_delay max] 0]
     if {$path eq ""} {
       puts "reset path to $port: none"
       continue
     }
     puts [format "reset path to %s: setup slack %.1f ps at %s" $port [get_property $path slack] $corner]
-    report_checks -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max -fields {capacitance slew} -digits 1
+    report_checks -from $reset_clocks -to [get_ports $port] -path_delay max -fields {capacitance slew} -digits 1
   }
 }
 set handle [open $report a]

@@ -24,7 +24,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/final.v
 # partition's own layout.
 proc partition_gds {master} {
   set view [file rootname [partition_file $master lef]].gds
-  return [expr {[file exists $view] ? $view : "build/$master/finish.gds"}]
+  return [expr {[file exists $view] ? $view : "[level_build $master]/finish.gds"}]
 }
 # The LEF paths are absolute: relative ones would count from the DEF's folder.
 set lefs [lmap lef [concat $tech_lef $cell_lefs [lmap master $partition_masters {partition_file $master lef}]] {

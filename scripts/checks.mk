@@ -1,7 +1,7 @@
 include tools/checks.mk
 
 THREADS ?= 4
-CHECKS_DIR = build/checks
+CHECKS_DIR = build/checks$(GRADE_SUFFIX)
 CHECK_LEVELS = ecc_lane ecc_frame ecc_top
 
 .PHONY: check-xprop check-xprop-netlist check-cells check-scan check-clock check-bad-inputs

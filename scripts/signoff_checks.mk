@@ -1,5 +1,5 @@
-SIGNOFF_CHECKS_DIR = build/checks/signoff
-SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload $(if $(filter 1.1,$(RELEASE)),reset-paths)
+SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/signoff
+SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload $(if $(or $(GRADE_SUFFIX),$(filter 1.1,$(RELEASE))),reset-paths)
 
 .PHONY: signoff-checks check-drop check-floorplan-final $(SIGNOFF_PARTS:%=signoff-part-%)
 .NOTPARALLEL: signoff-checks
@@ -62,7 +62,7 @@ signoff-checks:
 	@for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory signoff-part-$$part || true; \
 	done; \
-	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts of release $(RELEASE):"; \
+	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts of $(if $(GRADE_SUFFIX),grade $(GRADE),release $(RELEASE)):"; \
 	passed=0; failed=0; open=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  line=$(SIGNOFF_CHECKS_DIR)/$$part.line; \
@@ -78,7 +78,7 @@ signoff-checks:
 	  echo "every part passed: $$passed of $(words $(SIGNOFF_PARTS)), so the project's checks sign off"; \
 	else \
 	  echo "not every part passed: $$passed passed, $$open open, $$failed failed or cannot run, so the design is not signed off"; \
-	fi; \
+	fi | tee $(SIGNOFF_CHECKS_DIR)/verdict.txt; \
 	[ $$failed -eq 0 ]
 
 # static drop of each level and rail as its own sign-off's ir check gives it
@@ -91,7 +91,7 @@ check-floorplan-final:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  script=scripts/check_floorplan.py; \
-	  build=build/$$level; \
+	  build=build/$$level$(GRADE_SUFFIX); \
 	  [ $$level = ecc_top ] && script=scripts/check_floorplan_top.py && build=$(TOP_BUILD); \
 	  echo "floorplan check of $$level on $$build/$(FINAL_STAGE).def"; \
 	  LEVEL=$$level BUILD=$$build python3 $$script --finished $$build/$(FINAL_STAGE).def \

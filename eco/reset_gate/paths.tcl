@@ -9,20 +9,22 @@ read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $::env(PATHS_SPEF)
 
-set reset_register {reset_n$_DFF_P_}
+# the core reset register, and its copy by the south slice where there is one
+set reset_clocks [get_pins -quiet {reset_n$_DFF_P_/CLK reset_south_n$_DFF_P_/CLK}]
 set slacks {}
 set handle [open $::env(PATHS_REPORT) w]
 puts $handle "parasitics $::env(PATHS_SPEF)"
 foreach {port budget} {in_ready 0.5 out_valid 0.45} {
-  set path [lindex [find_timing_paths -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max] 0]
+  set path [lindex [find_timing_paths -from $reset_clocks -to [get_ports $port] -path_delay max] 0]
   if {$path eq ""} {
-    error "no path from $reset_register to $port"
+    error "no path from the core reset to $port"
   }
   set slack [get_property $path slack]
+  regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} register
   lappend slacks $slack
-  puts $handle [format "%s: %.1f ps of slack at ss from %s, output budget %s ns" $port $slack $reset_register $budget]
+  puts $handle [format "%s: %.1f ps of slack at ss from %s, output budget %s ns" $port $slack $register $budget]
   with_output_to_variable text {
-    report_checks -from [get_pins $reset_register/CLK] -to [get_ports $port] -path_delay max -digits 1 -fields {capacitance slew}
+    report_checks -from $reset_clocks -to [get_ports $port] -path_delay max -digits 1 -fields {capacitance slew}
   }
   puts $handle $text
 }

@@ -1,0 +1,39 @@
+# Grade 1200: the released RTL and testbench with both patches of the ECO
+# reset_gate and the grade's own patches, applied to copies in build/grade_1200/src
+GRADE_1200_DIR = build/grade_1200
+GRADE_1200_PATCHES = $(RESET_GATE_RTL_PATCH) $(RESET_GATE_TB_PATCH) grades/1200/rtl.patch grades/1200/tb.patch
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_1200_DIR)/src/ready
+
+$(GRADE_1200_DIR)/sources.inputs: FORCE
+	$(call inputs,grade_1200,sources,$(RESET_GATE_SOURCES) $(GRADE_1200_PATCHES),)
+
+$(GRADE_1200_DIR)/src/ready: $(GRADE_1200_DIR)/sources.inputs
+	$(call patched_copy,$(GRADE_1200_DIR)/src,$(GRADE_1200_PATCHES))
+
+# the grade's testbench list, as its top's sign-off runs it, on the grade's RTL
+GRADE_BENCH_DIR = $(CHECKS_DIR)/grade_bench
+GRADE_BENCH_LIST = designs/ecc_top_1200.json
+grade_bench_sources = $(addprefix $(GRADE_1200_DIR)/src/,$(CHECK_RTL_ecc_top)) $(SRAM_MODELS) \
+  $(addprefix $(GRADE_1200_DIR)/src/,$(RESET_GATE_BENCH_FILES))
+
+.PHONY: grade-bench
+grade-bench: $(GRADE_1200_DIR)/src/ready $(CELL_MODELS)
+	@echo "testbench list of $(GRADE_BENCH_LIST) on $(GRADE_1200_DIR)/src"
+	@rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)
+	@python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
+	  $(GRADE_BENCH_LIST) > $(GRADE_BENCH_DIR)/runs_listed.txt
+	@status=0; runs=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); log=$(GRADE_BENCH_DIR)/run_$$runs.log; run_status=0; \
+	  $(call check_bench,ecc_tb,$(grade_bench_sources),$(CELL_MODELS),$$plusargs,$$log) || run_status=$$?; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	  figure=$$(grep -m1 '^FIGURE frame_cycles' $$log | cut -d' ' -f2-); \
+	  printf '  %-60s exit %-3s %s %s\n' "$$plusargs" "$$run_status" "$${verdict:-no verdict}" "$$figure"; \
+	  if [ "$$run_status" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	    echo "FAIL run $$runs: $$(grep -m1 '^ERROR' $$log || echo no BENCH PASS), see $$log"; status=1; \
+	  fi; \
+	done < $(GRADE_BENCH_DIR)/runs_listed.txt; \
+	if [ $$runs -eq 0 ]; then echo "FAIL grade-bench: no run listed in $(GRADE_BENCH_LIST)"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS grade-bench: $$runs runs"; else echo "FAIL grade-bench"; exit 1; fi
