@@ -3,3 +3,10 @@
 # variation of both clock subtrees, which the registers behind them kept as
 # 30 ps of extra hold margin in grade 1000.
 set boundary_hold_margin 0.0
+
+# clock
+# The frame unit's tree comes out 11 ps faster in this grade. Flat timing
+# reads a lane 2.8 ps later than its own report and the frame unit 21.6 ps
+# earlier (grade 1000), so the lane is padded to 287 ps here to meet the
+# frame unit's 290 ps at SS.
+set clock_pad_target 287.0
