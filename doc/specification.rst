@@ -1,7 +1,7 @@
 Spurfowl-ECC specification
 ==========================
 
-Spurfowl-ECC decodes product-code frames for an enterprise SSD controller. A frame is an array of 256 rows by 256 columns. Every row and every column is a word of one (256, 228) code, the even-weight subcode of the three-error BCH code over GF(2^9) with primitive polynomial x^9 + x^4 + 1, shortened to positions 0 to 255. The decoder is built in ASAP7 for a 1.0 GHz core clock as five hardened partitions (one frame unit and four identical lanes) under a top level that holds the glue logic and a scripted H-tree.
+Spurfowl-ECC decodes product-code frames for an enterprise SSD controller. A frame is an array of 256 rows by 256 columns. Every row and every column is a word of one (256, 228) code, the even-weight subcode of the three-error BCH code over GF(2^9) with primitive polynomial x^9 + x^4 + 1, shortened to positions 0 to 255. The decoder is built in ASAP7 for a 1.0 GHz core clock, and in a second speed grade for 1.2 GHz (Speed grade 1200), as five hardened partitions (one frame unit and four identical lanes) under a top level that holds the glue logic and a scripted H-tree.
 
 Levels and names
 ----------------
@@ -189,7 +189,7 @@ The clocks are asynchronous. Modes are func (scan_en = 0, test_mode = 0) and shi
 
 Both resets are active low and synchronous in use; no flip-flop has an asynchronous clear or set.
 
-rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. In each stream slice, in_ready and out_valid, and the frame unit's in_valid and out_ready, are the handshake registers ANDed with the registered core reset, so they are low from the clk edge at which that reset is asserted, the third after rst_n falls (the first in test_mode), until the logic behind them has left reset and the core holds a configuration received after that reset. The frame unit enters reset one edge later, so no beat moves into or out of it while it is in reset. Release 1.0 lowered them one edge later, at the edge at which the slices are cleared, so a beat could move into a slice in reset and was lost. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles. This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
+rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. In each stream slice, in_ready and out_valid, and the frame unit's in_valid and out_ready, are the handshake registers ANDed with the registered core reset, so they are low from the clk edge at which that reset is asserted, the third after rst_n falls (the first in test_mode), until the logic behind them has left reset and the core holds a configuration received after that reset. The frame unit enters reset one edge later, so no beat moves into or out of it while it is in reset. Release 1.0 lowered them one edge later, at the edge at which the slices are cleared, so a beat could move into a slice in reset and was lost. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles (18 in grade 1200). This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
 
 hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. From the first hclk edge at which it is low, hreadyout is high, hresp is OKAY and transfers are ignored. A transfer whose address phase is in the first cycle after it rises completes normally. hresetn must stay low for at least 4 hclk cycles. When both resets fall together, as at power-up, that is also long enough for the core's acknowledge, known from the fourth clk edge, to pass the fabric side's synchronizer before the fabric side leaves reset.
 
@@ -370,3 +370,186 @@ Test
 Full scan with ASAP7 SDFH flip-flops swapped in after the floorplan and stitched by location after the first global placement. Chains never cross a clock domain or a partition edge. Each lane has 2 chains, the frame unit 8 and the top 2 (one for clk, one for hclk), brought out to scan_in and scan_out in this order: lanes 0 to 3 in bits 7:0, the frame unit in bits 15:8, the top's core chain in bit 16 and its fabric chain in bit 17. In RTL the scan outputs are tied low. Clock gates take scan_en as their test enable.
 
 Because no chain crosses a clock domain or a partition edge, no lockup latch is needed. A partition's scan ports are wired straight to the top's scan pins, with no register of the top between them. No flip-flop has an asynchronous clear, so every flip-flop is on a chain, the synchronizer stages included. The first stage of a synchronizer never ends a chain, so that no port is driven by a flip-flop that can go metastable. In shift mode both clocks run at 10 ns with scan_en and test_mode at 1, test_mode bypasses the reset synchronizer, and every port keeps the 3.0 ns budget given under Port timing. A shift simulation on the netlist passes a pattern through every chain.
+
+Speed grade 1200
+----------------
+
+Grade 1200 is the decoder of release 1.1 built for a core clock of 1.2 GHz. Its function and its behaviour in every cycle are those of release 1.1, that is the released RTL and testbench with both patches of the ECO reset_gate and two patches of the grade's own. The patch grades/1200/rtl.patch gives the output slice a copy of the core reset (Reset paths below), and grades/1200/tb.patch makes the testbench's clock keep exactly the period that it is given, which two equal halves rounded to 1 ps steps do not at 0.833 ns. It keeps the outlines, pins, pin order, partition placement, orientations, clock tap positions and M9 strap positions of grade 1000, so it takes the place of grade 1000 in the controller's floorplan without change. Every level is laid out again for the new clock. Grade 1000, which is releases 1.0 and 1.1, stays as released. The make variable GRADE (1000 by default) selects the grade, and the constraints take the clk period from it.
+
+=============================  ========================================  ========================================
+item                           grade 1000                                grade 1200
+=============================  ========================================  ========================================
+clk in func mode               1.0 ns                                    0.833 ns
+hclk in func mode              2.0 ns                                    2.0 ns
+both clocks in shift mode      10 ns                                     10 ns
+uncertainty                    30 ps setup, 10 ps hold                   30 ps setup, 10 ps hold
+OCV and corners                5%, SS and FF                             5%, SS and FF
+sign-off configurations        signoff/ecc_lane.toml, ecc_frame.toml,    signoff/ecc_lane_1200.toml,
+                               ecc_top.toml, ecc_top_reset_gate.toml     ecc_frame_1200.toml, ecc_top_1200.toml
+layouts                        build/ecc_lane/ and so on                 build/ecc_lane_1200/ and so on
+=============================  ========================================  ========================================
+
+Every other target is that of grade 1000 and is held by the same check: utilization in the same outlines, tap spread, insertion and skew, hold buffers and SLVT cells, static drop, the frame time, and flat closure across both levels at SS and FF. The rest of this section derives what changes with the period. The testbench runs with +period_ns=0.833.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's port budgets are set by the decoder's neighbours, so they keep their values in picoseconds, and the shorter period comes entirely out of the inside share. Outside and inside are counted as under Port timing, from the mean arrival of clk at the port registers, with 30 ps of setup uncertainty.
+
+=======================================================  =====  =======  ============  ============
+top ports                                                clock  outside  inside, 1000  inside, 1200
+=======================================================  =====  =======  ============  ============
+in_valid, in_data, in_last, in_ready                     clk    500 ps   470 ps        303 ps
+out_valid, out_data, out_last, out_error, out_ready      clk    450 ps   520 ps        353 ps
+AHB-Lite inputs and outputs, irq                         hclk   800 ps   1170 ps       1170 ps
+every port in shift mode                                 both   3.0 ns   6.97 ns       6.97 ns
+=======================================================  =====  =======  ============  ============
+
+In func mode the path from rst_n to the first stage of its synchronizer is bounded to one clk period, 833 ps.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port stays registered at the boundary, and its budgets still count from the mean arrival of clk at the partition's own registers. Grade 1000's split of 65% outside and 35% inside would leave a partition 292 ps at 0.833 ns, which the frame unit's in_data path misses, because that path carries three hold buffers. With a least input delay of 0 the receiving partition repairs hold against the whole clock variation between two partitions, and those buffers are that repair. In grade 1200 every input therefore has a least delay taken from the register that drives it, and each class of port has its own share of the period.
+
+The least delay of an input is D - 20 ps - V, rounded down to 5 ps and never below 0. D is the time from the clock pin of the driving boundary register to the receiving partition's pin (clock-to-output, inverter and port buffer, derated early), 20 ps is the tap spread allowed at every corner, and V is the variation of the two clock subtrees below their last common cell, with 5% late on the capturing subtree and 5% early on the launching one. Measured on one path of each class, V came to 42.6 to 45.2 ps at SS and 23.9 to 25.1 ps at FF, and the least delays take 46 ps and 26 ps.
+
+==========================  =====================================  ========  ========  ========  ========
+class                       register on the earliest path          D, SS     D, FF     least SS  least FF
+==========================  =====================================  ========  ========  ========  ========
+frame unit to lane          u_frame syndrome output registers      123.9 ps  57.6 ps   55 ps     10 ps
+lane to frame unit          a lane's flag_data registers           124.8 ps  58.8 ps   55 ps     10 ps
+top logic to frame unit     u_in_slice.down_data                   98.2 ps   46.2 ps   30 ps     0
+top logic to lane           u_sequencer.pass_*                     159.5 ps  83.5 ps   90 ps     35 ps
+crossbar to lane            u_crossbar index registers             102.6 ps  48.6 ps   35 ps     0
+==========================  =====================================  ========  ========  ========  ========
+
+Sign-off reads the constraints at one corner at a time and takes the least delay of that corner. The flow loads SS and FF together and takes the FF figure, the smaller one. Outputs keep a least delay of 0 (-10 ps in the flow), and every least delay stands in shift mode as well, because the same registers drive the ports on the same clock tree. The least delays take off the tap spread and the subtrees' variation, so the partitions of grade 1200 keep no extra 30 ps of hold margin at their boundary registers (Clock distribution). Note that the frame unit's inputs from the top logic get no least delay at FF (D is 46.2 ps against 46 ps), so a least delay alone does not remove the hold buffers on in_data, and the frame unit's inside share must hold them.
+
+The shares follow from the grade 1000 paths at SS. A partition output needs its register, inverter and port buffer, and a partition input its port buffer, hold buffers, setup and clock offset, each with the 30 ps of setup uncertainty. The top needs its wires between two partition pins, or its own register and logic on the way to or from a pin.
+
+==========================  ============  ============  ==============  ======  =============
+class, grade 1000 at SS     sending side  top           receiving side  sum     against 833
+==========================  ============  ============  ==============  ======  =============
+frame unit to lane          274.0 ps      279.0 ps      331.3 ps        884 ps  51 ps over
+lane to frame unit          242.3 ps      76.4 ps       346.4 ps        665 ps  168 ps spare
+top logic to frame unit                   366.1 ps      351.5 ps        718 ps  115 ps spare
+top logic to lane                         468.6 ps      330.8 ps        799 ps  34 ps spare
+crossbar to lane                          542.9 ps      330.2 ps        873 ps  40 ps over
+lane to crossbar            228.6 ps      320.0 ps                      549 ps  284 ps spare
+lane to top logic           224.9 ps      280.7 ps                      506 ps  327 ps spare
+frame unit to top logic     279.2 ps      353.8 ps                      633 ps  200 ps spare
+==========================  ============  ============  ==============  ======  =============
+
+Each figure is the worst port of its class. The receiving sides include hold buffers of 168 to 205 ps, and the top's 279.0 ps, 468.6 ps and 542.9 ps are fill_start, the reset tree to the lanes and xb_in_valid. The table of shares follows. Each share includes the 30 ps of setup uncertainty of the side that holds it. An input's maximum delay is the period less its inside share, and an output's is the period less 280 ps.
+
+==========================  ==========================================================  =======  ======  =========
+class                       ports at the partition                                      sending  top     receiving
+==========================  ==========================================================  =======  ======  =========
+frame unit to lane          lane syn_*, flag_req*, fill_start, fill_slot                280 ps   273 ps  280 ps
+lane to frame unit          frame unit flag*_valid, flag*_data                          280 ps   173 ps  380 ps
+top logic to frame unit     rst_n, in_valid, in_data, in_last, out_ready, drain_*                433 ps  400 ps
+top logic to lane           rst_n, lane_id, pass_start, pass_slot, pass_column                   553 ps  280 ps
+crossbar to lane            xb_in_valid, xb_in_index, xb_hold                                    533 ps  300 ps
+lane to crossbar            xb_out_valid, xb_out_index, xb_busy                         280 ps   553 ps
+lane to top logic           pass_done, pass_nonzero, pass_failed, pass_corrections      280 ps   553 ps
+frame unit to top logic     in_ready, out_*, fill_start, fill_slot, fill_done*,         280 ps   553 ps
+                            fill_error, drain_done
+==========================  ==========================================================  =======  ======  =========
+
+Every output gets 280 ps, set by the slowest one, the frame unit's in_ready (249.2 ps and the uncertainty). The frame unit's inputs take the spare of their classes. From the top logic, 400 ps holds the in_data path with all three hold buffers (351.5 ps), and the top keeps 433 ps against its 366.1 ps. The flag inputs get 380 ps against 346.4 ps, and the top 173 ps against 76.4 ps.
+
+The two classes into the lane that run over with grade 1000's cells are closed by the lane's smaller hold repair. At FF the lane's input hold buffers take up to 69.2 ps (syndrome and flag request) and 66.2 ps (crossbar). With the least delays of 10 ps and 0 and without the extra 30 ps of hold margin, the lane's inside need comes to about 209 ps and 228 ps, within its shares of 280 ps and 300 ps. That estimate scales each class's worst hold buffer delay by the part of it that can go, so it only guides the layout. The top's 273 ps is 6 ps short of fill_start's 279.0 ps, a broadcast to four lanes and the sequencer that was never repaired for time at 1.0 GHz, and its 533 ps is 10 ps short of xb_in_valid's 542.9 ps. The top's layout of grade 1200 must gain both. The class from the top logic to the lanes has 553 ps in the top against 468.6 ps for the reset tree and 328.9 ps for the pass controls, and 280 ps in the lane against an estimated 208 ps.
+
+In flat timing these shares are the budgets of each partition bus. An input arrives at most the period less its inside share after the receiving partition's late mean, and at least its least delay at that corner after the receiving partition's early mean. An output leaves at most 280 ps less the uncertainty after the sending partition's early mean.
+
+The scan ports are driven from and to top pins, not by another level's boundary register, so they keep 65% of the period outside (541.45 ps) and a least input delay of 0. In shift mode every port keeps 65% of the 10 ns period outside. The top gives scan_in 500 ps outside the decoder in func mode, as in grade 1000, where the frame unit's scan_in path took 922 ps at SS from the top pin to its first register (314.5 ps of it inside, with 196.5 ps of hold buffers). These paths carry no data in func mode but are timed there, and as they stand they do not fit the 833 ps period.
+
+These figures were measured on the layouts of release 1.1 (run release_1_1), with each level's extracted parasitics, by timing each partition alone at SS and at FF and the assembled decoder flat. They stand for grade 1200 because its boundary cells are of the same kind, RVT scan flip-flops with an inverter and a port buffer. The pass_column register of the released top is already an LVT flip-flop, and its class keeps 35 ps at FF. A boundary cell that grade 1200 moves to a faster flavour shortens D and so lowers the least delay, and every share rests on grade 1000's cells. Every least delay and share is therefore measured again on the grade 1200 layouts, whose flat timing at SS and FF reports the early and late margin of every partition bus.
+
+Reset paths
+~~~~~~~~~~~
+
+In release 1.1 both stream slices take the core reset from reset_n, the register at the north end of the spine, and the gate that it drives in each slice sets in_ready and out_valid. The time that these paths used at SS on the sign-off's parasitics follows from their slack in record eco_reset_gate_1 (+99.9 ps to out_valid and +142.4 ps to in_ready).
+
+=========================  ================  =================  =================
+path                       used in 1.1, SS   inside, 1000       inside, 1200
+=========================  ================  =================  =================
+reset_n to out_valid       420.1 ps          520 ps             353 ps
+reset_n to in_ready        327.6 ps          470 ps             303 ps
+=========================  ================  =================  =================
+
+The south path reached 420.1 ps only after every cell on it but the register had taken the SLVT flavour, so no flavour is left to gain, and at 1.2 GHz it would miss by 67 ps. The output slice therefore takes its own copy of the core reset, reset_south_n, which is loaded from the same source as reset_n (the synchronizer's output, or rst_n itself in test_mode). In func mode the two registers are equal at every clk edge, so every port behaves in every cycle as in release 1.1. The copy is placed beside the output slice, and out_valid's path is then the copy's clock-to-output, the gate and the port buffer, without the reset tree, whose six buffers took 303 ps of the south path at the ECO's first routing. The copy is a scan flip-flop on a chain, like reset_n. The north path keeps reset_n and must gain about 25 ps on its 1.1 figure, for which its branch of the reset tree is built. The inputs in_valid and out_ready have 303 ps and 353 ps to the slices' clock-gate enables and registers.
+
+Reset lengths and waits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A length or wait counted in clk cycles covers 17% less time at 1.2 GHz, while a step of the fabric side takes as long as in grade 1000. Each figure is therefore taken apart into clk cycles and hclk cycles, and the hclk part is counted again for the 0.833 ns period.
+
+======================================  ==============================  =====================  =====================
+item                                    made of                         grade 1000             grade 1200
+======================================  ==============================  =====================  =====================
+rst_n, minimum length                   6 clk cycles, 5 hclk cycles     16 clk cycles, 16 ns   18 clk cycles, 15.0 ns
+hresetn, minimum length                 4 hclk cycles                   4 hclk cycles, 8 ns    4 hclk cycles, 8 ns
+core configured, rst_n alone            5 clk cycles, two loops         25 ns                  24.2 ns
+core configured, hresetn alone          2 clk cycles, two loops         22 ns                  21.7 ns
+core configured, both, from later rise  5 clk cycles, two loops         25 ns                  24.2 ns
+STATUS shows the configuration          three loops, the read           70 ns                  70 ns
+======================================  ==============================  =====================  =====================
+
+The 6 clk cycles of rst_n are the four edges of the reset path to the partitions' own reset registers, one edge for the clock-gate latches and one for the phase of rst_n against clk. The 5 hclk cycles are the longest step of the fabric side that answers the acknowledge cleared by the reset, and the core must not step before that step ends. They are 10 ns, which is 12 cycles at 0.833 ns. hresetn is counted in hclk cycles alone. Its 4 cycles let the core's acknowledge, known from the fourth clk edge, pass the fabric side's two synchronizer stages, and that edge comes at 3.3 ns at the latest in grade 1200, against 4 ns in grade 1000. A loop of the handshake takes 3 to 5 hclk cycles in both grades, because the fabric side steps only at hclk edges and the loop's clk part is shorter in grade 1200. The configuration waits add the reset path (3 clk cycles, for rst_n) and the agreement (2 clk cycles) to two loops of at most 10 ns. The interface's bound on STATUS covers two loops for the configuration, one for the snapshot, and the read. It holds in both grades, since none of its parts grows.
+
+The crossings keep two stages each: rst_n and the request toggle into clk, and the acknowledge toggle into hclk. Every stage is an SDFHx1_ASAP7_75t_R scan flip-flop, and an INVx1_ASAP7_75t_R stands between the two stages because the flip-flop has only an inverted output. The pairs stay abutted. The time left for the first stage to resolve is the period less the flip-flop's clock-to-output, the inverter's delay and the second stage's setup. These are taken from the kit's SS Liberty (RVT, 0.63 V, 100 C) at 20 ps of clock and data slew, 1.44 fF on the flip-flop and 0.72 fF on the inverter, on the slower of the two polarities (QN falling).
+
+===============================  ============  ============  ============
+item at SS                       clk, 1000     clk, 1200     hclk
+===============================  ============  ============  ============
+period                           1000 ps       833 ps        2000 ps
+clock-to-output, CLK to QN       85.6 ps       85.6 ps       85.6 ps
+inverter, 40 ps input slew       20.2 ps       20.2 ps       20.2 ps
+setup of D                       36.1 ps       36.1 ps       36.1 ps
+time to resolve                  858.1 ps      691.1 ps      1858.1 ps
+===============================  ============  ============  ============
+
+Syndrome read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing syndrome's read-modify-write closes in one cycle from the SRAM's read data (Corrections and the crossbar). The fakeram Liberty gives a clock-to-output of 218 ps at every slew and load, and a setup of 50 ps on the address, chip enable, write enable and write data. With the memories' derate of 10% (Corners and margins), twice the OCV of the cells, the read data arrives 240 ps after the clock. At 0.833 ns that leaves 833 - 240 - 30 = 563 ps, and after the write setup about 510 ps for the XOR, the forwarding compare and their wires, against 680 ps in grade 1000. The memory model has a typical view only, so these figures are estimates.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM allowances scale with the clock.
+
+================  =====  ==========  ========
+SRAM              count  power each  total
+================  =====  ==========  ========
+fakeram_256x128   4      1.8 mW      7.2 mW
+fakeram7_64x256   8      1.8 mW      14.4 mW
+fakeram7_64x28    16     0.36 mW     5.76 mW
+all               28                 27.36 mW
+================  =====  ==========  ========
+
+As in grade 1000, the sign-off's power check counts each memory at its Liberty power plus this allowance, so power and drop figures are upper bounds and estimates.
+
+The static drop limit of 2% for each rail keeps its shares, 0.6% inside each partition from its M6 pins and 1.4% in the top from the feed points, and the feed pitch stays at 30 um. The M9 straps and the feed points keep their positions, because the controller's grid feeds the decoder there. On a given grid the static drop is proportional to the current, so a level's drop in grade 1200 is its drop in grade 1000 times the ratio of its power in the two grades. A level whose drop would then exceed its share gets a grid whose resistance is lower by at least that drop over the share. A partition gets denser M5 straps, and more M6 straps within the two thirds of M6 that the top does not reserve. The top's M8 and M9 straps get wider at their present positions. The top's drop counts the power of the whole decoder, and a partition's counts its own.
+
+The grids are sized from each level's own power on the sustained workload at TT in its grade 1200 sign-off, the figure that came to 133.6 mW for the whole decoder in grade 1000 (Power). That figure comes from the grade 1200 layouts. Until then, the grade 1000 figures scaled with the clock are a lower bound only, because the faster flavours add leakage and capacitance. The table gives that bound, from the figures of run make_signoff_1 on the rail with the larger drop.
+
+===========  =====  ===============  ================  ===========  ==================  ====================
+level        share  power, 1000      drop, 1000        power x 1.2  drop at that power  resistance lower by
+===========  =====  ===============  ================  ===========  ==================  ====================
+lane         0.6%   23.98 mW         0.568%, VDD       28.78 mW     0.682%              at least 1.14 times
+frame unit   0.6%   35.53 mW         0.257%, VSS       42.64 mW     0.308%              none
+top          1.4%   133.56 mW        1.329%, VDD       160.27 mW    1.595%              at least 1.14 times
+===========  =====  ===============  ================  ===========  ==================  ====================
+
+Utilization and threshold flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization keeps its targets of 52% in the lane and 54% in the frame unit, in the outlines of grade 1000, measured by the same check on the routed partition. Because the outlines are fixed, any growth of cell area shows directly, and 4% more cell area in a lane takes it from 52% to about 54%. Timing is therefore closed first by moving cells to a faster threshold flavour, which keeps their footprint, and only then by upsizing and buffering. In each level SLVT cells stay at most 28% of the cells and hold buffers under 10% of the cell area, as in grade 1000, whose levels closed with SLVT shares of 1.9% (lane), 0.3% (frame unit) and 2.7% (top) and hold buffers of 1.6%, 4.7% and 5.9% of cell area (run release_1_1).
+
+Frame time
+~~~~~~~~~~
+
+The frame time limit stays at 1,024 cycles on the sustained workload, measured as under Throughput. At 1.2 GHz that is 65,536 bits every 853 ns, or 76.8 Gb/s. Release 1.1 measured 636.7 cycles at 1.0 GHz (run release_1_1), which would be 123.5 Gb/s at 1.2 GHz with the same cycles. The grade's own figure comes from the workload run with +period_ns=0.833 on its RTL and its assembled netlists.
