@@ -126,3 +126,50 @@ Release 1.1 gates in_ready and out_valid, and the frame unit's in_valid and out_
      - minor
      - The ECO takes out the filler round each gate and fills again after routing. The sign-off's frozen check leaves filler out of its comparison by itself, and refuses an exception that matches no change, so the configuration lists none and states why.
      - The frozen check of the 1.1 configuration on the ECO's layout: cells_removed 0 with 324 fillers taken out and placed again (record eco_reset_gate_1).
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds grade 1200, the decoder of release 1.1 built for a 1.2 GHz core clock in the same outlines and pins (specification, Speed grade 1200). The grade was reviewed against the requirements and the plan before its layouts were built, and the plan was corrected for each finding below. A row whose run has not yet been made on the grade 1200 layouts is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 20
+     - A minimum input delay taken at FF, less the tap spread and OCV, removed none of the frame unit's input hold buffers. The path from in_data to u_input.port_data_q is about 145 ps, with 200 ps of hold buffers at SS, against 292 ps inside the partition at 0.833 ns with grade 1000's split of the period. The driving register's clock-to-output and buffer at FF, about 30 ps, less 20 ps of tap spread and 15 ps of OCV come to about -5 ps, no better than 0, so the buffers and the miss of 53 ps stay.
+     - serious
+     - Partition port delays, minimum and maximum, count from the clock arrival at the boundary registers at each corner. The minimum is the driving boundary register's clock-to-output and output buffer in grade 1200's own cells, less the tap spread and the OCV of the two subtrees, at SS and at FF, and flat hold must be positive at both corners. Each class of port gets its own shares of the period (Partition ports).
+     - The frame unit's input paths in the sign-off of signoff/ecc_frame_1200.toml, and flat timing of grade 1200 at SS and FF with every partition bus's early and late margin. Open: neither has run.
+   * - 21
+     - Scaling the stream budgets with the period relaxed the requirements' 500 ps and 450 ps, and with the budgets kept the south reset path fails. With 450 ps outside, reset_n to out_valid has 833 - 450 - 30 = 353 ps, and in release 1.1 it used 420 ps with every cell on it but the register already SLVT, a miss of 67 ps.
+     - serious
+     - The stream budgets keep their values in picoseconds. The output slice takes its own copy of the core reset, loaded from the synchronizer in the same cycle and with the same test-mode bypass, as an RTL patch of the grade (grades/1200/rtl.patch) that gives its reason (Reset paths).
+     - The reset paths' slack at SS in the sign-off of signoff/ecc_top_1200.toml and in flat timing of grade 1200, and the testbench's reset runs (+test=reset_core,reset_window,reset_output_cut) at +period_ns=0.833 on the grade's RTL and assembled netlists. Open: none has run.
+   * - 22
+     - The plan gave the feed pitch as 40 um in one place and 30 um in another, and at 40 um the top's share fails. At 160 mW over about 0.076 mm2, the plan's own model gives the top about 2.25% at 40 um, over the whole 2% per rail.
+     - serious
+     - The 30 um pitch as built is a requirement on the controller's grid, given in the integration notes. Grade 1200 keeps it and the positions of the M9 straps, and sizes each level's grid from that level's own power in grade 1200 (Power and static drop).
+     - The grade 1200 top's static drop on VDD and VSS at the 30 um pitch in the sign-off of signoff/ecc_top_1200.toml, and the drop part of the project's own checks of grade 1200. Open: neither has run.
+   * - 23
+     - Keeping the outlines with utilization left without a target relaxed the requirements' 52% and 54%. 4% more cell area in a lane from upsizing takes it from 52% to about 54% in the same outline.
+     - serious
+     - Utilization keeps its targets and its check. Threshold swaps, which keep each cell's footprint, come before upsizing and buffering (Utilization and threshold flavours).
+     - The floorplan part of the project's own checks on the grade 1200 lane and frame unit, and its cells part for the SLVT share and hold buffers of every level. Open: neither has run.
+   * - 24
+     - The grade named only the RTL patch of release 1.1, so the released testbench would check release 1.0's reset behaviour. That bench expects a beat to move at the fourth edge of a core reset, which the 1.1 RTL never does.
+     - minor
+     - The grade's testbench is the released testbench with eco/reset_gate/tb.patch, run with +period_ns=0.833. A patch of the grade's own, grades/1200/tb.patch, makes its clock keep that period exactly.
+     - The bench and gate-level checks of signoff/ecc_lane_1200.toml, ecc_frame_1200.toml and ecc_top_1200.toml. Open: none has run.
+   * - 25
+     - Reset lengths and waits counted in core cycles cover less time at 1.2 GHz. A count of 2k core cycles covers k fabric cycles at 1.0 GHz and about 0.83k at 1.2 GHz.
+     - minor
+     - The specification gives each reset's minimum length and the configuration waits at both grades, with the part that spans fabric-clock events counted for 0.833 ns. rst_n needs 18 clk cycles in grade 1200 against 16 in grade 1000 (Reset lengths and waits).
+     - The testbench's reset runs at +period_ns=0.833, at the minimum lengths. Open: not run, and the bench holds rst_n low for 16 cycles of its period, 13.3 ns at 0.833 ns, so it must take 18 cycles in grade 1200 before its runs cover this row.
+
+The section names in the fix column are those of the specification's Speed grade 1200. The review also found that the split of 292 ps inside a partition and 250 ps in the top was both fixed and still to be derived, and the specification now derives the shares of each class of partition port from the paths of grade 1000. It found that a margin of about 560 ps for the read-modify-write left out the write setup and rested on the typical-only memory model, which the specification now states. It found that power scaled with the clock covers only the dynamic part, so the grids are sized from the grade's own figure, and that the M9 straps, where the controller feeds the decoder, must keep their positions. It recomputed and found sound the 0.833 ns period, the south reset path of 420.1 ps against 428.3 ps at budgets scaled with the period, the shortfall of about 155 ps on the lane's Chien search path, the frame time in Gb/s, the scaling of the power and of the memory allowances, and the synchronizers' resolution time at both grades.
