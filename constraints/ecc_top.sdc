@@ -5,9 +5,21 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+
+# speed grade: 1000 as released, or 1200, which moves only the core clock
+set speed_grade 1000
+if {[info exists ::env(GRADE)]} {
+  set speed_grade $::env(GRADE)
+}
+if {$speed_grade ni {1000 1200}} {
+  error "GRADE must be 1000 or 1200, not $speed_grade"
+}
 if {$mode eq "shift"} {
   set core_period 10000
   set fabric_period 10000
+} elseif {$speed_grade == 1200} {
+  set core_period 833
+  set fabric_period 2000
 } else {
   set core_period 1000
   set fabric_period 2000
@@ -29,7 +41,9 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks hclk]
 # Configuration and status cross only in the handshake loop, whose toggles pass two-stage synchronizers
 # and whose data is held still until the far side has seen the toggle. Each path is bounded to the faster
-# period for skew against its toggle, and has no hold check.
+# period for skew against its toggle, and has no hold check. The faster clock is clk at both grades, so
+# the bound follows its period: the core acts on a synchronized toggle one core period after its first
+# stage samples it, and the data must have settled by then.
 set crossing_bound [expr {min($core_period, $fabric_period)}]
 # the handshake loop's data and toggles from the core to the fabric
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
@@ -76,7 +90,8 @@ if {$mode eq "shift"} {
   port_budget $core input 3000 [get_ports rst_n]
 } else {
   # rst_n is asynchronous to clk and enters the two-stage reset synchronizer, so only its delay to the
-  # first stage is bounded
+  # first stage is bounded, to one core period at either grade, which keeps the reset's latency within
+  # one cycle of what the reset lengths count
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
   # rst_n is asynchronous and its release is resynchronized, so it has no hold check
   set_false_path -hold -from [get_ports rst_n]
