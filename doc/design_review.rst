@@ -169,7 +169,7 @@ Release 1.2 adds grade 1200, the decoder of release 1.1 built for a 1.2 GHz core
    * - 25
      - Reset lengths and waits counted in core cycles cover less time at 1.2 GHz. A count of 2k core cycles covers k fabric cycles at 1.0 GHz and about 0.83k at 1.2 GHz.
      - minor
-     - The specification gives each reset's minimum length and the configuration waits at both grades, with the part that spans fabric-clock events counted for 0.833 ns. rst_n needs 18 clk cycles in grade 1200 against 16 in grade 1000 (Reset lengths and waits).
-     - The testbench's reset runs at +period_ns=0.833, at the minimum lengths. Open: not run, and the bench holds rst_n low for 16 cycles of its period, 13.3 ns at 0.833 ns, so it must take 18 cycles in grade 1200 before its runs cover this row.
+     - The specification gives each reset's minimum length and the configuration waits at both grades, with the part that spans fabric-clock events counted for 0.833 ns. rst_n needs 19 clk cycles in grade 1200 against 16 in grade 1000 (Reset lengths and waits).
+     - The testbench's reset runs at +period_ns=0.833, at the minimum lengths. The grade's testbench patch takes the core reset's length and the configuration waits from the period (19 cycles, 24.2 ns and 21.7 ns at 0.833 ns, the released 16 cycles, 25 ns and 22 ns at 1.0 ns), and the twelve runs of the grade's bench list pass on the grade's RTL (record grade_1200_bench_1). Open: the gate-level runs on the assembled grade 1200 netlists.
 
 The section names in the fix column are those of the specification's Speed grade 1200. The review also found that the split of 292 ps inside a partition and 250 ps in the top was both fixed and still to be derived, and the specification now derives the shares of each class of partition port from the paths of grade 1000. It found that a margin of about 560 ps for the read-modify-write left out the write setup and rested on the typical-only memory model, which the specification now states. It found that power scaled with the clock covers only the dynamic part, so the grids are sized from the grade's own figure, and that the M9 straps, where the controller feeds the decoder, must keep their positions. It recomputed and found sound the 0.833 ns period, the south reset path of 420.1 ps against 428.3 ps at budgets scaled with the period, the shortfall of about 155 ps on the lane's Chien search path, the frame time in Gb/s, the scaling of the power and of the memory allowances, and the synchronizers' resolution time at both grades.

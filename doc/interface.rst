@@ -136,7 +136,7 @@ hresetn  4 hclk cycles   both resets falling together: the core's acknowledge, k
                          fabric side's two-stage synchronizer before the fabric side leaves reset
 =======  ==============  =======================================================================================
 
-The lengths are those of grade 1000. Grade 1200 asks for 18 clk cycles of rst_n (Speed grade 1200).
+The lengths are those of grade 1000. Grade 1200 asks for 19 clk cycles of rst_n (Speed grade 1200).
 
 =============================================  ================================================================================
 in the first cycle after the reset ends        outcome
@@ -187,7 +187,7 @@ The figures of the Resets section that are times, or that span both clocks, diff
 =====================================================  =====================  =====================
 item                                                   grade 1000             grade 1200
 =====================================================  =====================  =====================
-rst_n, minimum length                                  16 clk cycles, 16 ns   18 clk cycles, 15.0 ns
+rst_n, minimum length                                  16 clk cycles, 16 ns   19 clk cycles, 15.8 ns
 hresetn, minimum length                                4 hclk cycles          4 hclk cycles
 core configured after rst_n rises, rst_n alone         25 ns                  24.2 ns
 core configured after hresetn rises, hresetn alone     22 ns                  21.7 ns

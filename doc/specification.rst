@@ -189,7 +189,7 @@ The clocks are asynchronous. Modes are func (scan_en = 0, test_mode = 0) and shi
 
 Both resets are active low and synchronous in use; no flip-flop has an asynchronous clear or set.
 
-rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. In each stream slice, in_ready and out_valid, and the frame unit's in_valid and out_ready, are the handshake registers ANDed with the registered core reset, so they are low from the clk edge at which that reset is asserted, the third after rst_n falls (the first in test_mode), until the logic behind them has left reset and the core holds a configuration received after that reset. The frame unit enters reset one edge later, so no beat moves into or out of it while it is in reset. Release 1.0 lowered them one edge later, at the edge at which the slices are cleared, so a beat could move into a slice in reset and was lost. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles (18 in grade 1200). This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
+rst_n is synchronized to clk on both edges by a two-stage synchronizer in the top, whose output is registered once more and distributed to the top's core logic and to each partition's rst_n port, where it is registered again. In test_mode the synchronizer is bypassed so that rst_n drives the reset directly. Every output of the core domain (in_ready, out_valid and the rest) changes only at a clk edge. In each stream slice, in_ready and out_valid, and the frame unit's in_valid and out_ready, are the handshake registers ANDed with the registered core reset, so they are low from the clk edge at which that reset is asserted, the third after rst_n falls (the first in test_mode), until the logic behind them has left reset and the core holds a configuration received after that reset. The frame unit enters reset one edge later, so no beat moves into or out of it while it is in reset. Release 1.0 lowered them one edge later, at the edge at which the slices are cleared, so a beat could move into a slice in reset and was lost. Every clock-gate enable is ORed with its domain's reset and with scan_en, so that reset reaches every gated register. The core's status copy for the handshake loop is the one exception, described below. rst_n must stay low for at least 16 clk cycles (19 in grade 1200). This covers the four edges of the reset path to the partitions' own reset registers, the clock-gate latches, and a step of the fabric side that began before the reset, which ends within 5 hclk cycles of the acknowledge it answers and so before the core side can step again.
 
 hresetn is released synchronously to hclk by the fabric, as AHB-Lite requires, and the fabric domain uses it directly as a synchronous reset. From the first hclk edge at which it is low, hreadyout is high, hresp is OKAY and transfers are ignored. A transfer whose address phase is in the first cycle after it rises completes normally. hresetn must stay low for at least 4 hclk cycles. When both resets fall together, as at power-up, that is also long enough for the core's acknowledge, known from the fourth clk edge, to pass the fabric side's synchronizer before the fabric side leaves reset.
 
@@ -489,7 +489,7 @@ A length or wait counted in clk cycles covers 17% less time at 1.2 GHz, while a 
 ======================================  ==============================  =====================  =====================
 item                                    made of                         grade 1000             grade 1200
 ======================================  ==============================  =====================  =====================
-rst_n, minimum length                   6 clk cycles, 5 hclk cycles     16 clk cycles, 16 ns   18 clk cycles, 15.0 ns
+rst_n, minimum length                   6 clk cycles, 5 hclk cycles     16 clk cycles, 16 ns   19 clk cycles, 15.8 ns
 hresetn, minimum length                 4 hclk cycles                   4 hclk cycles, 8 ns    4 hclk cycles, 8 ns
 core configured, rst_n alone            5 clk cycles, two loops         25 ns                  24.2 ns
 core configured, hresetn alone          2 clk cycles, two loops         22 ns                  21.7 ns
@@ -497,7 +497,7 @@ core configured, both, from later rise  5 clk cycles, two loops         25 ns   
 STATUS shows the configuration          three loops, the read           70 ns                  70 ns
 ======================================  ==============================  =====================  =====================
 
-The 6 clk cycles of rst_n are the four edges of the reset path to the partitions' own reset registers, one edge for the clock-gate latches and one for the phase of rst_n against clk. The 5 hclk cycles are the longest step of the fabric side that answers the acknowledge cleared by the reset, and the core must not step before that step ends. They are 10 ns, which is 12 cycles at 0.833 ns. hresetn is counted in hclk cycles alone. Its 4 cycles let the core's acknowledge, known from the fourth clk edge, pass the fabric side's two synchronizer stages, and that edge comes at 3.3 ns at the latest in grade 1200, against 4 ns in grade 1000. A loop of the handshake takes 3 to 5 hclk cycles in both grades, because the fabric side steps only at hclk edges and the loop's clk part is shorter in grade 1200. The configuration waits add the reset path (3 clk cycles, for rst_n) and the agreement (2 clk cycles) to two loops of at most 10 ns. The interface's bound on STATUS covers two loops for the configuration, one for the snapshot, and the read. It holds in both grades, since none of its parts grows.
+The 6 clk cycles of rst_n are the four edges of the reset path to the partitions' own reset registers, one edge for the clock-gate latches and one for the phase of rst_n against clk. The 5 hclk cycles are the longest step of the fabric side that answers the acknowledge cleared by the reset, and the core must not step before that step ends. They are 10 ns, which takes 13 cycles at 0.833 ns, since 12 cycles come to 9.996 ns. hresetn is counted in hclk cycles alone. Its 4 cycles let the core's acknowledge, known from the fourth clk edge, pass the fabric side's two synchronizer stages, and that edge comes at 3.3 ns at the latest in grade 1200, against 4 ns in grade 1000. A loop of the handshake takes 3 to 5 hclk cycles in both grades, because the fabric side steps only at hclk edges and the loop's clk part is shorter in grade 1200. The configuration waits add the reset path (3 clk cycles, for rst_n) and the agreement (2 clk cycles) to two loops of at most 10 ns. The interface's bound on STATUS covers two loops for the configuration, one for the snapshot, and the read. It holds in both grades, since none of its parts grows.
 
 The crossings keep two stages each: rst_n and the request toggle into clk, and the acknowledge toggle into hclk. Every stage is an SDFHx1_ASAP7_75t_R scan flip-flop, and an INVx1_ASAP7_75t_R stands between the two stages because the flip-flop has only an inverted output. The pairs stay abutted. The time left for the first stage to resolve is the period less the flip-flop's clock-to-output, the inverter's delay and the second stage's setup. These are taken from the kit's SS Liberty (RVT, 0.63 V, 100 C) at 20 ps of clock and data slew, 1.44 fF on the flip-flop and 0.72 fF on the inverter, on the slower of the two polarities (QN falling).
 
