@@ -10,3 +10,9 @@ set boundary_hold_margin 0.0
 # earlier (grade 1000), so the lane is padded to 287 ps here to meet the
 # frame unit's 290 ps at SS.
 set clock_pad_target 287.0
+
+# power
+# At this grade's power the syndrome memories took the worst drop, 0.68% on
+# VDD at u_col_syn1 against the 0.6% allowed, while no standard cell passed
+# 0.46%. Their own M5 straps stand at two thirds of the pitch.
+set memory_straps {fakeram7_64x28 0.312 1.2}
