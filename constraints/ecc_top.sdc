@@ -125,10 +125,14 @@ port_budget $fabric input $delay [get_ports {hresetn hsel haddr[*] htrans[*] hwr
 port_budget $fabric output $delay [get_ports {hreadyout hresp hrdata[*] irq}]
 
 # scan chains: bits 16 and below on clk, bit 17 on hclk
+# The scan ports carry nothing in func mode, and their budget there, half the
+# core period at either grade, only keeps their wires repaired like the rest.
+# At grade 1200 a full 500 ps left the lanes' scan inputs 5 ps short once the
+# OCV of the two clock branches was taken.
 if {$mode eq "shift"} {
   set delay 3000
 } else {
-  set delay 500
+  set delay [expr {$core_period / 2}]
 }
 set core_scan_in {}
 set core_scan_out {}

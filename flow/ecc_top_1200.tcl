@@ -7,3 +7,18 @@ set partition_insertion {
   ecc_lane {ss 285.3 ff 150.5}
   ecc_frame {ss 289.9 ff 159.3}
 }
+
+# flat timing
+# Each partition bus's limits at this grade, as the partitions' constraints
+# set them: the master, its buses, the share of the period inside the
+# partition, and an input's least delay at SS and at FF (ps). Scan buses
+# keep 65% of the period outside and no least delay.
+set partition_port_limits {
+  ecc_lane {syn_* flag_req* fill_start fill_slot} 280 55 10
+  ecc_lane {rst_n lane_id pass_start pass_slot pass_column} 280 90 35
+  ecc_lane {xb_in_valid xb_in_index xb_hold} 300 35 0
+  ecc_lane {flag_valid flag_data pass_* xb_out_valid xb_out_index xb_busy} 280 0 0
+  ecc_frame {flag?_valid flag?_data} 380 55 10
+  ecc_frame {rst_n in_valid in_data in_last out_ready drain_start drain_slot drain_error} 400 30 0
+  ecc_frame {syn?_* flag?_req* in_ready out_valid out_data out_last out_error fill_* drain_done} 280 0 0
+}

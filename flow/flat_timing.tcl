@@ -141,10 +141,26 @@ puts $text
 # the late mean at an input and the early mean at an output, and an early
 # limit the other way round. Each bus is judged at its worst bit, and the
 # figures are given from the midway mean.
+# A grade may give each bus its own inside share and least input delay
+# (partition_port_limits in its settings).
 set setup_uncertainty 30.0
 set hold_uncertainty 10.0
-set period 1000.0
-set budget [expr {0.65 * $period}]
+set period [get_property [get_clocks clk] period]
+proc port_limits {master bus} {
+  if {[info exists ::partition_port_limits]} {
+    foreach {limit_master patterns inside least_ss least_ff} $::partition_port_limits {
+      if {$limit_master ne $master} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $bus]} {
+          return [list $inside [expr {$::corner eq "ss" ? $least_ss : $least_ff}]]
+        }
+      }
+    }
+  }
+  return [list [expr {0.35 * $::period}] 0.0]
+}
 set failures 0
 with_output_to_variable text {
   puts [format "%-10s %-26s %-6s %5s %10s %10s %10s %10s" partition port dir bits latest limit least limit]
@@ -173,13 +189,15 @@ with_output_to_variable text {
         dict set buses $bus [list 1 $latest $least $direction]
       }
     }
+    set master [get_property [get_cells $inst] ref_name]
     dict for {bus values} $buses {
       lassign $values bits latest least direction
+      lassign [port_limits $master $bus] inside least_delay
       if {$direction eq "input"} {
-        set late_limit [expr {$late + $budget}]
-        set early_limit $early
+        set late_limit [expr {$late + $period - $inside}]
+        set early_limit [expr {$early + $least_delay}]
       } else {
-        set late_limit [expr {$early + $period - $budget - $setup_uncertainty}]
+        set late_limit [expr {$early + $inside - $setup_uncertainty}]
         set early_limit [expr {$late + $hold_uncertainty}]
       }
       set verdict ""
