@@ -22,3 +22,12 @@ set partition_port_limits {
   ecc_frame {rst_n in_valid in_data in_last out_ready drain_start drain_slot drain_error} 400 30 0
   ecc_frame {syn?_* flag?_req* in_ready out_valid out_data out_last out_error fill_* drain_done} 280 0 0
 }
+
+# eco
+# out_ready reaches the counters' clock gates in u_link with 353 ps inside,
+# and the gates, clocked about 110 ps ahead of the registers' mean, missed by
+# 13.5 ps in the sign-off's timing. Such gates take the SLVT flavour of their
+# size. The stage's own extraction read the same path 20 ps better (+8.2 ps),
+# so every gate within 25 ps of a miss there takes it.
+set gate_fast_flavour SL
+set gate_fast_margin 25.0
