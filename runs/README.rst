@@ -32,4 +32,5 @@ release_1_0                 signoff  +6.3      0         +5.5   0         0    8
 eco_reset_gate_1            eco      +23.9     0         +5.5             0    804.7
 release_1_1                 signoff  +6.3      0         +5.5   0         0    804.7
 grade_1200_bench_1          bench
+drc_draws_2                 drc                                           0
 ==========================  =======  ========  ========  =====  ========  ===  =============

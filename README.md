@@ -57,6 +57,7 @@ Nothing is open in `signoff/pending`, and the decoder is signed off. Weaknesses 
 - The ECO's bench list runs reset_core, reset_window and reset_output_cut in one run (`+test=reset_core,reset_window,reset_output_cut`), since the sign-off allows twelve runs. In the sign-off's gate-level runs from random and all-ones starts, only the first of them starts from that state; the other two start after a reset from where the one before left the decoder. The make targets also run them alone.
 - A third mutant survives at the 1.1 top (record eco_reset_gate_1): a frame buffer memory's chip enable stuck at 1, which adds only reads that no output takes. The released top's run had set it aside by the sign-off's rule for such mutants.
 - The south port's reset path in the 1.1 top runs through nine cells moved to SLVT in place, and keeps 99.9 ps of its 450 ps budget at SS on the sign-off's parasitics.
+- Window (20, 4) of the 1.1 change, which holds rebuffer1363 in its new flavour and part of net1361 in the east channel, has not been checked by any sign-off DRC draw. The 23 draws of the top with the ECO checked the other 17 of its 18 changed windows and passed (record drc_draws_2).
 
 A layout stage reruns when its thread count changes, since results are kept only for a fixed count: give every make goal the same THREADS.
 
