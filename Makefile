@@ -18,8 +18,9 @@ $(error GRADE must be 1000 or 1200, not $(GRADE))
 endif
 level_build = build/$(1)$(GRADE_SUFFIX)
 level_config = $(1)$(GRADE_SUFFIX)
-# a faster grade's own settings beside each level's
+# a faster grade's own settings beside each level's, and the grade 1000 floorplan whose pins it keeps
 GRADE_SETTINGS = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).tcl)
+PIN_REFERENCE = $(if $(GRADE_SUFFIX),build/$(1)/floorplan.def)
 
 # release of grade 1000: 1.1 is the released top with the ECO reset_gate, whose views and checks
 # stand for the top; 1.0 is the released top itself. Grade 1200's top is built from the 1.1 RTL with
@@ -141,13 +142,19 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 define stage_rules
 $(1)-$(2): $(call level_build,$(1))/$(2).odb
 
-$(call level_build,$(1))/$(2).inputs: $(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEWS_$(1)) FORCE
-	$$(call inputs,$(notdir $(call level_build,$(1))),$(2),$(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
+$(call level_build,$(1))/$(2).inputs: $(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(call PIN_REFERENCE,$(1))) FORCE
+	$$(call inputs,$(notdir $(call level_build,$(1))),$(2),$(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) $(if $(filter floorplan,$(2)),$(call PIN_REFERENCE,$(1))) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
 
 $(call level_build,$(1))/$(2).odb: $(call level_build,$(1))/$(2).inputs
 	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# grade 1000's floorplans, which a faster grade's pins follow
+ifneq ($(GRADE_SUFFIX),)
+$(foreach level,$(LEVELS),build/$(level)/floorplan.def): build/%/floorplan.def: FORCE
+	@$(MAKE) --no-print-directory GRADE=1000 $*-floorplan
+endif
 
 # placed design checks: constraints, placement, macros and supplies
 define checks_rules
@@ -221,7 +228,7 @@ check-size: $(foreach level,$(LEVELS),$(call level_build,$(level))/synth.v)
 	    ecc_frame) planned=$(PLANNED_CELLS_ecc_frame) ;; \
 	    ecc_top) planned=$(PLANNED_CELLS_ecc_top) ;; \
 	  esac; \
-	  cells=$$(awk '$$1 == "logic_cells" { print $$2 }' build/$$level$(GRADE_SUFFIX)/synth_counts.txt); \
+	  cells=$$(awk '$$1 == "logic_cells" { print $$2 }' build/$${level}$(GRADE_SUFFIX)/synth_counts.txt); \
 	  limit=$$((planned * 3 / 2)); \
 	  if [ -n "$$cells" ] && [ $$cells -le $$limit ]; then \
 	    echo "$$level: $$cells cells, at most $$limit"; \
@@ -237,7 +244,7 @@ check-floorplan: $(call level_build,ecc_lane)/place.odb
 	if [ -z "$$script" ]; then echo "check-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
 	status=0; \
 	for level in $(LEVELS); do \
-	  [ -f build/$$level$(GRADE_SUFFIX)/place.odb ] || continue; \
+	  [ -f build/$${level}$(GRADE_SUFFIX)/place.odb ] || continue; \
 	  own=$$(ls scripts/check_floorplan_$${level#ecc_}.* 2>/dev/null | head -1); \
 	  $(MAKE) --no-print-directory check-floorplan-level LEVEL_TO_CHECK=$$level SCRIPT=$${own:-$$script} || status=1; \
 	done; \
@@ -417,7 +424,7 @@ check-handoff-case:
 # build products only: each level's scratch folder stays
 clean:
 	for level in $(LEVELS); do \
-	  (cd build/$$level$(GRADE_SUFFIX) 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
+	  (cd build/$${level}$(GRADE_SUFFIX) 2>/dev/null && rm -rf stages equiv synth* *.inputs *.odb *.def *.v *.lib *.lef *.gds *.log *.rpt); \
 	done
 	rm -rf $(HANDOFF_DIR)
 

@@ -203,6 +203,74 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+# The clock pin's stripe is open for this far either side of the pin, where
+# the top's tree ends.
+set clock_window 1.0
+
+# A grade may keep the partition's own signals off the rest of that opening,
+# beyond this distance from the pin's centre, while it routes. The
+# obstructions are the router's alone and go again before the stage is saved.
+proc close_clock_track {} {
+  if {![info exists ::clock_track_clearance]} {
+    return {}
+  }
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  lassign [middle] x y
+  set band [expr {1.5 * $::m6_track_pitch}]
+  set made {}
+  foreach {left right} [list [expr {$x - $::clock_window}] [expr {$x - $::clock_track_clearance}] \
+      [expr {$x + $::clock_track_clearance}] [expr {$x + $::clock_window}]] {
+    lappend made [odb::dbObstruction_create [block] $m6 [dbu $left] [dbu [expr {$y - $band}]] \
+      [dbu $right] [dbu [expr {$y + $band}]]]
+  }
+  return $made
+}
+
+proc open_clock_track {made} {
+  foreach obstruction $made {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Every pin placed where another layout's DEF has it, on its layer and with
+# its shape. Pins there stand upright (N), as the pin placer leaves them.
+proc place_pins_as {def} {
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no PINS section in $def"
+  }
+  set units [expr {double([[block] getDbUnitsPerMicron])}]
+  set placed 0
+  foreach statement [split $pins ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+        $statement -> layer x1 y1 x2 y2 x y]} {
+      error "pin $name in $def has no upright placed shape"
+    }
+    if {[[block] findBTerm $name] eq "NULL"} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+      -pin_size [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+    incr placed
+  }
+  set unplaced {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    error "[llength $unplaced] pins have no place in $def, such as [lindex $unplaced 0]"
+  }
+  puts "pins: $placed placed as in $def"
+}
+
 # the partition's middle on the nearest M7 and M6 tracks
 proc middle {} {
   set x [expr {0.016 + [snap [expr {$::die_width / 2 - 0.016}] 0.064]}]

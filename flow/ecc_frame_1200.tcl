@@ -1,3 +1,8 @@
+# floorplan
+# The pins stand exactly where grade 1000 placed them, since the pin placer
+# would place them anew for this grade's netlist.
+set pin_reference build/ecc_frame/floorplan.def
+
 # hold
 # The input ports' least delays already take off the tap spread and the
 # variation of both clock subtrees, which the registers behind them kept as

@@ -1,3 +1,8 @@
+# floorplan
+# The pins stand exactly where grade 1000 placed them, since the pin placer
+# would place them anew for this grade's netlist.
+set pin_reference build/ecc_lane/floorplan.def
+
 # hold
 # The input ports' least delays already take off the tap spread and the
 # variation of both clock subtrees, which the registers behind them kept as
@@ -16,3 +21,9 @@ set clock_pad_target 287.0
 # VDD at u_col_syn1 against the 0.6% allowed, while no standard cell passed
 # 0.46%. Their own M5 straps stand at two thirds of the pitch.
 set memory_straps {fakeram7_64x28 0.312 1.2}
+
+# route
+# The router ran a signal jog along the clock pin's track 0.6 um east of the
+# pin, inside the opening that the reserved stripe leaves for the top. The
+# lane's own signals keep out of the opening beyond 0.25 um of the pin.
+set clock_track_clearance 0.25

@@ -1,3 +1,8 @@
+# floorplan
+# The pins stand exactly where grade 1000 placed them, since the pin placer
+# would place them anew for this grade's netlist.
+set pin_reference build/ecc_top/floorplan.def
+
 # clock
 # Each partition's own tree at this grade, from its clock pin to the mean of
 # its registers, midway between early and late: the partitions' own reports

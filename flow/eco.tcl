@@ -19,6 +19,7 @@ report_checks -path_delay min -scene ff -format slack_only
 # Only the cells that it adds or resizes are placed, and only the nets that
 # they touch lose their wires and are routed again.
 set before [layout_snapshot]
+set clock_track [close_clock_track]
 global_route -start_incremental
 
 # Setup repair runs only where the extracted routes miss, since it also
@@ -49,6 +50,7 @@ if {[llength $drivers]} {
 }
 check_antennas -report_file $build/eco_antennas.rpt
 check_placement -verbose
+open_clock_track $clock_track
 save_stage eco
 
 # timing on extracted parasitics, one set for both corners

@@ -41,26 +41,30 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # track wide, since M6 takes no width between 0.032 and 0.16 um
 place_pin -pin_name $clock_port -layer M6 -location [middle] -pin_size {0.192 0.032}
 
-# other pins by group
-foreach {side begin end patterns} $pin_groups {
-  set names [ports_matching $patterns]
-  set names [lsearch -all -inline -not -exact $names $clock_port]
-  if {[llength $names] == 0} {
-    error "no port matches $patterns"
+# other pins by group, or where the grade's reference layout has them
+if {[info exists pin_reference]} {
+  place_pins_as $pin_reference
+} else {
+  foreach {side begin end patterns} $pin_groups {
+    set names [ports_matching $patterns]
+    set names [lsearch -all -inline -not -exact $names $clock_port]
+    if {[llength $names] == 0} {
+      error "no port matches $patterns"
+    }
+    set_io_pin_constraint -pin_names $names -region $side:$begin-$end
   }
-  set_io_pin_constraint -pin_names $names -region $side:$begin-$end
-}
 
-# Pins on the north and south edges, on M5, keep clear of the M5 strap pairs
-# that the power grid puts there later, with room for a via beside them.
-set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
-set excluded {}
-for {set x [m5_offset]} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
-  foreach edge {top bottom} {
-    lappend excluded -exclude $edge:[expr {max(0.0, $x - 0.3)}]-[expr {min($die_width, $x + $strap_pair + 0.3)}]
+  # Pins on the north and south edges, on M5, keep clear of the M5 strap pairs
+  # that the power grid puts there later, with room for a via beside them.
+  set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set excluded {}
+  for {set x [m5_offset]} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+    foreach edge {top bottom} {
+      lappend excluded -exclude $edge:[expr {max(0.0, $x - 0.3)}]-[expr {min($die_width, $x + $strap_pair + 0.3)}]
+    }
   }
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # scan flops
 source $flow_dir/scan_swap.tcl

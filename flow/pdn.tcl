@@ -57,7 +57,6 @@ pdngen
 # micron either side of the pin, where the top's tree ends. The obstruction
 # counts as wide metal, so it stays a track and a half from the pin.
 set m6 [[[ord::get_db] getTech] findLayer M6]
-set clock_window 1.0
 lassign [middle] middle_x middle_y
 for {set y [expr {fmod($centre_y, $m6_period)}]} {$y < $die_height} {set y [expr {$y + $m6_period}]} {
   set bottom [expr {max(0.0, $y - $m6_reserved_width / 2)}]

@@ -10,6 +10,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # Global routing stops the stage on any overflow. The M6 stripes kept for the
 # top are obstructions since the power grid.
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+set clock_track [close_clock_track]
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -scene ss -format slack_only
@@ -30,6 +31,7 @@ timing_report $build/global_route_timing.rpt
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 check_placement -verbose
+open_clock_track $clock_track
 save_stage route
 
 # timing on extracted parasitics, one set for both corners

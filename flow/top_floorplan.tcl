@@ -126,14 +126,18 @@ set centre [expr {($spine_west + $spine_east) / 2}]
 place_pin -pin_name clk -layer $pin_layer -location [list $centre $die_height] -force_to_die_boundary
 set stretches [list spine [expr {$spine_west + 1}]-[expr {$spine_east - 1}] \
   west 10-[expr {$spine_west - 2}] edge *]
-foreach {edge stretch patterns} $pin_groups {
-  set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk]
-  if {[llength $names] == 0} {
-    error "no port matches $patterns"
+if {[info exists pin_reference]} {
+  place_pins_as $pin_reference
+} else {
+  foreach {edge stretch patterns} $pin_groups {
+    set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk]
+    if {[llength $names] == 0} {
+      error "no port matches $patterns"
+    }
+    set_io_pin_constraint -region $edge:[dict get $stretches $stretch] -pin_names $names
   }
-  set_io_pin_constraint -region $edge:[dict get $stretches $stretch] -pin_names $names
+  place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 4 -min_distance_in_tracks
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 4 -min_distance_in_tracks
 
 # scan flops
 source $flow_dir/scan_swap.tcl

@@ -417,7 +417,7 @@ def main():
         return "SI" in masters.get(components[inst]["master"], {}).get("pins", {})
 
     def is_repeater(inst):
-        return re.match(r"(BUF|INV|HB)", components[inst]["master"]) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", components[inst]["master"]) is not None
 
     def reached(net, pin_wanted, depth=0):
         """Pins named pin_wanted, and ports, reached from a net through repeaters."""
@@ -428,7 +428,7 @@ def main():
             elif pin == pin_wanted and not is_repeater(inst):
                 found.append((inst, pin, depth))
             elif is_repeater(inst) and pin == "A" and depth < 64:
-                inverting = components[inst]["master"].startswith("INV")
+                inverting = components[inst]["master"].startswith(("INV", "CKINV"))
                 found.extend(reached(pin_net.get((inst, "Y")), pin_wanted, depth + inverting))
         return found
 

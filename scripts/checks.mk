@@ -163,7 +163,9 @@ check-clock-case:
 # sustained workload and reset runs of the testbench on the assembled decoder,
 # the top's final netlist with both partitions' and the memory models
 WORKLOAD_STAGE ?= finish
-WORKLOAD_LIMITS ?= signoff/ecc_top.limits.toml
+WORKLOAD_LIMITS ?= signoff/$(call level_config,ecc_top).limits.toml
+# a faster grade's runs take its clock period
+WORKLOAD_PLUSARGS = $(if $(GRADE_SUFFIX),+period_ns=0.833)
 WORKLOAD_TESTS = workload reset_core reset_fabric reset_both $(WORKLOAD_NEW_TESTS)
 WORKLOAD_DIR = $(CHECKS_DIR)/workload
 WORKLOAD_NETLIST = $(if $(filter finish,$(WORKLOAD_STAGE)),final,$(WORKLOAD_STAGE))
@@ -177,7 +179,7 @@ define workload_runs
 rm -rf $(1) && mkdir -p $(1); \
 for test in $(2); do \
   start=$$(date +%s%N); run_status=0; \
-  $(call check_bench,ecc_tb,$(WORKLOAD_NETLISTS) $(SRAM_MODELS) $(call top_sources,$(WORKLOAD_BENCH)),$(CELL_MODELS),+test=$$test,$(1)/$$test.log) || run_status=$$?; \
+  $(call check_bench,ecc_tb,$(WORKLOAD_NETLISTS) $(SRAM_MODELS) $(call top_sources,$(WORKLOAD_BENCH)),$(CELL_MODELS),+test=$$test $(WORKLOAD_PLUSARGS),$(1)/$$test.log) || run_status=$$?; \
   echo "$$test $$run_status $$(( ($$(date +%s%N) - start) / 1000000 ))" >> $(1)/runs.txt; \
 done; \
 python3 scripts/workload_figures.py --limits $(3) $(addprefix --netlist ,$(WORKLOAD_NETLISTS)) $(1) $(2) > $(1)/summary.log 2>&1

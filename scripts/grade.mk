@@ -37,3 +37,12 @@ grade-bench: $(GRADE_1200_DIR)/src/ready $(CELL_MODELS)
 	done < $(GRADE_BENCH_DIR)/runs_listed.txt; \
 	if [ $$runs -eq 0 ]; then echo "FAIL grade-bench: no run listed in $(GRADE_BENCH_LIST)"; exit 1; fi; \
 	if [ $$status -eq 0 ]; then echo "PASS grade-bench: $$runs runs"; else echo "FAIL grade-bench"; exit 1; fi
+
+# the stream handshakes' port paths from the core reset and its copy at SS, on
+# the parasitics that the grade's top sign-off extracted
+GRADE_TOP_SIGNOFF = build/signoff/ecc_top_1200
+.PHONY: grade-reset-paths
+grade-reset-paths: $(TOP_BUILD)/finish.odb
+	@test -s $(GRADE_TOP_SIGNOFF)/parasitics/SS.spef || { echo "FAIL grade-reset-paths: no sign-off parasitics in $(GRADE_TOP_SIGNOFF)"; exit 1; }
+	$(call layout_script,ecc_top,$(TOP_BUILD),$(RESET_GATE)/paths.tcl,reset_paths,PATHS_SPEF=$(GRADE_TOP_SIGNOFF)/parasitics/SS.spef PATHS_REPORT=$(TOP_BUILD)/reset_paths.rpt)
+	@grep -E '^(in_ready|out_valid):' $(TOP_BUILD)/reset_paths.rpt

@@ -7,7 +7,7 @@ import sys
 
 SCAN_OUTPUT = "QN"
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 CLOCKS = ("clk", "hclk")
 HELD_HIGH = ("scan_en", "test_mode", "rst_n", "hresetn")
 EXTRA_CYCLES = 64

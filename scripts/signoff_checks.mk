@@ -10,7 +10,7 @@ FINAL_SPEF = $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(SPEF
 FINAL_DEF = $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(FINAL_STAGE).def)
 # the top's report from its own configuration, or from a run elsewhere
 TOP_REPORT ?= build/signoff/$(TOP_CONFIG)/report.json
-PARTITION_REPORTS = $(foreach level,$(PARTITIONS),build/signoff/$(level)/report.json)
+PARTITION_REPORTS = $(foreach level,$(PARTITIONS),build/signoff/$(call level_config,$(level))/report.json)
 SIGNOFF_REPORTS = $(PARTITION_REPORTS) $(TOP_REPORT)
 
 PART_TARGETS_flat-timing = flat-timing
@@ -27,8 +27,8 @@ PART_TARGETS_xprop = check-xprop check-xprop-netlist
 PART_INPUTS_xprop = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
 PART_TARGETS_scan = check-scan
 PART_INPUTS_scan = $(FINAL_NETLISTS)
-PART_TARGETS_reset-paths = reset-gate-paths
-PART_INPUTS_reset-paths = $(RESET_GATE_SIGNOFF)/parasitics/SS.spef $(TOP_BUILD)/$(FINAL_STAGE).odb
+PART_TARGETS_reset-paths = $(if $(GRADE_SUFFIX),grade-reset-paths,reset-gate-paths)
+PART_INPUTS_reset-paths = build/signoff/$(TOP_CONFIG)/parasitics/SS.spef $(TOP_BUILD)/$(FINAL_STAGE).odb
 PART_TARGETS_workload = check-workload-netlist
 PART_INPUTS_workload = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
 
@@ -91,7 +91,7 @@ check-floorplan-final:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  script=scripts/check_floorplan.py; \
-	  build=build/$$level$(GRADE_SUFFIX); \
+	  build=build/$${level}$(GRADE_SUFFIX); \
 	  [ $$level = ecc_top ] && script=scripts/check_floorplan_top.py && build=$(TOP_BUILD); \
 	  echo "floorplan check of $$level on $$build/$(FINAL_STAGE).def"; \
 	  LEVEL=$$level BUILD=$$build python3 $$script --finished $$build/$(FINAL_STAGE).def \
