@@ -150,10 +150,10 @@ $(call level_build,$(1))/$(2).odb: $(call level_build,$(1))/$(2).inputs
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# grade 1000's floorplans, which a faster grade's pins follow
+# grade 1000's floorplans, which a faster grade's pins follow, made in one run of their own
 ifneq ($(GRADE_SUFFIX),)
-$(foreach level,$(LEVELS),build/$(level)/floorplan.def): build/%/floorplan.def: FORCE
-	@$(MAKE) --no-print-directory GRADE=1000 $*-floorplan
+$(foreach level,$(LEVELS),build/$(level)/floorplan.def) &: FORCE
+	@$(MAKE) --no-print-directory GRADE=1000 $(LEVELS:%=%-floorplan)
 endif
 
 # placed design checks: constraints, placement, macros and supplies

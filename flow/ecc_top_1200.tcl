@@ -36,3 +36,13 @@ set partition_port_limits {
 # so every gate within 25 ps of a miss there takes it.
 set gate_fast_flavour SL
 set gate_fast_margin 25.0
+
+# clock
+# The counters' gates in u_link take their enables from out_ready at the
+# south edge, 100 ps of repeaters away, and missed by 7.7 ps even in the SLVT
+# flavour. Their groups are clocked 20 ps later than the partitions'
+# registers, which their counters' own loops do not feel.
+set gate_skew {
+  u_link*frames_gate* 20.0
+  u_link*uncorrectable_gate* 20.0
+}

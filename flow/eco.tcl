@@ -24,8 +24,14 @@ global_route -start_incremental
 
 # Setup repair runs only where the extracted routes miss, since it also
 # moves cells on paths that meet.
+# A grade may let it take out buffers, hold cells among them, which the hold
+# repair below puts back where they are still needed.
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  if {[info exists eco_buffer_removal]} {
+    repair_timing -setup -skip_pin_swap
+  } else {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  }
 }
 
 # hold, where the routed clock tree and wires leave a few paths short

@@ -362,6 +362,21 @@ proc delay_branch {name pins sinks targets clock} {
   return $count
 }
 
+# A grade may clock some gates' groups later than the rest (gate_skew: gate
+# patterns and ps at SS, scaled at FF as the targets are), to give their
+# enables time.
+proc group_targets {group targets} {
+  if {[info exists ::gate_skew]} {
+    foreach {pattern skew} $::gate_skew {
+      if {[string match $pattern $group]} {
+        set ratio [expr {[dict get $targets ff] / [dict get $targets ss]}]
+        return [dict create ss [expr {[dict get $targets ss] + $skew}] ff [expr {[dict get $targets ff] + $skew * $ratio}]]
+      }
+    }
+  }
+  return $targets
+}
+
 # Each group is delayed to one target at each corner: for the core clock
 # the partitions' registers, and for the fabric clock its latest group. The
 # delay that all groups of an H point need goes first, ahead of the point's
@@ -394,9 +409,10 @@ foreach clock {clk hclk} {
   }
 
   foreach {group pins sinks source} $list {
-    set before [branch_gaps $sinks $targets $clock]
-    set count [delay_branch [safe_name $group] $pins $sinks $targets $clock]
-    set after [branch_gaps $sinks $targets $clock]
+    set group_targets [group_targets $group $targets]
+    set before [branch_gaps $sinks $group_targets $clock]
+    set count [delay_branch [safe_name $group] $pins $sinks $group_targets $clock]
+    set after [branch_gaps $sinks $group_targets $clock]
     set gate_lag ""
     if {[dict exists $gate_leaves $group]} {
       set gate_lag [format ", its clock pin %.1f ps ahead" \

@@ -46,3 +46,16 @@ grade-reset-paths: $(TOP_BUILD)/finish.odb
 	@test -s $(GRADE_TOP_SIGNOFF)/parasitics/SS.spef || { echo "FAIL grade-reset-paths: no sign-off parasitics in $(GRADE_TOP_SIGNOFF)"; exit 1; }
 	$(call layout_script,ecc_top,$(TOP_BUILD),$(RESET_GATE)/paths.tcl,reset_paths,PATHS_SPEF=$(GRADE_TOP_SIGNOFF)/parasitics/SS.spef PATHS_REPORT=$(TOP_BUILD)/reset_paths.rpt)
 	@grep -E '^(in_ready|out_valid):' $(TOP_BUILD)/reset_paths.rpt
+
+# the grade's finished levels against grade 1000's floorplan: outline, rows,
+# macros and partitions, taps, pins and their order, M6 reservation, M8 and
+# M9 straps
+.PHONY: grade-floorplan
+grade-floorplan:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  result=0; python3 scripts/grade_floorplan.py --level $$level build/$$level/$(FINAL_STAGE).def \
+	    build/$${level}_1200/$(FINAL_STAGE).def || result=$$?; \
+	  [ $$result -gt $$status ] && status=$$result; \
+	done; \
+	exit $$status
