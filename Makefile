@@ -93,9 +93,10 @@ PREVIOUS_finish = eco.odb
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
 VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(partition).lib)
 VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),$(addprefix $(call level_build,$(partition))/$(partition),.lib .lef))
-# The frame unit puts its lane ports opposite the pins of the lane's abstract.
-VIEWS_ecc_frame = $(call level_build,ecc_lane)/ecc_lane.lib
-VIEW_FILES_ecc_frame = $(call level_build,ecc_lane)/ecc_lane.lef
+# The frame unit puts its lane ports opposite the pins of the lane's abstract, grade 1000's at
+# every grade, since a faster grade keeps the pins
+VIEWS_ecc_frame = build/ecc_lane/ecc_lane.lib
+VIEW_FILES_ecc_frame = build/ecc_lane/ecc_lane.lef
 
 # A stage's inputs include the flow scripts that it, flow/common.tcl and the level's settings source.
 # $(call sourced,STAGE,LEVEL)
@@ -150,10 +151,11 @@ $(call level_build,$(1))/$(2).odb: $(call level_build,$(1))/$(2).inputs
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# grade 1000's floorplans, which a faster grade's pins follow, made in one run of their own
+# grade 1000's floorplans, which a faster grade's pins follow, and its lane's views, which the
+# frame unit's pins face, made in one run of their own
 ifneq ($(GRADE_SUFFIX),)
-$(foreach level,$(LEVELS),build/$(level)/floorplan.def) &: FORCE
-	@$(MAKE) --no-print-directory GRADE=1000 $(LEVELS:%=%-floorplan)
+$(foreach level,$(LEVELS),build/$(level)/floorplan.def) build/ecc_lane/ecc_lane.lib &: FORCE
+	@$(MAKE) --no-print-directory GRADE=1000 $(LEVELS:%=%-floorplan) ecc_lane-views
 endif
 
 # placed design checks: constraints, placement, macros and supplies

@@ -43,7 +43,7 @@ set pin_groups [list \
 # A bit's brackets become ? in its pattern, since both the pin placer and
 # the floorplan check read brackets as a set of characters.
 source [file join $flow_dir spine.tcl]
-set lane_lef [level_build ecc_lane]/ecc_lane.lef
+set lane_lef build/ecc_lane/ecc_lane.lef
 set lane_size [lef_size $lane_lef ecc_lane]
 set lane_height [lindex $lane_size 1]
 set spine [spine_plan $lane_size [list $die_width $die_height]]

@@ -10,11 +10,10 @@ set pin_reference build/ecc_lane/floorplan.def
 set boundary_hold_margin 0.0
 
 # clock
-# The frame unit's tree comes out 11 ps faster in this grade. Flat timing
-# reads a lane 2.8 ps later than its own report and the frame unit 21.6 ps
-# earlier (grade 1000), so the lane is padded to 287 ps here to meet the
-# frame unit's 290 ps at SS.
-set clock_pad_target 287.0
+# The lane pads its tree to the frame unit's, which flat timing read at
+# 357.0 ps at SS on this grade's layout, and which a lane's own report gives
+# 5.3 ps more than flat timing does.
+set clock_pad_target 362.0
 
 # power
 # At this grade's power the syndrome memories took the worst drop, 0.68% on

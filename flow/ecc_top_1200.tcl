@@ -5,12 +5,11 @@ set pin_reference build/ecc_top/floorplan.def
 
 # clock
 # Each partition's own tree at this grade, from its clock pin to the mean of
-# its registers, midway between early and late: the partitions' own reports
-# with the offsets that flat timing found against them in grade 1000 (lane
-# +2.8 ps at SS and +1.8 ps at FF, frame unit -21.6 ps and -7.3 ps).
+# its registers, midway between early and late, as flat timing read it on
+# this grade's layouts, the lanes padded to the frame unit.
 set partition_insertion {
-  ecc_lane {ss 285.3 ff 150.5}
-  ecc_frame {ss 289.9 ff 159.3}
+  ecc_lane {ss 359.3 ff 188.5}
+  ecc_frame {ss 357.0 ff 194.6}
 }
 
 # flat timing
@@ -28,20 +27,20 @@ set partition_port_limits {
   ecc_frame {syn?_* flag?_req* in_ready out_valid out_data out_last out_error fill_* drain_done} 280 0 0
 }
 
-# eco
-# out_ready reaches the counters' clock gates in u_link with 353 ps inside,
-# and the gates, clocked about 110 ps ahead of the registers' mean, missed by
-# 13.5 ps in the sign-off's timing. Such gates take the SLVT flavour of their
-# size. The stage's own extraction read the same path 20 ps better (+8.2 ps),
-# so every gate within 25 ps of a miss there takes it.
-set gate_fast_flavour SL
-set gate_fast_margin 25.0
-
-# clock
-# The counters' gates in u_link take their enables from out_ready at the
-# south edge, 100 ps of repeaters away, and missed by 7.7 ps even in the SLVT
-# flavour. Their groups are clocked 20 ps later than the partitions'
-# registers, which their counters' own loops do not feel.
+# clock gates
+# out_ready and the stream inputs reach the enables of the slices' gates and
+# of the counters' gates in u_link with 353 ps and 303 ps inside, and a gate
+# is clocked about 45 ps ahead of its registers. These gates take the SLVT
+# flavour, whose enable setup is about 22 ps shorter, before their branches
+# are balanced, since a gate swapped after the tree clocked its registers up
+# to 20 ps early. The counters' enables come from the south edge through
+# 100 ps of repeaters and missed by 7.7 ps even so, so their groups are
+# clocked 20 ps later than the partitions' registers, which their counters'
+# own loops do not feel.
+set gate_fast {
+  u_link*frames_gate* u_link*uncorrectable_gate*
+  u_out_slice*gate* u_in_slice*main_gate*
+}
 set gate_skew {
   u_link*frames_gate* 20.0
   u_link*uncorrectable_gate* 20.0

@@ -261,11 +261,25 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A grade may give some gates the SLVT flavour (gate_fast: patterns), whose
+# enable setup is about 22 ps shorter at SS, before their branches are
+# balanced.
+proc gate_choices {gate} {
+  if {[info exists ::gate_fast]} {
+    foreach pattern $::gate_fast {
+      if {[string match $pattern $gate]} {
+        return [lmap size $::gate_sizes {string map {_75t_R _75t_SL} $size}]
+      }
+    }
+  }
+  return $::gate_sizes
+}
+
 dict for {gate sinks} $gate_leaves {
   set clock [gate_clock $gate]
   set keep [[[[block] findInst $gate] getMaster] getName]
   set best ""
-  foreach size $gate_sizes {
+  foreach size [gate_choices $gate] {
     replace_cell $gate $size
     estimate_parasitics -placement
     set lag [expr {[mean_arrival $sinks ss $clock] - [arrival_at $gate/CLK ss $clock]}]

@@ -23,28 +23,6 @@ report_checks -path_delay min -scene ff -format slack_only
 set before [layout_snapshot]
 global_route -start_incremental
 
-# Where the grade gives clock gates a faster flavour, a gate whose enable
-# comes within the grade's margin takes it in place, since repair leaves the
-# clock gates alone. Its
-# footprint and pins stay, and its setup time falls by about a third at SS.
-if {[info exists gate_fast_flavour]} {
-  foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 200] {
-    if {[get_property $path slack] >= $gate_fast_margin} {
-      continue
-    }
-    regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] {} name
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
-      replace_cell $name ${size}_ASAP7_75t_$gate_fast_flavour
-      puts "eco: clock gate $name from $master to ${size}_ASAP7_75t_$gate_fast_flavour"
-    }
-  }
-}
-
 # Setup repair runs only where the extracted routes miss, since it also
 # moves cells on paths that meet.
 if {[worst_slack -max] < 0} {
