@@ -409,7 +409,7 @@ In func mode the path from rst_n to the first stage of its synchronizer is bound
 
 The scan ports carry nothing in func mode, where the layout's own constraints give them a budget only so that their wires are repaired like the rest. That budget is half the clk period, 500 ps in grade 1000 as before and 416 ps in grade 1200. With a full 500 ps the lanes' scan inputs came 5.4 ps short at SS on the first grade 1200 top, since the capturing registers lie in another clock branch and its OCV is not given back (record grade_1200_layout_1).
 
-out_ready reaches the clock gates of the counters in u_link, whose enables it sets through the frame-sent term, with 353 ps inside. A clock gate stands ahead of its registers and is clocked about 110 ps before their mean, and its enable setup is about 60 ps at SS in the RVT flavour. The top's ECO stage therefore gives the SLVT flavour, of the same size, to each clock gate whose enable comes within 25 ps of a miss, which lowers the setup by about 22 ps (record grade_1200_layout_1).
+out_ready and the stream inputs reach the enables of the stream slices' clock gates, and out_ready those of the counters' gates in u_link through the frame-sent term, with 353 ps and 303 ps inside. A clock gate is clocked about 45 ps before its registers, and its enable setup is about 60 ps at SS in the RVT flavour. These gates therefore take the SLVT flavour of their size, whose setup is about 22 ps shorter, when the top's tree is built and before its branches are balanced, so that their registers stay on the common target. The counters' enables come from the south edge through about 100 ps of repeaters, so the groups of those two gates are clocked 20 ps later than the partitions' registers. Only the counters' own loops start from these registers besides the crossing, whose bound ignores clock latency (record grade_1200_layout_1).
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -15,6 +15,22 @@ ecc_frame,setup_slack_ns,0.006323
 ecc_frame,synth_cells,35269
 ecc_frame,timed_endpoints,44196
 ecc_frame,wire_length_um,342618
+ecc_frame_1200,bench_frame_cycles,636.7
+ecc_frame_1200,bench_latency_idle_cycles,264
+ecc_frame_1200,bench_latency_workload_cycles,262.7
+ecc_frame_1200,bench_latency_workload_max_cycles,270
+ecc_frame_1200,cell_area_um2,7059.65
+ecc_frame_1200,core_area_um2,19317.9
+ecc_frame_1200,die_area_um2,19317.9
+ecc_frame_1200,excepted_endpoints,0
+ecc_frame_1200,exceptions,4
+ecc_frame_1200,hold_slack_ns,0.005732
+ecc_frame_1200,period_ns,0.833
+ecc_frame_1200,power_mw,42.643
+ecc_frame_1200,setup_slack_ns,0.022414
+ecc_frame_1200,synth_cells,35335
+ecc_frame_1200,timed_endpoints,44196
+ecc_frame_1200,wire_length_um,335993
 ecc_lane,bench_frame_cycles,636.7
 ecc_lane,bench_latency_idle_cycles,264
 ecc_lane,bench_latency_workload_cycles,262.8
@@ -31,6 +47,22 @@ ecc_lane,setup_slack_ns,0.01973
 ecc_lane,synth_cells,13358
 ecc_lane,timed_endpoints,8980
 ecc_lane,wire_length_um,105918
+ecc_lane_1200,bench_frame_cycles,636.7
+ecc_lane_1200,bench_latency_idle_cycles,264
+ecc_lane_1200,bench_latency_workload_cycles,262.7
+ecc_lane_1200,bench_latency_workload_max_cycles,270
+ecc_lane_1200,cell_area_um2,2039.83
+ecc_lane_1200,core_area_um2,7652.75
+ecc_lane_1200,die_area_um2,7652.75
+ecc_lane_1200,excepted_endpoints,0
+ecc_lane_1200,exceptions,4
+ecc_lane_1200,hold_slack_ns,0.005907
+ecc_lane_1200,period_ns,0.833
+ecc_lane_1200,power_mw,28.6769
+ecc_lane_1200,setup_slack_ns,0.024279
+ecc_lane_1200,synth_cells,13592
+ecc_lane_1200,timed_endpoints,8980
+ecc_lane_1200,wire_length_um,105672
 ecc_top,bench_frame_cycles,636.7
 ecc_top,bench_latency_idle_cycles,264
 ecc_top,bench_latency_workload_cycles,262.8
