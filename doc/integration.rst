@@ -272,3 +272,27 @@ The core reset register stands at the north end, so the reset reaches the south 
 The configuration signoff/ecc_top_reset_gate.toml includes the top's limits and feed points unchanged, takes the patched sources and bench (eco/reset_gate/design.json), the patched synthesis and the ECO's layout, and holds the ports, pins, pin order, outline, placement and clock tree of build/ecc_top/finish.def in its [frozen] table. The frozen check leaves filler out of its comparison by itself and refuses an exception that matches no change, so the table lists no filler.
 
 ``make signoff`` rebuilds every level and the ECO, and runs each sign-off configuration: the lane, the frame unit, the released top and the top with reset_gate. The project's own checks then judge the design that ships in release 1.1, with the reset_gate top. RELEASE=1.0 on make's command line gives the released top to the own checks and to ``make handoff`` instead.
+
+Speed grade 1200
+----------------
+
+Grade 1200 is the block of release 1.1 built for a 1.2 GHz clk (0.833 ns). It has the outline, pins and pin order, partition placement and orientations, routing layers, M6 reservation and M9 straps of grade 1000, so it replaces grade 1000 in the controller's floorplan without change. scripts/grade_floorplan.py compares every finished level of grade 1200 with grade 1000's: outline, rows, macros and partitions, taps, every pin with its layer, shape and place, the pin order along each edge, the M6 reservation and the M8 and M9 straps' centre lines, and finds them the same (grade_1200_layout_1). The feed points are those of grade 1000, at most 30 um apart on each rail on the M9 straps, and the controller's grid must feed the block there as in grade 1000.
+
+The ports, registers, function and cycle behaviour are those of release 1.1, and the port budgets keep their values in picoseconds (interface, Speed grade 1200). The scan ports keep 3.0 ns in shift mode. hclk stays at 500 MHz.
+
+==============================  ===============  ===============  ===================
+figure                          grade 1000       grade 1200       run
+==============================  ===============  ===============  ===================
+clk period                      1.0 ns           0.833 ns
+lane power, workload            23.98 mW         28.68 mW         grade_1200_signoff_1
+frame unit power, workload      35.53 mW         42.64 mW         grade_1200_signoff_1
+lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     grade_1200_signoff_1
+frame unit drop, VDD and VSS    0.24%, 0.26%     0.35%, 0.27%     grade_1200_signoff_1
+clk insertion, SS / FF          524.4 / 287.3    581.2 / 311.7    grade_1200_layout_1
+==============================  ===============  ===============  ===================
+
+The power figures are the sign-off's on the workload at TT, with each memory counted at its Liberty power plus the specification's allowance (1.8 mW for a 256 x 128 or 64 x 256 memory and 0.36 mW for a 64 x 28 in grade 1200), so they are upper bounds. The block's power, its current on each rail and its own drop at grade 1200 are not yet measured. In grade 1000 they were 133.56 mW, 191 mA and 1.33% on VDD (release_1_1). The first sign-off of the grade 1200 top counted its own cells only (2.6 mW), since the partitions' layouts had been written again after their own runs, and its drop of 0.56% leaves the partitions out (grade_1200_signoff_1). The plan's estimate of about 1.6% at 160 mW is over the top's share of 1.4%, so the top's M8 and M9 straps are still to be widened at their positions.
+
+Each partition's own tree is 357 to 359 ps long at SS at this grade, the lanes padded to the frame unit, and the clk pin's latency to the registers is about 40 ps longer than in grade 1000. The chip's clock tree must treat the block's clk pin as a sink with the latency that the grade's hand-off SDC gives.
+
+``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. The hand-off of grade 1200 has not yet been made from a release build.

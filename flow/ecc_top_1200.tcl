@@ -34,14 +34,14 @@ set partition_port_limits {
 # flavour, whose enable setup is about 22 ps shorter, before their branches
 # are balanced, since a gate swapped after the tree clocked its registers up
 # to 20 ps early. The counters' enables come from the south edge through
-# 100 ps of repeaters and missed by 7.7 ps even so, so their groups are
-# clocked 20 ps later than the partitions' registers, which their counters'
-# own loops do not feel.
+# 100 ps of repeaters and missed by 7.7 ps even so, and by 0.6 ps in the
+# sign-off with 20 ps, so their groups are clocked 28 ps later than the
+# partitions' registers, which their counters' own loops do not feel.
 set gate_fast {
   u_link*frames_gate* u_link*uncorrectable_gate*
   u_out_slice*gate* u_in_slice*main_gate*
 }
 set gate_skew {
-  u_link*frames_gate* 20.0
-  u_link*uncorrectable_gate* 20.0
+  u_link*frames_gate* 28.0
+  u_link*uncorrectable_gate* 28.0
 }

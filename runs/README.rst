@@ -33,4 +33,6 @@ eco_reset_gate_1            eco      +23.9     0         +5.5             0    8
 release_1_1                 signoff  +6.3      0         +5.5   0         0    804.7
 grade_1200_bench_1          bench
 drc_draws_2                 drc                                           0
+grade_1200_layout_1         flat     +5.5      0         -7.9
+grade_1200_signoff_1        signoff  +5.9      0         +5.4             1    843.6
 ==========================  =======  ========  ========  =====  ========  ===  =============

@@ -66,6 +66,28 @@ SLVT gates, margin 0                                            -11.6       noth
 SLVT gates, margin 25 ps                                        +2.7
 pins as grade 1000                     +34.6       -3.0         -8.7        frame unit: hold cell on an output; top: gate enables
 repair may remove cells, gate skew     +34.6       +10.8        +6.9
+lanes padded to the frame unit         +13.4       +10.8        +1.6        top: gates swapped after the tree, early at FF
+SLVT gates at the tree, 20 ps skew                                  +2.5        sign-off: -0.6 ps at a counter's gate
+28 ps skew                                                          +5.0
 =====================================  ==========  ===========  ==========  ==========================================
 
-Hold at FF in the last run: lane +6.3 ps, frame unit +5.9 ps, top +2.4 ps (+1.6 ps at SS).
+Flat timing
+-----------
+
+The frame unit's tree came out at 374.5 ps at SS in its own report (357.0 ps flat) after the pins were fixed, 63 ps slower than in the first layout, while the lanes were padded to 287 ps. The lanes are now padded to the frame unit's tree (362 ps in the lane's own report, 359.3 ps flat), the frame unit reads grade 1000's lane abstract for its lane ports so that a lane rebuilt for its tree does not move it, and the top balances its taps on flat timing's figures of both trees. The taps then agree within 3.2 ps at SS.
+
+A clock gate swapped to SLVT after the tree clocked its registers up to 20 ps early, so the slices' gates and the counters' gates now take SLVT when the tree is built. Flat timing of the last layouts, with the counters' gates 28 ps late:
+
+::
+
+  reset path to in_ready: setup slack 41.8 ps at ss
+  reset path to out_valid: setup slack 139.5 ps at ss
+  flat timing at ss: setup 5.5 ps, hold 0.3 ps, 20 port bus(es) outside their budgets
+  flat timing at ff: setup 128.5 ps, hold -7.9 ps, 22 port bus(es) outside their budgets
+
+With 20 ps of skew the same check read +3.2 ps setup, +13.1 ps hold at SS and +5.6 ps hold at FF, with 18 and 19 buses outside. The hold miss at FF is on out_data, from the output slice's registers, whose SLVT gates' branches scale unlike the RVT tree and come out about 30 ps early at FF, against the reference that flat timing takes for the top's ports, the mean of every register on a port path, which the scan ports extend into the partitions. The top's own sign-off, whose reference is the top's own port registers, passes hold there. The buses outside their shares are the frame unit's outputs (late by up to 21 ps, out_data) and the lanes' outputs and scan ports (early by up to 7 ps). Flat timing counts the OCV of the whole 580 ps insertion against a partition's share, while the shares were derived with each partition's own tree, and every one of those paths meets from register to register. Both stay open.
+
+Own checks
+----------
+
+On the last layouts: clock figures at SS tap spread 3.2 ps, insertion 581.2 ps, skew 73.1 ps over 18,788 clock pins; at FF 3.5, 311.7 and 33.3 ps. Cells: SLVT 5.5%, 0.8% and 4.7% of the lane's, frame unit's and top's cells, hold cells 0.8%, 4.0% and 5.1% of their cell area. The top's cell count, 5,395, is over the 5,377 allowed against grade 1000's placed plan. Routed utilization 52.5% in the lane and 54.0% in the frame unit. Scan shift passes through all 18 chains, and the four-state reset check passes on every level's RTL and final netlist. The workload on the assembled netlists at +period_ns=0.833 gives 636.7 cycles a frame, and of the reset runs reset_both fails at edge 4 of a core reset (in_ready still high), which its RTL run does not.

@@ -55,12 +55,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
-# scan ports in functional mode, between the top pins and the partitions' chains
+# scan ports in functional mode, between the top pins and the partitions'
+# chains: half the core period, as in the constraints, since they carry
+# nothing in this mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
 
 # core reset
 [[crossing]]
