@@ -115,4 +115,4 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the project's own checks of synthesized size and of the floorplan,
 - the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit bb4c2e6 took 849 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 8 parts of 8.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit b807767 took 876 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 8 parts of 8. It builds and checks grade 1000 only; the grade 1200 lane is not part of it.
