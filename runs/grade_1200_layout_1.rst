@@ -90,4 +90,4 @@ With 20 ps of skew the same check read +3.2 ps setup, +13.1 ps hold at SS and +5
 Own checks
 ----------
 
-On the last layouts: clock figures at SS tap spread 3.2 ps, insertion 581.2 ps, skew 73.1 ps over 18,788 clock pins; at FF 3.5, 311.7 and 33.3 ps. Cells: SLVT 5.5%, 0.8% and 4.7% of the lane's, frame unit's and top's cells, hold cells 0.8%, 4.0% and 5.1% of their cell area. The top's cell count, 5,395, is over the 5,377 allowed against grade 1000's placed plan. Routed utilization 52.5% in the lane and 54.0% in the frame unit. Scan shift passes through all 18 chains, and the four-state reset check passes on every level's RTL and final netlist. The workload on the assembled netlists at +period_ns=0.833 gives 636.7 cycles a frame, and of the reset runs reset_both fails at edge 4 of a core reset (in_ready still high), which its RTL run does not.
+On the last layouts: clock figures at SS tap spread 3.2 ps, insertion 581.2 ps, skew 73.1 ps over 18,788 clock pins; at FF 3.5, 311.7 and 33.3 ps. Cells: SLVT 5.5%, 0.8% and 4.7% of the lane's, frame unit's and top's cells, hold cells 0.8%, 4.0% and 5.1% of their cell area. The top's cell count, 5,395, is over the 5,377 allowed against grade 1000's placed plan. Routed utilization 52.5% in the lane and 54.0% in the frame unit. Scan shift passes through all 18 chains, and the four-state reset check passes on every level's RTL and final netlist. The workload on the assembled netlists at +period_ns=0.833 gives 636.7 cycles a frame, and of the reset runs reset_both fails at edge 4 of a core reset (in_ready still high), which its RTL run does not. The same netlist run passes at +period_ns=0.832 and at 0.834, and fails only at 0.833, where the run's rst_n offsets (0.61 k + 0.113 ns after a fabric write) can fall on a clk edge. In a simulation without delays the synchronizer then takes rst_n one edge later than the testbench counts. No waveform has confirmed this, and the failure stays listed.

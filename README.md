@@ -75,7 +75,7 @@ Open in grade 1200, each with its cause:
 
 - Flat timing at FF misses hold by 7.9 ps on out_data, from the output slice's registers to the port against the whole decoder's mean clock arrival. The slices' clock gates take the SLVT flavour at this grade, and their branches, balanced at SS on global routes, come out about 30 ps early at FF, since SLVT and RVT scale differently between the corners. The top's own sign-off, which takes the mean of the top's own port registers, is the judge of the top's ports. With the counters' gates skewed by 20 ps in place of 28 ps, flat hold was +5.6 ps at FF and the top's sign-off missed setup by 0.6 ps at one gate enable.
 - Flat timing reads 20 partition buses at SS and 22 at FF outside the shares that the specification derives, by up to 21 ps (the frame unit's out_data) late and 7 ps early (the lanes' pass_corrections). Flat timing counts the OCV of the whole 580 ps insertion against a partition's share, while the partition's own sign-off counts only its own tree's, and the shares were derived from grade 1000's paths. Every one of these paths meets end to end.
-- The gate-level reset_both run on the assembled grade 1200 netlists fails: in_ready is still high at edge 4 of a core reset. The RTL run passes. rst_n falls within a picosecond of a clk edge there (0.61 k + 0.113 ns offsets on a 0.833 ns clock), and the zero-delay netlist's synchronizer takes it one edge later than the testbench counts. Not yet confirmed by a waveform.
+- The gate-level reset_both run on the assembled grade 1200 netlists fails: in_ready is still high at edge 4 of a core reset. The RTL run passes. rst_n falls within a picosecond of a clk edge there (0.61 k + 0.113 ns offsets on a 0.833 ns clock), and the zero-delay netlist's synchronizer takes it one edge later than the testbench counts. The same run passes at 0.832 and 0.834 ns and fails only at 0.833 ns, which fits that cause, but no waveform has confirmed it.
 - The top's cell count, 5,395, is over the 5,377 that the check allows for grade 1000's placed plan. The plan has no grade 1200 figure yet.
 - The top's sign-off finds one V4 spacing fault at lane 0's east edge (87.25, 109.93) that the router did not report, and its levels check failed because the partitions' GDS files were written again, with the same DEF, after their own runs. Its power and drop therefore count the top's own cells only, and the whole block's drop, with the wider M8 and M9 straps that the plan expects it to need, is still to be measured (record grade_1200_signoff_1).
 - Release 1.2 itself: the clean-checkout sign-off of both grades and the hand-off of both.
