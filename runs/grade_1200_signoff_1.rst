@@ -33,7 +33,7 @@ The top's failures
 
 The drc marker (87.24 to 87.264, 109.92 to 109.944) lies 0.2 um inside lane 0's east edge, where the top's net _1307_ has a VIA45 at (87.276, 109.932) to reach a lane pin. The other via of the pair is the lane's own, which the lane's abstract does not show, so the top's router could not see the spacing. It is open.
 
-The levels failure comes from the development build. A make run with another thread count started the partitions' stages again and was stopped, and the runs at four threads that followed wrote the same finished DEF (sha256 f55fbc60868e for the lane, 48b5220ed9b2 for the frame unit, as their sign-offs read them) but new GDS files, whose stream dates differ. Because of that, the top's power and ir checks counted the top's own cells only, and its drop of 0.56% does not stand for the block. The partitions' sign-offs must be made again on these GDS files, and then the top's.
+The levels failure comes from the development build. A make run with another thread count started the partitions' stages again and was stopped, and the runs at four threads that followed wrote the same finished DEF (sha256 f55fbc60868e for the lane, 48b5220ed9b2 for the frame unit, as their sign-offs read them) but new GDS files, whose stream dates differ. Because of that, the top's power and ir checks counted the top's own cells only, and its drop of 0.56% does not stand for the block. The partitions' sign-offs were then made again on these GDS files, without --record: SIGNOFF PASS for both, with 29 checks each, the record check among them. The top's sign-off is still to be made again on them.
 
 The mutant check set aside 28 by rule and left two survivors at the flag memories' enables, as in release 1.1 (record bench_2).
 
