@@ -80,6 +80,7 @@ if {$corner eq "ss"} {
   }
   set moved {}
   set added {}
+  set joined {}
   dict for {layer rects} $edge_rects {
     if {![dict exists $pin_rects $layer]} {
       continue
@@ -101,6 +102,7 @@ if {$corner eq "ss"} {
               dict lappend added [dict get $insert_after $owner,$layer] [lindex $lines $line]
             }
             lappend owned [list $owner $x1 $y1 $x2 $y2]
+            dict lappend joined $owner [list $x1 $y1 $x2 $y2]
             set changed 1
             break
           }
@@ -115,7 +117,10 @@ if {$corner eq "ss"} {
   # cut spacing (two V4 spacing markers at the frame unit's south pins). The
   # partition's own V4 and V5 cuts near its signal pins go into the abstract
   # as obstructions, cut by cut, so that the top keeps its distance from them
-  # and still reaches the rest of the pin.
+  # and still reaches the rest of the pin. The pin counts as the abstract
+  # draws it, with the shapes joined to it above: a V4 cut under a joined
+  # wire 0.17 um from the pin itself, which a reach from the pin alone did
+  # not find, gave the top's router a spacing marker at a lane's east edge.
   set reach [expr {int(0.15 * [[block] getDbUnitsPerMicron])}]
   set cut_rects {}
   foreach bterm [[block] getBTerms] {
@@ -128,6 +133,13 @@ if {$corner eq "ss"} {
       foreach box [$bpin getBoxes] {
         lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+    if {[dict exists $joined [$bterm getName]]} {
+      foreach shape [dict get $joined [$bterm getName]] {
+        lassign $shape x1 y1 x2 y2
+        lappend boxes [list [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
+          [expr {[dbu $x2] + $reach}] [expr {[dbu $y2] + $reach}]]
       }
     }
     set decoder [odb::dbWireDecoder]
