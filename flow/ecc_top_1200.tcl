@@ -45,3 +45,28 @@ set gate_skew {
   u_link*frames_gate* 28.0
   u_link*uncorrectable_gate* 28.0
 }
+
+# hold at the output stream ports
+# Flat timing takes the top's port budgets from the mean clock arrival of
+# every register of the decoder, which lies 8.7 ps after the mean of the
+# top's own registers at FF, where the top's hold repair counts them from.
+# out_data missed hold there by 7.9 ps, from the output slice's registers
+# on their SLVT gates' early branches. The output ports of the south stream
+# keep this much more hold in the top's own repair; their setup has about
+# 250 ps to spare at SS.
+set port_hold_margins {
+  {out_valid out_data[*] out_last out_error} 15.0
+}
+
+# power grid
+# The sustained workload draws about 160 mW at this grade, 1.2 times grade
+# 1000's, which would take the top's drop from 1.33% to about 1.59% on
+# grade 1000's grid (specification, Speed grade 1200). Most of the top's
+# drop runs along the M7 straps between M8 crossings and along M9 from the
+# feed points. The M8 straps come every 5.4 um in place of 10.8, on grade
+# 1000's positions and halfway between them, which halves the M7 runs, and
+# the M9 straps widen from 3.2 to 3.84 um about the same centre lines (the
+# deck flags M9 wider than 4 um).
+set m8_strap_pitch 5.4
+set m9_strap_offset [expr {$m9_strap_offset - (3.84 - $m9_strap_width) / 2}]
+set m9_strap_width 3.84

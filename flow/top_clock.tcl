@@ -138,6 +138,20 @@ proc hold_share {} {
   return [list $hold_cells $hold_area $cell_area]
 }
 
+# A grade may keep more hold at some output ports in the top's own repair
+# (port_hold_margins: ports and ps), by an earlier least output delay on the
+# reference that the constraints give them. The constraints read next set
+# the ports' budgets again.
+proc apply_port_hold_margins {} {
+  if {![info exists ::port_hold_margins]} {
+    return
+  }
+  foreach {ports margin} $::port_hold_margins {
+    set_output_delay {*}$::core -min [expr {-$margin}] [get_ports $ports]
+    puts "hold: [llength [get_ports $ports]] output ports keep $margin ps more"
+  }
+}
+
 # Hold repair at both corners with the kit's delay cells, first with the
 # test ports free, so that shift paths are repaired too, then in the shift
 # mode itself. A mode read after another keeps what it does not set itself,
@@ -152,6 +166,9 @@ proc repair_top_hold {estimate} {
     read_constraints $mode
     set_propagated_clock [all_clocks]
     estimate_parasitics $estimate
+    if {$mode eq "flow"} {
+      apply_port_hold_margins
+    }
     repair_timing -hold -hold_margin $::hold_margin
   }
   unset_input_delay -clock [get_clocks clk] [get_ports rst_n]

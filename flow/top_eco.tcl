@@ -39,6 +39,9 @@ foreach mode {flow shift} {
   unset_case_analysis [get_ports $test_ports]
   read_constraints $mode
   set_propagated_clock [all_clocks]
+  if {$mode eq "flow"} {
+    apply_port_hold_margins
+  }
   repair_timing -hold -hold_margin $hold_margin
 }
 unset_input_delay -clock [get_clocks clk] [get_ports rst_n]
