@@ -60,8 +60,8 @@ def verilog_instances(path):
     return design, instances
 
 
-def level_row(spec, design):
-    """The row of a level in the specification's table of levels, by column heading."""
+def level_row(spec, design, heading="module"):
+    """The row of a level in the first table of the specification that has the heading, by column heading."""
     spans = None
     headings = None
     for line in open(spec):
@@ -79,7 +79,7 @@ def level_row(spec, design):
         columns = [line[start:end].strip() for start, end in spans]
         if headings is None:
             headings = columns
-        elif "module" in headings and columns[headings.index("module")] == design:
+        elif "module" in headings and heading in headings and columns[headings.index("module")] == design:
             return dict(zip(headings, columns))
     raise SystemExit(f"cells: no row for {design} in the table of levels of {spec}")
 
@@ -94,6 +94,8 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--hold-pattern", default=r"hold\d+$",
                         help="instance names that hold repair gives its buffers")
+    parser.add_argument("--grade", type=int, default=1000,
+                        help="speed grade; a faster grade's top is held to its own placed cells")
     parser.add_argument("layout", help="a level's DEF or Verilog netlist")
     arguments = parser.parse_args()
 
@@ -108,6 +110,11 @@ def main():
     row = level_row(arguments.spec, design)
     planned = figure(row.get("planned cells"))
     placed = figure(row.get("placed cells")) if arguments.layout.endswith(".def") else None
+    if placed and arguments.grade != 1000:
+        heading = f"placed cells at grade {arguments.grade}"
+        placed = figure(level_row(arguments.spec, design, heading).get(heading))
+        if placed is None:
+            raise SystemExit(f"cells: no {heading} for {design} in {arguments.spec}")
     if planned is None:
         raise SystemExit(f"cells: no planned cell count for {design} in {arguments.spec}")
     hold = re.compile(arguments.hold_pattern)

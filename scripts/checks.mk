@@ -91,7 +91,7 @@ cells_layout = $(if $(CELLS_STAGE),$(call check_build,$(1))/$(CELLS_STAGE).def,$
 define cells_rules
 check-cells-$(1): $$(call check_synth,$(1))
 	@mkdir -p $(CHECKS_DIR)/cells
-	@status=0; python3 scripts/cell_figures.py $$(call cells_layout,$(1)) > $(CHECKS_DIR)/cells/$(1).log 2>&1 || status=$$$$?; \
+	@status=0; python3 scripts/cell_figures.py --grade $(GRADE) $$(call cells_layout,$(1)) > $(CHECKS_DIR)/cells/$(1).log 2>&1 || status=$$$$?; \
 	python3 scripts/verdict.py cells-$(1) $$$$status $(CHECKS_DIR)/cells/$(1).log || { $$(call check_open,$$@) || exit 1; }
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call cells_rules,$(level))))
