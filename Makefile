@@ -283,6 +283,24 @@ flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(foreach partition,$(PARTITIO
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(corner))))
 
+# bad input: the frame unit's out_data held to 200 ps inside in place of its share; flat timing at SS
+# must end in an error with that bus outside
+FLAT_CASE_LIMITS = ecc_frame {out_data} 200 0 0
+.PHONY: flat-timing-case flat-timing-case-run
+flat-timing-case-run:
+	$(call layout_script,ecc_top,$(TOP_BUILD),flow/flat_timing.tcl,flat_case_ss,FLAT_CORNER=ss FLAT_PARASITICS=$(SPEF_STAGE) FLAT_CASE_LIMITS='$(FLAT_CASE_LIMITS)')
+
+flat-timing-case: $(TOP_BUILD)/$(FINAL_STAGE).odb $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(FINAL_STAGE).odb)
+	@echo "flat timing at SS with the frame unit's out_data held to 200 ps inside"
+	@status=0; $(MAKE) --no-print-directory flat-timing-case-run > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'port bus(es) outside their budgets' $(TOP_BUILD)/flat_case_ss.log \
+	  && grep -Eq '^u_frame +out_data .* over$$' $(TOP_BUILD)/flat_case_ss.rpt; then \
+	  grep -E '^u_frame +out_data ' $(TOP_BUILD)/flat_case_ss.rpt; \
+	  echo "PASS flat-timing-case: the check fails on its bad input, as it must"; \
+	else \
+	  echo "FAIL flat-timing-case: flat timing did not find out_data outside (exit $$status), see $(TOP_BUILD)/flat_case_ss.log"; exit 1; \
+	fi
+
 # full sign-off of every grade, one grade after the other, with one verdict line each
 SIGNOFF_GRADES = 1000 1200
 .PHONY: signoff-grade

@@ -61,14 +61,13 @@ set outside [at_mean_arrival clk]
 # Layout repairs output hold to 10 ps beyond what sign-off asks, because flat
 # timing across the levels reads an output against the late clock mean of the
 # receiving level and found the frame unit's out_data 0.6 ps short at FF.
-# At grade 1200 flat timing reads a partition's outputs with the variation
-# of the top's clock tree, down to the partition's clock pin, on both the
-# launch and the partition's mean, about 17 ps at SS and 10 ps at FF, which
-# the partition's own timing does not see: the lanes' outputs came up to
-# 7.4 ps early at FF, and the frame unit's up to 21.6 ps late at SS. Layout
-# then repairs every output to 25 ps beyond sign-off on both sides.
+# At grade 1200 the frame unit's outputs came up to 21.6 ps late at SS in
+# flat timing, which derated the top's clock tree to the partition's clock
+# pin on the launch late and on the partition's mean early, about 17 ps that
+# path timing takes off as common. Layout repairs the outputs 25 ps beyond
+# sign-off for setup at this grade.
 if {$mode eq "flow" && $speed_grade == 1200} {
-  set output_hold_margin 25
+  set output_hold_margin 10
   set output_setup_margin 25
 } elseif {$mode eq "flow"} {
   set output_hold_margin 10

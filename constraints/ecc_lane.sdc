@@ -61,21 +61,10 @@ set outside [at_mean_arrival clk]
 # Layout repairs output hold to 10 ps beyond what sign-off asks, because flat
 # timing across the levels reads an output against the late clock mean of the
 # receiving level and found the frame unit's out_data 0.6 ps short at FF.
-# At grade 1200 flat timing reads a partition's outputs with the variation
-# of the top's clock tree, down to the partition's clock pin, on both the
-# launch and the partition's mean, about 17 ps at SS and 10 ps at FF, which
-# the partition's own timing does not see: the lanes' outputs came up to
-# 7.4 ps early at FF, and the frame unit's up to 21.6 ps late at SS. Layout
-# then repairs every output to 25 ps beyond sign-off on both sides.
-if {$mode eq "flow" && $speed_grade == 1200} {
-  set output_hold_margin 25
-  set output_setup_margin 25
-} elseif {$mode eq "flow"} {
+if {$mode eq "flow"} {
   set output_hold_margin 10
-  set output_setup_margin 0
 } else {
   set output_hold_margin 0
-  set output_setup_margin 0
 }
 
 # At grade 1200 each class of port keeps its own share of the period inside,
@@ -100,7 +89,7 @@ if {[info exists ::env(SIGNOFF_CORNER)] && [string toupper $::env(SIGNOFF_CORNER
 }
 proc port_budget {direction class ports} {
   upvar 1 outside outside period period mode mode speed_grade speed_grade port_classes port_classes \
-    port_corner port_corner output_hold_margin output_hold_margin output_setup_margin output_setup_margin
+    port_corner port_corner output_hold_margin output_hold_margin
   set delay [expr {0.65 * $period}]
   set least 0
   set share [dict get $port_classes $class]
@@ -110,9 +99,6 @@ proc port_budget {direction class ports} {
       set delay [expr {$period - [set ${direction}_inside]}]
     }
     set least [expr {$port_corner eq "SS" ? $least_slow : $least_fast}]
-  }
-  if {$direction eq "output" && $output_setup_margin} {
-    set delay [expr {$delay + $output_setup_margin}]
   }
   set_${direction}_delay {*}$outside -max $delay $ports
   if {$direction eq "output"} {

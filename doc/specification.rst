@@ -467,6 +467,10 @@ The two classes into the lane that run over with grade 1000's cells are closed b
 
 In flat timing these shares are the budgets of each partition bus. An input arrives at most the period less its inside share after the receiving partition's late mean, and at least its least delay at that corner after the receiving partition's early mean. An output leaves at most 280 ps less the uncertainty after the sending partition's early mean.
 
+An output is launched late and measured against its partition's early mean, or launched early against its late mean. Both run through the top's clock tree down to the partition's clock pin, whose variation, the late less the early arrival at that pin, cannot be late for one and early for the other, and path timing takes it off as common path pessimism. Flat timing takes it off an output's limits too, at each partition's clock pin as it measures it (25.7 ps at SS on the grade's layouts), so that an output is held to its share as the partition's own timing counts it, in the load and slew of the assembled decoder. An input is launched in another level and is measured against the receiving partition's mean at the same side, and its limits keep no such term. On the grade's first layouts, without that term, the frame unit's outputs came up to 21.6 ps late at SS and the lanes' outputs up to 7.4 ps early at FF. A first answer, 25 ps of extra output margin for setup and for hold in both partitions' layouts, took the lanes' flag_data 37 ps past its late limit at SS, since hold cells added at FF take about twice as long at SS. The frame unit's layout now repairs its outputs 25 ps beyond its sign-off for setup at grade 1200, and both partitions keep grade 1000's 10 ps of extra output hold in layout.
+
+The top's own ports are counted from the mean of the top's own registers in its sign-off and from the mean of every register of the decoder in flat timing, which lies 8.7 ps later at FF on the first layouts. The output slice's registers hang on SLVT clock gates, whose branches scale differently from the RVT tree and come out early at FF, and flat timing read out_data's hold 7.9 ps short there. The top's own hold repair keeps 15 ps more at out_valid, out_data, out_last and out_error at grade 1200. Their setup has about 250 ps to spare at SS.
+
 The scan ports are driven from and to top pins, not by another level's boundary register, so they keep 65% of the period outside (541.45 ps) and a least input delay of 0. In shift mode every port keeps 65% of the 10 ns period outside. The top gives scan_in 500 ps outside the decoder in func mode, as in grade 1000, where the frame unit's scan_in path took 922 ps at SS from the top pin to its first register (314.5 ps of it inside, with 196.5 ps of hold buffers). These paths carry no data in func mode but are timed there, and as they stand they do not fit the 833 ps period.
 
 These figures were measured on the layouts of release 1.1 (run release_1_1), with each level's extracted parasitics, by timing each partition alone at SS and at FF and the assembled decoder flat. They stand for grade 1200 because its boundary cells are of the same kind, RVT scan flip-flops with an inverter and a port buffer. The pass_column register of the released top is already an LVT flip-flop, and its class keeps 35 ps at FF. A boundary cell that grade 1200 moves to a faster flavour shortens D and so lowers the least delay, and every share rests on grade 1000's cells. Every least delay and share is therefore measured again on the grade 1200 layouts, whose flat timing at SS and FF reports the early and late margin of every partition bus.
@@ -547,6 +551,8 @@ lane         0.6%   23.98 mW         0.568%, VDD       28.78 mW     0.682%      
 frame unit   0.6%   35.53 mW         0.257%, VSS       42.64 mW     0.308%              none
 top          1.4%   133.56 mW        1.329%, VDD       160.27 mW    1.595%              at least 1.14 times
 ===========  =====  ===============  ================  ===========  ==================  ====================
+
+The lane's and the frame unit's grids of grade 1000 were tried first at this grade's power. The lane's first sign-off read 0.677% and 0.646%, and its syndrome memories' M5 straps are now denser; the frame unit keeps its grid. For the top, the drop of grade 1000 runs mostly along the M7 straps between M8 crossings and along M9 from the feed points (Power). The M8 straps therefore come every 5.4 um in place of 10.8 um, on grade 1000's positions and halfway between them, which halves the M7 runs, and the M9 straps widen from 3.2 um to 3.84 um about the same centre lines, the widest that the rule deck takes below its 4 um bound. The feed points stay where they are.
 
 Utilization and threshold flavours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

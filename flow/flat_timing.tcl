@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "ss"}]
 set parasitics_stage [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "eco"}]
 set report $build/flat_$corner.rpt
+# A bad input for the check: FLAT_CASE_LIMITS replaces the partition buses'
+# limits (as partition_port_limits gives them), and the report takes its own
+# name.
+if {[info exists ::env(FLAT_CASE_LIMITS)]} {
+  set partition_port_limits $::env(FLAT_CASE_LIMITS)
+  set report $build/flat_case_$corner.rpt
+}
 
 # Each partition is read from its own finished layout, never from a view that
 # another stage may have written.
@@ -93,6 +100,17 @@ proc tap_arrival {tap} {
   return [tcl::mathfunc::min {*}$arrivals]
 }
 
+# The variation of the clock path down to a partition's clock pin, late less
+# early arrival at the tap, is common to an output's launch and to the
+# partition's mean, and path timing takes it off as common path pessimism.
+proc tap_pessimism {tap} {
+  set loads [lsearch -all -inline -not -exact [lmap pin [get_fanout -from [get_pins $tap] -levels 1] {
+    expr {[get_property $pin direction] eq "input" ? $pin : ""}
+  }] ""]
+  set spreads [lmap pin $loads {expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}}]
+  return [tcl::mathfunc::min {*}$spreads]
+}
+
 set means {}
 with_output_to_variable text {
   puts "flat timing at $corner, functional mode, extracted wires of every level"
@@ -122,6 +140,12 @@ with_output_to_variable text {
     set inst [lindex [split $tap /] 0]
     puts [format "%s: own tree %.1f ps from its first clock cell to its registers" $inst [expr {[lindex [dict get $means $inst] 0] - $arrival}]]
   }
+  set common {}
+  foreach tap $taps {
+    dict set common [lindex [split $tap /] 0] [tap_pessimism $tap]
+  }
+  puts [format "common path pessimism at the partitions' clock pins: %s" \
+    [join [lmap {inst value} $common {format "%s %.1f" $inst $value}] ", "]]
   puts ""
   report_worst_slack -max
   report_worst_slack -min
@@ -140,7 +164,11 @@ puts $text
 # uncertainty. As in the partition's own timing, a late limit counts from
 # the late mean at an input and the early mean at an output, and an early
 # limit the other way round. Each bus is judged at its worst bit, and the
-# figures are given from the midway mean.
+# figures are given from the midway mean. An output's launch and its
+# partition's mean share the clock path down to the partition's clock pin,
+# whose variation, late less early, is taken off its limits as path timing
+# takes it off as common; an input is launched in another level, and its
+# limits stay as they are.
 # A grade may give each bus its own inside share and least input delay
 # (partition_port_limits in its settings).
 set setup_uncertainty 30.0
@@ -197,8 +225,8 @@ with_output_to_variable text {
         set late_limit [expr {$late + $period - $inside}]
         set early_limit [expr {$early + $least_delay}]
       } else {
-        set late_limit [expr {$early + $inside - $setup_uncertainty}]
-        set early_limit [expr {$late + $hold_uncertainty}]
+        set late_limit [expr {$early + $inside - $setup_uncertainty + [dict get $common $inst]}]
+        set early_limit [expr {$late + $hold_uncertainty - [dict get $common $inst]}]
       }
       set verdict ""
       if {$latest > $late_limit || $least < $early_limit} {

@@ -13,7 +13,7 @@ TOP_REPORT ?= build/signoff/$(TOP_CONFIG)/report.json
 PARTITION_REPORTS = $(foreach level,$(PARTITIONS),build/signoff/$(call level_config,$(level))/report.json)
 SIGNOFF_REPORTS = $(PARTITION_REPORTS) $(TOP_REPORT)
 
-PART_TARGETS_flat-timing = flat-timing
+PART_TARGETS_flat-timing = flat-timing flat-timing-case
 PART_INPUTS_flat-timing = $(FINAL_NETLISTS) $(FINAL_SPEF) $(foreach level,$(CHECK_LEVELS),$(call check_build,$(level))/$(FINAL_STAGE).odb)
 PART_TARGETS_clock = check-clock
 PART_INPUTS_clock = $(FINAL_NETLISTS) $(FINAL_SPEF)
