@@ -65,8 +65,7 @@ set port_hold_margins {
 # drop runs along the M7 straps between M8 crossings and along M9 from the
 # feed points. The M8 straps come every 5.4 um in place of 10.8, on grade
 # 1000's positions and halfway between them, which halves the M7 runs, and
-# the M9 straps widen from 3.2 to 3.84 um about the same centre lines (the
-# deck flags M9 wider than 4 um).
+# the M9 straps widen from 3.2 to 3.84 um about the same centre lines, at
+# grade 1000's offset (the deck flags M9 wider than 4 um).
 set m8_strap_pitch 5.4
-set m9_strap_offset [expr {$m9_strap_offset - (3.84 - $m9_strap_width) / 2}]
 set m9_strap_width 3.84
