@@ -559,6 +559,31 @@ Utilization and threshold flavours
 
 Utilization keeps its targets of 52% in the lane and 54% in the frame unit, in the outlines of grade 1000, measured by the same check on the routed partition. Because the outlines are fixed, any growth of cell area shows directly, and 4% more cell area in a lane takes it from 52% to about 54%. Timing is therefore closed first by moving cells to a faster threshold flavour, which keeps their footprint, and only then by upsizing and buffering. In each level SLVT cells stay at most 28% of the cells and hold buffers under 10% of the cell area, as in grade 1000, whose levels closed with SLVT shares of 1.9% (lane), 0.3% (frame unit) and 2.7% (top) and hold buffers of 1.6%, 4.7% and 5.9% of cell area (run release_1_1).
 
+Placed size of the top at grade 1200
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's placed cells are counted as for grade 1000 (Placed size of the top), by scripts/top_repeaters.py on the grade's routed top, in run grade_1200_layout_2. The mean repeater spacing on buses of 100 um or more is 37.4 um, against 37.2 um in grade 1000, and the repeaters that the buses need at that spacing come to 583, against 610. The hold cells come to 684, against 471 in grade 1000; at this grade the top's hold repair also keeps 15 ps more at the south stream's outputs (Partition ports). The clock cells are 274 and the port buffers 350. The top's layout is held to a tenth more than this figure, as in grade 1000.
+
+============================  =====
+item                          cells
+============================  =====
+synthesized logic, planned    3,200
+repeaters                     583
+hold cells                    684
+port buffers                  350
+clock cells                   274
+tie cells                     6
+placed cells                  5,097
+============================  =====
+
+The cells check of grade 1200 reads the top's figure from this table.
+
+=======  ==========================
+module   placed cells at grade 1200
+=======  ==========================
+ecc_top  5,097
+=======  ==========================
+
 Frame time
 ~~~~~~~~~~
 

@@ -112,9 +112,13 @@ def main():
     placed = figure(row.get("placed cells")) if arguments.layout.endswith(".def") else None
     if placed and arguments.grade != 1000:
         heading = f"placed cells at grade {arguments.grade}"
-        placed = figure(level_row(arguments.spec, design, heading).get(heading))
+        try:
+            placed = figure(level_row(arguments.spec, design, heading).get(heading))
+        except SystemExit:
+            placed = None
         if placed is None:
-            raise SystemExit(f"cells: no {heading} for {design} in {arguments.spec}")
+            print(f"FAIL cells {design}: no {heading} for {design} in {arguments.spec}")
+            sys.exit(1)
     if planned is None:
         raise SystemExit(f"cells: no planned cell count for {design} in {arguments.spec}")
     hold = re.compile(arguments.hold_pattern)

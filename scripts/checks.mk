@@ -97,8 +97,9 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call cells_rules,$(level))))
 
 # bad inputs: a third of the cells SLVT, a quarter of the area in hold buffers,
-# against a plan of four cells; and a layout within 1.5 times its synthesized
-# plan but over its placed one
+# against a plan of four cells; a layout within 1.5 times its synthesized
+# plan but over its placed one; the same layout within its placed plan but
+# over that of grade 1200; and a plan with no figure for grade 1200
 check-cells-case:
 	@mkdir -p $(CHECKS_DIR)/cells
 	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_small_plan.rst tests/cases/cells_over_limits.def \
@@ -107,6 +108,12 @@ check-cells-case:
 	@status=0; python3 scripts/cell_figures.py --spec tests/cases/cells_placed_plan.rst tests/cases/cells_over_placed.def \
 	  > $(CHECKS_DIR)/cells/placed_case.log 2>&1 || status=$$?; \
 	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/placed_case.log
+	@status=0; python3 scripts/cell_figures.py --grade 1200 --spec tests/cases/cells_grade_plan.rst tests/cases/cells_over_placed.def \
+	  > $(CHECKS_DIR)/cells/grade_case.log 2>&1 || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/grade_case.log
+	@status=0; python3 scripts/cell_figures.py --grade 1200 --spec tests/cases/cells_placed_plan.rst tests/cases/cells_over_placed.def \
+	  > $(CHECKS_DIR)/cells/grade_missing_case.log 2>&1 || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(CHECKS_DIR)/cells/grade_missing_case.log
 
 # scan shift: every chain traced from scan_in to scan_out, then shifted at
 # 10 ns with scan_en and test_mode at 1
