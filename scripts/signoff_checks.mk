@@ -1,5 +1,5 @@
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/signoff
-SIGNOFF_PARTS = flat-timing clock cells drop floorplan xprop scan workload $(if $(or $(GRADE_SUFFIX),$(filter 1.1,$(RELEASE))),reset-paths)
+SIGNOFF_PARTS = flat-timing clock cells drop power floorplan xprop scan workload $(if $(or $(GRADE_SUFFIX),$(filter 1.1,$(RELEASE))),reset-paths)
 
 .PHONY: signoff-checks check-drop check-floorplan-final $(SIGNOFF_PARTS:%=signoff-part-%)
 .NOTPARALLEL: signoff-checks
@@ -19,6 +19,8 @@ PART_TARGETS_clock = check-clock
 PART_INPUTS_clock = $(FINAL_NETLISTS) $(FINAL_SPEF)
 PART_TARGETS_cells = check-cells
 PART_INPUTS_cells = $(FINAL_DEF)
+PART_TARGETS_power = check-power check-power-case
+PART_INPUTS_power = $(SIGNOFF_REPORTS)
 PART_TARGETS_drop = check-drop
 PART_INPUTS_drop = $(SIGNOFF_REPORTS)
 PART_TARGETS_floorplan = check-floorplan-final $(if $(GRADE_SUFFIX),grade-floorplan)
@@ -82,6 +84,35 @@ signoff-checks:
 	[ $$failed -eq 0 ]
 
 # static drop of each level and rail as its own sign-off's ir check gives it
+# power and leakage of each level at TT and SS on the sustained workload, from its finished layout with
+# the wires that its sign-off extracted at that corner and the activity that it simulated; the sign-off
+# gives TT alone, and the run at TT must come to its figure
+POWER_CORNERS = tt ss
+POWER_DIR = $(CHECKS_DIR)/power
+power_signoff = build/signoff/$(if $(filter ecc_top,$(1)),$(TOP_CONFIG),$(call level_config,$(1)))
+power_macros = $(shell python3 -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb")).get("power", {}).get("macro_mw", {}).items()))' signoff/$(call level_config,$(1)).limits.toml 2>/dev/null)
+.PHONY: check-power check-power-case
+
+define power_rules
+.PHONY: check-power-$(1)-$(2)
+check-power-$(1)-$(2):
+	@mkdir -p $(POWER_DIR)
+	@$(call check_layout_script,flow/power_corners.tcl,$(POWER_DIR)/$(1)_$(2).log,LEVEL=$(1) BUILD=$(call check_build,$(1)) POWER_CORNER=$(2) POWER_SIGNOFF=$(call power_signoff,$(1)) POWER_REPORT=$(POWER_DIR)/$(1)_$(2).rpt POWER_MACRO_MW="$(call power_macros,$(1))") \
+	  || { rm -f $(POWER_DIR)/$(1)_$(2).rpt; tail -3 $(POWER_DIR)/$(1)_$(2).log; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(POWER_CORNERS),$(eval $(call power_rules,$(level),$(corner)))))
+
+check-power: $(foreach level,$(CHECK_LEVELS),$(POWER_CORNERS:%=check-power-$(level)-%))
+	@python3 scripts/power_figures.py --corners "$(POWER_CORNERS)" \
+	  $(foreach level,$(CHECK_LEVELS),$(POWER_CORNERS:%=$(POWER_DIR)/$(level)_%.rpt))
+
+# bad input: the lane's power read with a sign-off folder that holds no activity
+check-power-case:
+	@mkdir -p $(POWER_DIR)/case
+	@status=0; $(call check_layout_script,flow/power_corners.tcl,$(POWER_DIR)/case/run.log,LEVEL=ecc_lane BUILD=$(call check_build,ecc_lane) POWER_CORNER=tt POWER_SIGNOFF=$(POWER_DIR)/case POWER_REPORT=$(POWER_DIR)/case/ecc_lane_tt.rpt) || status=$$?; \
+	python3 scripts/power_figures.py --corners tt $(POWER_DIR)/case/ecc_lane_tt.rpt > $(POWER_DIR)/case/summary.log 2>&1 || status=$$?; \
+	python3 scripts/verdict.py --expect-fail $@ $$status $(POWER_DIR)/case/summary.log
+
 check-drop:
 	@python3 scripts/drop_figures.py --stage $(FINAL_STAGE) $(PARTITION_REPORTS) \
 	  $(TOP_REPORT)=$(TOP_BUILD)/$(FINAL_STAGE).def
