@@ -257,7 +257,7 @@ check-floorplan-level:
 
 # what CI runs: each part counts, and any failure fails the whole
 # The test stops at placement, so the partitions' views come from their placed layouts.
-TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check reset-gate-bench reset-gate-bench-base
+TEST_PARTS = test-bench ecc_lane-checks equiv-lane ecc_frame-checks early check reset-gate-bench reset-gate-bench-base grade-1200-lane
 test:
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
@@ -267,6 +267,11 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# grade 1200's lane through placement on grade 1000's pins, with its checks and early sign-off
+.PHONY: grade-1200-lane
+grade-1200-lane:
+	@$(MAKE) --no-print-directory GRADE=1200 ecc_lane-checks ecc_lane-early
 
 test-bench:
 	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-bench
