@@ -63,9 +63,10 @@ set port_hold_margins {
 # 1000's, which would take the top's drop from 1.33% to about 1.59% on
 # grade 1000's grid (specification, Speed grade 1200). Most of the top's
 # drop runs along the M7 straps between M8 crossings and along M9 from the
-# feed points. The M8 straps come every 5.4 um in place of 10.8, on grade
-# 1000's positions and halfway between them, which halves the M7 runs, and
-# the M9 straps widen from 3.2 to 3.84 um about the same centre lines, at
-# grade 1000's offset (the deck flags M9 wider than 4 um).
-set m8_strap_pitch 5.4
+# feed points. The M8 and M9 straps widen at grade 1000's positions, M8 from
+# 1.6 to 2.0 um, the kit's widest M8, and M9 from 3.2 to 3.84 um, the widest
+# below the deck's 4 um bound. pdngen's offset places a strap's centre line,
+# so both keep grade 1000's offsets. M8 straps twice as dense had read 1.11%,
+# but moved grade 1000's M8 straps and the top's M8 pins at its edges.
+set m8_strap_width 2.0
 set m9_strap_width 3.84
