@@ -134,12 +134,26 @@ def centre_line(x1, y1, x2, y2):
     return ((x1 + x2) / 2, y1, (x1 + x2) / 2, y2), x2 - x1
 
 
-def supply_lines(port):
+def strap_line(die, x1, y1, x2, y2):
+    """A supply pin's rectangle as the centre line of its strap, and its width. A strap's end at the die's
+    edge is narrower than the strap is wide, so a rectangle that touches the left or right edge belongs to a
+    strap across the die, and one that touches the bottom or top edge to an upright one."""
+    x1, x2, y1, y2 = min(x1, x2), max(x1, x2), min(y1, y2), max(y1, y2)
+    left, bottom = min(p[0] for p in die), min(p[1] for p in die)
+    right, top = max(p[0] for p in die), max(p[1] for p in die)
+    if x1 <= left or x2 >= right:
+        return (x1, (y1 + y2) / 2, x2, (y1 + y2) / 2), y2 - y1
+    if y1 <= bottom or y2 >= top:
+        return ((x1 + x2) / 2, y1, (x1 + x2) / 2, y2), x2 - x1
+    return centre_line(x1, y1, x2, y2)
+
+
+def supply_lines(port, die):
     """A supply pin's rectangles, placed, as centre lines and each line's widths."""
     lines = {}
     for kind, layer, options, coordinates in placed(port):
         if kind == "LAYER" and len(coordinates) == 4:
-            line, width = centre_line(*coordinates)
+            line, width = strap_line(die, *coordinates)
             lines.setdefault((layer, options) + line, []).append(width)
         else:
             lines.setdefault((kind, layer, options) + coordinates, []).append(0)
@@ -451,7 +465,7 @@ def main():
                 elif old["special"] and new["special"]:
                     # Supply pins are the straps of the top layer, which a faster grade may widen in place,
                     # so their shapes are held to centre lines and the widths reported apart.
-                    lines = (supply_lines(a), supply_lines(b))
+                    lines = (supply_lines(a, reference["die"]), supply_lines(b, layout["die"]))
                     gone = sorted(set(lines[0]) - set(lines[1]))
                     added = sorted(set(lines[1]) - set(lines[0]))
                     if gone or added:

@@ -19,6 +19,28 @@ if [ "$status" -ne 0 ] || ! echo "$output" | grep -q '^INFO widths M9: .*changed
   exit 1
 fi
 
+# the VDD pin's M8 end at the west edge, 0.04 um wide and as tall as its strap is wide, widened in place
+# with its strap, which must pass, and moved 0.54 um north, which must fail
+sed -e 's/NEW M8 800 + SHAPE STRIPE ( 0 5400 ) ( 21600 5400 )/NEW M8 1200 + SHAPE STRIPE ( 0 5400 ) ( 21600 5400 )/' \
+    -e 's/LAYER M8 ( -5400 -5800 ) ( -5360 -5000 )/LAYER M8 ( -5400 -6000 ) ( -5360 -4800 )/' \
+    "$reference" > "$work/edge_widened.def"
+output=$(scripts/grade_floorplan.py "$reference" "$work/edge_widened.def" 2>&1)
+status=$?
+if [ "$status" -ne 0 ] || ! echo "$output" | grep -q '^INFO widths supply pins: changed on 1 shapes, such as VDD on M8'; then
+  echo "FAIL: the grade floorplan check refused a supply pin's strap end widened in place (status $status)"
+  echo "$output"
+  exit 1
+fi
+sed -e 's/LAYER M8 ( -5400 -5800 ) ( -5360 -5000 )/LAYER M8 ( -5400 -5260 ) ( -5360 -4460 )/' \
+    "$reference" > "$work/edge_moved.def"
+output=$(scripts/grade_floorplan.py "$reference" "$work/edge_moved.def" 2>&1)
+status=$?
+if [ "$status" -ne 1 ] || ! echo "$output" | grep -q '^FAIL pins: .*VDD: port 0 has 1 shapes only in reference and 1 only in layout'; then
+  echo "FAIL: the grade floorplan check accepted a supply pin's strap end moved (status $status)"
+  echo "$output"
+  exit 1
+fi
+
 # data_in[1] moved below data_in[0] on the east edge and the memory moved 0.54 um east
 sed -e 's/+ PLACED ( 21558 6204 ) N ;/+ PLACED ( 21558 5820 ) N ;/' \
     -e 's/- u_mem fakeram7_64x28 + FIXED ( 7020 4320 ) MY/- u_mem fakeram7_64x28 + FIXED ( 7560 4320 ) MY/' \
@@ -48,5 +70,5 @@ if [ "$status" -ne 2 ] || ! echo "$output" | grep -q '^FAIL grade floorplan .*un
   echo "$output"
   exit 1
 fi
-echo "PASS: the grade floorplan check refuses a moved pin and memory and a layout cut short, and takes straps widened in place"
+echo "PASS: the grade floorplan check refuses a moved pin, memory and strap end and a layout cut short, and takes straps and strap ends widened in place"
 exit 0

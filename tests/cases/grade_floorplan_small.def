@@ -26,6 +26,7 @@ PINS 6 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M9 ( -800 -10800 ) ( 800 10800 )
+        + LAYER M8 ( -5400 -5800 ) ( -5360 -5000 )
         + FIXED ( 5400 10800 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
