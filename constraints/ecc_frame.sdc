@@ -63,12 +63,14 @@ set outside [at_mean_arrival clk]
 # receiving level and found the frame unit's out_data 0.6 ps short at FF.
 # At grade 1200 the frame unit's outputs came up to 21.6 ps late at SS in
 # flat timing, which derated the top's clock tree to the partition's clock
-# pin on the launch late and on the partition's mean early, about 17 ps that
-# path timing takes off as common. Layout repairs the outputs 25 ps beyond
-# sign-off for setup at this grade.
+# pin on the launch late and on the partition's mean early, about 26 ps that
+# path timing takes off as common. With that taken off, and the outputs
+# repaired 25 ps beyond sign-off, they still stood within 1 ps of their
+# limit in the assembled decoder, where the top's wires load them. Layout
+# repairs them 40 ps beyond sign-off for setup at this grade.
 if {$mode eq "flow" && $speed_grade == 1200} {
   set output_hold_margin 10
-  set output_setup_margin 25
+  set output_setup_margin 40
 } elseif {$mode eq "flow"} {
   set output_hold_margin 10
   set output_setup_margin 0

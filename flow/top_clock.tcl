@@ -138,17 +138,23 @@ proc hold_share {} {
   return [list $hold_cells $hold_area $cell_area]
 }
 
-# A grade may keep more hold at some output ports in the top's own repair
-# (port_hold_margins: ports and ps), by an earlier least output delay on the
-# reference that the constraints give them. The constraints read next set
-# the ports' budgets again.
+# A grade may keep more hold at some ports in the top's own repair
+# (port_hold_margins: ports and ps), by an earlier least delay at an input or
+# output on the reference that the constraints give it. The constraints read
+# next set the ports' budgets again.
 proc apply_port_hold_margins {} {
   if {![info exists ::port_hold_margins]} {
     return
   }
   foreach {ports margin} $::port_hold_margins {
-    set_output_delay {*}$::core -min [expr {-$margin}] [get_ports $ports]
-    puts "hold: [llength [get_ports $ports]] output ports keep $margin ps more"
+    foreach port [get_ports $ports] {
+      if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$::core -min [expr {-$margin}] $port
+      } else {
+        set_output_delay {*}$::core -min [expr {-$margin}] $port
+      }
+    }
+    puts "hold: [llength [get_ports $ports]] ports keep $margin ps more"
   }
 }
 
