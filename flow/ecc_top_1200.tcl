@@ -51,12 +51,12 @@ set gate_skew {
 # every register of the decoder, which lies 8.7 ps after the mean of the
 # top's own registers at FF, where the top's hold repair counts them from,
 # and about 7 ps before it at SS. out_data missed hold at FF by 7.9 ps, from
-# the output slice's registers on their SLVT gates' early branches, and
-# in_valid at SS by 6.1 ps, into the input slice. The stream's outputs, whose
-# setup has about 250 ps to spare at SS, keep 15 ps more hold in the top's
-# own repair, and its inputs 10 ps.
+# the output slice's registers on their SLVT gates' early branches, in_valid
+# at SS by 6.1 ps, into the input slice, and in_ready at FF by 1.5 ps. The
+# stream's outputs, whose setup has about 250 ps to spare at SS, keep 15 ps
+# more hold in the top's own repair, and its inputs 10 ps.
 set port_hold_margins {
-  {out_valid out_data[*] out_last out_error} 15.0
+  {out_valid out_data[*] out_last out_error in_ready} 15.0
   {in_valid in_data[*] in_last out_ready} 10.0
 }
 
