@@ -65,10 +65,12 @@ set port_hold_margins {
 # 1000's, which would take the top's drop from 1.33% to about 1.59% on
 # grade 1000's grid (specification, Speed grade 1200). Most of the top's
 # drop runs along the M7 straps between M8 crossings and along M9 from the
-# feed points. The M8 and M9 straps widen at grade 1000's positions, M8 from
-# 1.6 to 2.0 um, the kit's widest M8, and M9 from 3.2 to 3.84 um, the widest
-# below the deck's 4 um bound. pdngen's offset places a strap's centre line,
-# so both keep grade 1000's offsets. M8 straps twice as dense had read 1.11%,
-# but moved grade 1000's M8 straps and the top's M8 pins at its edges.
-set m8_strap_width 2.0
+# feed points. The M9 straps widen from 3.2 to 3.84 um, the widest below the
+# deck's 4 um bound, about grade 1000's centre lines (pdngen's offset places
+# a strap's centre line). M8 straps 2.0 um wide at grade 1000's places left
+# 1.48% on VDD, so grade 1000's M8 straps stay as they are, each with its
+# net, and M8 straps of the other net come halfway between them, which
+# halves the M7 runs between crossings (1.11% when the M8 straps alternated
+# every 5.4 um).
 set m9_strap_width 3.84
+set m8_between 1
