@@ -371,7 +371,11 @@ def main():
     parser.add_argument("layout", help="finished DEF of the grade under check")
     parser.add_argument("--level", help="name on the verdict line, default the layout's design")
     parser.add_argument("--show", type=int, default=5, help="differences shown per aspect")
+    parser.add_argument("--may-add", default="",
+                        help="strap layers on which the layout may add straps, and their supply pin ends, to every "
+                             "one of the reference's, which must stay with its net")
     args = parser.parse_args()
+    may_add = set(args.may_add.split())
 
     start = time.monotonic()
     try:
@@ -446,6 +450,7 @@ def main():
     if len(sections["PINS"]) == 2:
         differences = []
         widened = []
+        supplements = []
         for name in sorted(set(reference["pins"]) | set(layout["pins"])):
             old, new = reference["pins"].get(name), layout["pins"].get(name)
             if old is None or new is None:
@@ -468,6 +473,10 @@ def main():
                     lines = (supply_lines(a, reference["die"]), supply_lines(b, layout["die"]))
                     gone = sorted(set(lines[0]) - set(lines[1]))
                     added = sorted(set(lines[1]) - set(lines[0]))
+                    extra = [line for line in added if line[0] in may_add]
+                    added = [line for line in added if line[0] not in may_add]
+                    if extra:
+                        supplements.append(f"{name} {len(extra)}")
                     if gone or added:
                         shown = (gone or added)[0]
                         differences.append(f"{name}: port {number} has {len(gone)} shapes only in reference and "
@@ -488,6 +497,8 @@ def main():
         signal = sum(1 for entry in layout["pins"].values() if not entry["special"])
         check("pins", f"{len(reference['pins'])} in reference, {len(layout['pins'])} in layout ({signal} signal)",
               differences)
+        if supplements:
+            print(f"INFO supply pins added on {', '.join(sorted(may_add))}: {', '.join(supplements)} shapes")
         if widened:
             name, line, old, new = sorted(widened)[0]
             print(f"INFO widths supply pins: changed on {len(widened)} shapes, such as {name} on {line[0]} at "
@@ -534,6 +545,11 @@ def main():
             differences = compare_sets(list(old), list(new),
                                        lambda line: f"{line[1]} ({um(line[2])}, {um(line[3])}) to "
                                                     f"({um(line[4])}, {um(line[5])})")
+            if layer in may_add:
+                added = [text for text in differences if text.endswith(" only in layout")]
+                differences = [text for text in differences if not text.endswith(" only in layout")]
+                if added:
+                    print(f"INFO straps {layer}: {len(added)} added between the reference's, such as {added[0]}")
             check(f"straps {layer}", f"{len(old)} centre lines in reference, {len(new)} in layout", differences)
 
             # widths, for information
