@@ -67,10 +67,10 @@ set port_hold_margins {
 # drop runs along the M7 straps between M8 crossings and along M9 from the
 # feed points. The M9 straps widen from 3.2 to 3.84 um, the widest below the
 # deck's 4 um bound, about grade 1000's centre lines (pdngen's offset places
-# a strap's centre line). M8 straps 2.0 um wide at grade 1000's places left
-# 1.48% on VDD, so grade 1000's M8 straps stay as they are, each with its
-# net, and M8 straps of the other net come halfway between them, which
-# halves the M7 runs between crossings (1.11% when the M8 straps alternated
-# every 5.4 um).
+# a strap's centre line), and the M8 straps come every 5.4 um in place of
+# 10.8 um, which halves the M7 runs between crossings. M8 straps 2.0 um wide
+# at grade 1000's places left 1.48% on VDD, and pdngen takes one set of
+# straps a layer, so grade 1000's M8 places now alternate with new ones and
+# their nets follow the new pitch.
 set m9_strap_width 3.84
-set m8_between 1
+set m8_strap_pitch 5.4

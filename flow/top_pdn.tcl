@@ -48,12 +48,6 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_s
   -pitch $m7_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
   -pitch $m8_strap_pitch -offset $m8_strap_offset
-# A grade may add M8 straps halfway between these, ground first, so that each
-# of these keeps its net and place.
-if {[info exists m8_between] && $m8_between} {
-  add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
-    -pitch $m8_strap_pitch -offset [expr {$m8_strap_offset + $m8_strap_pitch / 4}] -starts_with GROUND
-}
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
   -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
