@@ -49,14 +49,14 @@ grade-reset-paths: $(TOP_BUILD)/finish.odb
 
 # the grade's finished levels against grade 1000's floorplan: outline, rows,
 # macros and partitions, taps, pins and their order, M6 reservation, M8 and
-# M9 straps; the grade's top adds M8 straps between grade 1000's, which all
-# stay with their nets (specification, Speed grade 1200)
-GRADE_MAY_ADD = M8
+# M9 straps; the grade's top sets its M8 straps anew, and they are listed, not
+# compared (specification, Speed grade 1200)
+GRADE_FREE = M8
 .PHONY: grade-floorplan
 grade-floorplan:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  result=0; python3 scripts/grade_floorplan.py --level $$level --may-add "$(GRADE_MAY_ADD)" build/$$level/$(FINAL_STAGE).def \
+	  result=0; python3 scripts/grade_floorplan.py --level $$level --free "$(GRADE_FREE)" build/$$level/$(FINAL_STAGE).def \
 	    build/$${level}_1200/$(FINAL_STAGE).def || result=$$?; \
 	  [ $$result -gt $$status ] && status=$$result; \
 	done; \

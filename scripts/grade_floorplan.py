@@ -371,11 +371,11 @@ def main():
     parser.add_argument("layout", help="finished DEF of the grade under check")
     parser.add_argument("--level", help="name on the verdict line, default the layout's design")
     parser.add_argument("--show", type=int, default=5, help="differences shown per aspect")
-    parser.add_argument("--may-add", default="",
-                        help="strap layers on which the layout may add straps, and their supply pin ends, to every "
-                             "one of the reference's, which must stay with its net")
+    parser.add_argument("--free", default="",
+                        help="strap layers whose straps, and their supply pin ends, the grade sets anew: they are "
+                             "listed, not compared")
     args = parser.parse_args()
-    may_add = set(args.may_add.split())
+    free = set(args.free.split())
 
     start = time.monotonic()
     try:
@@ -473,10 +473,11 @@ def main():
                     lines = (supply_lines(a, reference["die"]), supply_lines(b, layout["die"]))
                     gone = sorted(set(lines[0]) - set(lines[1]))
                     added = sorted(set(lines[1]) - set(lines[0]))
-                    extra = [line for line in added if line[0] in may_add]
-                    added = [line for line in added if line[0] not in may_add]
-                    if extra:
-                        supplements.append(f"{name} {len(extra)}")
+                    apart = [line for line in gone + added if line[0] in free]
+                    gone = [line for line in gone if line[0] not in free]
+                    added = [line for line in added if line[0] not in free]
+                    if apart:
+                        supplements.append(f"{name} {len(apart)}")
                     if gone or added:
                         shown = (gone or added)[0]
                         differences.append(f"{name}: port {number} has {len(gone)} shapes only in reference and "
@@ -498,7 +499,8 @@ def main():
         check("pins", f"{len(reference['pins'])} in reference, {len(layout['pins'])} in layout ({signal} signal)",
               differences)
         if supplements:
-            print(f"INFO supply pins added on {', '.join(sorted(may_add))}: {', '.join(supplements)} shapes")
+            print(f"INFO supply pins on {', '.join(sorted(free))}, not compared: {', '.join(supplements)} shapes "
+                  f"in one layout only")
         if widened:
             name, line, old, new = sorted(widened)[0]
             print(f"INFO widths supply pins: changed on {len(widened)} shapes, such as {name} on {line[0]} at "
@@ -545,11 +547,11 @@ def main():
             differences = compare_sets(list(old), list(new),
                                        lambda line: f"{line[1]} ({um(line[2])}, {um(line[3])}) to "
                                                     f"({um(line[4])}, {um(line[5])})")
-            if layer in may_add:
-                added = [text for text in differences if text.endswith(" only in layout")]
-                differences = [text for text in differences if not text.endswith(" only in layout")]
-                if added:
-                    print(f"INFO straps {layer}: {len(added)} added between the reference's, such as {added[0]}")
+            if layer in free:
+                shown = f", such as {differences[0]}" if differences else ""
+                print(f"INFO straps {layer}, not compared: {len(old)} centre lines in reference, {len(new)} in "
+                      f"layout, {len(differences)} in one only{shown}")
+                continue
             check(f"straps {layer}", f"{len(old)} centre lines in reference, {len(new)} in layout", differences)
 
             # widths, for information

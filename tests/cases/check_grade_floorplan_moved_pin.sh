@@ -41,31 +41,32 @@ if [ "$status" -ne 1 ] || ! echo "$output" | grep -q '^FAIL pins: .*VDD: port 0 
   exit 1
 fi
 
-# an M8 strap of VSS added halfway between the two, with its pin end at the west edge, which must pass
-# with --may-add M8 and fail without it; with it, a reference M8 strap taken off must still fail
-sed -e 's/      NEW M8 800 + SHAPE STRIPE ( 0 16200 ) ( 21600 16200 )/      NEW M8 800 + SHAPE STRIPE ( 0 16200 ) ( 21600 16200 )\n      NEW M8 800 + SHAPE STRIPE ( 0 10800 ) ( 21600 10800 )/' \
-    -e '/- VSS + NET VSS/,/FIXED/s/LAYER M9 ( -800 -10800 ) ( 800 10800 )/LAYER M9 ( -800 -10800 ) ( 800 10800 )\n        + LAYER M8 ( -16200 -400 ) ( -16160 400 )/' \
-    "$reference" > "$work/added.def"
-output=$(scripts/grade_floorplan.py --may-add M8 "$reference" "$work/added.def" 2>&1)
+# the VDD strap on M8 moved 2.7 um north, its pin end with it, which must pass with --free M8 and fail
+# without it; with it, the VDD strap on M9 moved must still fail
+sed -e 's/NEW M8 800 + SHAPE STRIPE ( 0 5400 ) ( 21600 5400 )/NEW M8 800 + SHAPE STRIPE ( 0 8100 ) ( 21600 8100 )/' \
+    -e 's/LAYER M8 ( -5400 -5800 ) ( -5360 -5000 )/LAYER M8 ( -5400 -3100 ) ( -5360 -2300 )/' \
+    "$reference" > "$work/free.def"
+output=$(scripts/grade_floorplan.py --free M8 "$reference" "$work/free.def" 2>&1)
 status=$?
-if [ "$status" -ne 0 ] || ! echo "$output" | grep -q '^INFO straps M8: 1 added' \
-    || ! echo "$output" | grep -q '^INFO supply pins added on M8: VSS 1 shapes'; then
-  echo "FAIL: the grade floorplan check refused an M8 strap added with --may-add M8 (status $status)"
+if [ "$status" -ne 0 ] || ! echo "$output" | grep -q '^INFO straps M8, not compared: .* 2 in one only' \
+    || ! echo "$output" | grep -q '^INFO supply pins on M8, not compared: VDD 2 shapes'; then
+  echo "FAIL: the grade floorplan check compared M8 with --free M8 (status $status)"
   echo "$output"
   exit 1
 fi
-output=$(scripts/grade_floorplan.py "$reference" "$work/added.def" 2>&1)
+output=$(scripts/grade_floorplan.py "$reference" "$work/free.def" 2>&1)
 status=$?
 if [ "$status" -ne 1 ] || ! echo "$output" | grep -q '^FAIL straps M8'; then
-  echo "FAIL: the grade floorplan check took an added M8 strap without --may-add M8 (status $status)"
+  echo "FAIL: the grade floorplan check took a moved M8 strap without --free M8 (status $status)"
   echo "$output"
   exit 1
 fi
-sed -e '/NEW M8 800 + SHAPE STRIPE ( 0 5400 ) ( 21600 5400 )/d' "$work/added.def" > "$work/swapped.def"
-output=$(scripts/grade_floorplan.py --may-add M8 "$reference" "$work/swapped.def" 2>&1)
+sed -e 's/+ ROUTED M9 1600 + SHAPE STRIPE ( 5400 0 ) ( 5400 21600 )/+ ROUTED M9 1600 + SHAPE STRIPE ( 5940 0 ) ( 5940 21600 )/' \
+    "$work/free.def" > "$work/free_m9.def"
+output=$(scripts/grade_floorplan.py --free M8 "$reference" "$work/free_m9.def" 2>&1)
 status=$?
-if [ "$status" -ne 1 ] || ! echo "$output" | grep -q '^FAIL straps M8: .*VDD (0.000, 5.400) to (21.600, 5.400) only in reference'; then
-  echo "FAIL: the grade floorplan check took a reference M8 strap taken off with --may-add M8 (status $status)"
+if [ "$status" -ne 1 ] || ! echo "$output" | grep -q '^FAIL straps M9'; then
+  echo "FAIL: the grade floorplan check took a moved M9 strap with --free M8 (status $status)"
   echo "$output"
   exit 1
 fi
@@ -99,5 +100,5 @@ if [ "$status" -ne 2 ] || ! echo "$output" | grep -q '^FAIL grade floorplan .*un
   echo "$output"
   exit 1
 fi
-echo "PASS: the grade floorplan check refuses a moved pin, memory and strap end, a reference M8 strap taken off and a layout cut short, takes straps and strap ends widened in place, and takes M8 straps added only where allowed"
+echo "PASS: the grade floorplan check refuses a moved pin, memory and strap end, an M9 strap moved and a layout cut short, takes straps and strap ends widened in place, and leaves M8 straps uncompared only when told"
 exit 0
