@@ -276,7 +276,7 @@ The configuration signoff/ecc_top_reset_gate.toml includes the top's limits and 
 Speed grade 1200
 ----------------
 
-Grade 1200 is the block of release 1.1 built for a 1.2 GHz clk (0.833 ns). It has the outline, pins and pin order, partition placement and orientations, routing layers, M6 reservation and M9 straps of grade 1000, so it replaces grade 1000 in the controller's floorplan without change. scripts/grade_floorplan.py compares every finished level of grade 1200 with grade 1000's: outline, rows, macros and partitions, taps, every pin with its layer, shape and place, the pin order along each edge, the M6 reservation and the M8 and M9 straps' centre lines, and finds them the same (grade_1200_layout_1). The feed points are those of grade 1000, at most 30 um apart on each rail on the M9 straps, and the controller's grid must feed the block there as in grade 1000.
+Grade 1200 is the block of release 1.1 built for a 1.2 GHz clk (0.833 ns). It has the outline, pins and pin order, partition placement and orientations, routing layers, M6 reservation and M9 straps of grade 1000, so it replaces grade 1000 in the controller's floorplan without change. scripts/grade_floorplan.py compares every finished level of grade 1200 with grade 1000's: outline, rows, macros and partitions, taps, every signal pin with its layer, shape and place, the supply pins' M9 shapes by centre line, the pin order along each edge, the M6 reservation and the M9 straps' centre lines, and finds them the same; it lists the top's M8 straps without comparing them (grade_1200_signoff_2). The feed points are those of grade 1000, at most 30 um apart on each rail on the M9 straps, and the controller's grid must feed the block there as in grade 1000.
 
 The ports, registers, function and cycle behaviour are those of release 1.1, and the port budgets keep their values in picoseconds (interface, Speed grade 1200). The scan ports keep 3.0 ns in shift mode. hclk stays at 500 MHz.
 
@@ -284,14 +284,19 @@ The ports, registers, function and cycle behaviour are those of release 1.1, and
 figure                          grade 1000       grade 1200       run
 ==============================  ===============  ===============  ===================
 clk period                      1.0 ns           0.833 ns
-lane power, workload            23.98 mW         28.68 mW         grade_1200_signoff_1
-frame unit power, workload      35.53 mW         42.64 mW         grade_1200_signoff_1
-lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     grade_1200_signoff_1
-frame unit drop, VDD and VSS    0.24%, 0.26%     0.35%, 0.27%     grade_1200_signoff_1
-clk insertion, SS / FF          524.4 / 287.3    581.2 / 311.7    grade_1200_layout_1
+block power, workload, TT       133.56 mW        159.87 mW        grade_1200_signoff_2
+block power, workload, SS                        152.48 mW        grade_1200_signoff_2
+block leakage, TT / SS                           3.67 / 4.13 mW   grade_1200_signoff_2
+current on each rail, TT        191 mA           228 mA           grade_1200_signoff_2
+block drop, VDD and VSS         1.33%, 1.25%     1.11%, 1.05%     grade_1200_signoff_2
+lane power, workload            23.98 mW         28.68 mW         grade_1200_signoff_2
+frame unit power, workload      35.53 mW         42.62 mW         grade_1200_signoff_2
+lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     grade_1200_signoff_2
+frame unit drop, VDD and VSS    0.24%, 0.26%     0.33%, 0.27%     grade_1200_signoff_2
+clk insertion, SS / FF          524.4 / 287.3    580.8 / 309.9    grade_1200_signoff_2
 ==============================  ===============  ===============  ===================
 
-The power figures are the sign-off's on the workload at TT, with each memory counted at its Liberty power plus the specification's allowance (1.8 mW for a 256 x 128 or 64 x 256 memory and 0.36 mW for a 64 x 28 in grade 1200), so they are upper bounds. The block's power, its current on each rail and its own drop at grade 1200 are not yet measured. In grade 1000 they were 133.56 mW, 191 mA and 1.33% on VDD (release_1_1). The first sign-off of the grade 1200 top counted its own cells only (2.6 mW), since the partitions' layouts had been written again after their own runs, and its drop of 0.56% leaves the partitions out (grade_1200_signoff_1). The plan's estimate of about 1.6% at 160 mW is over the top's share of 1.4%, so the top's M8 and M9 straps are still to be widened at their positions.
+The power figures are the sign-off's on the workload at TT, and the project's own power check's at SS on the same wires and activity, with each memory counted at its Liberty power plus the specification's allowance (1.8 mW for a 256 x 128 or 64 x 256 memory and 0.36 mW for a 64 x 28 in grade 1200), so they are upper bounds; the memories' views are typical only, so their share of the SS figures is the typical one. The current is the block's power at 0.7 V. The top's drop counts the power of the whole block, fed at the same 70 points on each rail as grade 1000. The top's M9 straps are 3.84 um wide in place of 3.2 um, on the same centre lines, and its M8 straps come every 5.4 um in place of 10.8 um, alternating between the rails; the block's supply pins keep their M9 shapes on grade 1000's centre lines, and their M8 ends at the die's edge follow the new M8 straps. The controller's grid feeds the block at the M9 feed points, as in grade 1000.
 
 Each partition's own tree is 357 to 359 ps long at SS at this grade, the lanes padded to the frame unit, and the clk pin's latency to the registers is about 40 ps longer than in grade 1000. The chip's clock tree must treat the block's clk pin as a sink with the latency that the grade's hand-off SDC gives.
 

@@ -467,9 +467,9 @@ The two classes into the lane that run over with grade 1000's cells are closed b
 
 In flat timing these shares are the budgets of each partition bus. An input arrives at most the period less its inside share after the receiving partition's late mean, and at least its least delay at that corner after the receiving partition's early mean. An output leaves at most 280 ps less the uncertainty after the sending partition's early mean.
 
-An output is launched late and measured against its partition's early mean, or launched early against its late mean. Both run through the top's clock tree down to the partition's clock pin, whose variation, the late less the early arrival at that pin, cannot be late for one and early for the other, and path timing takes it off as common path pessimism. Flat timing takes it off an output's limits too, at each partition's clock pin as it measures it (25.7 ps at SS on the grade's layouts), so that an output is held to its share as the partition's own timing counts it, in the load and slew of the assembled decoder. An input is launched in another level and is measured against the receiving partition's mean at the same side, and its limits keep no such term. On the grade's first layouts, without that term, the frame unit's outputs came up to 21.6 ps late at SS and the lanes' outputs up to 7.4 ps early at FF. A first answer, 25 ps of extra output margin for setup and for hold in both partitions' layouts, took the lanes' flag_data 37 ps past its late limit at SS, since hold cells added at FF take about twice as long at SS. The frame unit's layout now repairs its outputs 25 ps beyond its sign-off for setup at grade 1200, and both partitions keep grade 1000's 10 ps of extra output hold in layout.
+An output is launched late and measured against its partition's early mean, or launched early against its late mean. Both run through the top's clock tree down to the partition's clock pin, whose variation, the late less the early arrival at that pin, cannot be late for one and early for the other, and path timing takes it off as common path pessimism. Flat timing takes it off an output's limits too, at each partition's clock pin as it measures it (25.7 ps at SS on the grade's layouts), so that an output is held to its share as the partition's own timing counts it, in the load and slew of the assembled decoder. An input is launched in another level and is measured against the receiving partition's mean at the same side, and its limits keep no such term. On the grade's first layouts, without that term, the frame unit's outputs came up to 21.6 ps late at SS and the lanes' outputs up to 7.4 ps early at FF. A first answer, 25 ps of extra output margin for setup and for hold in both partitions' layouts, took the lanes' flag_data 37 ps past its late limit at SS, since hold cells added at FF take about twice as long at SS. The frame unit's layout then repaired its outputs 25 ps beyond its sign-off for setup, and now 40 ps, and both partitions keep grade 1000's 10 ps of extra output hold in layout. The frame unit's outputs still come within a few ps of their late limit in flat timing, and on the last layouts syn2_data stands 2.7 ps over it at SS (run grade_1200_layout_2). Flat timing takes no common path off inside a partition, between an output's launching register and the partition's mean, which the partition's own timing takes off (9.1 ps on syn2_data[11]), and its worst bits come from registers clocked at the late end of the frame unit's tree, 407 ps against a mean of about 357 ps, with 117 ps from clock to output into 3.9 fF; the layout's repair did not reach 40 ps there (-6.6 ps against it). The register-to-register paths through these buses meet in flat timing.
 
-The top's own ports are counted from the mean of the top's own registers in its sign-off and from the mean of every register of the decoder in flat timing, which lies 8.7 ps later at FF on the first layouts. The output slice's registers hang on SLVT clock gates, whose branches scale differently from the RVT tree and come out early at FF, and flat timing read out_data's hold 7.9 ps short there. The top's own hold repair keeps 15 ps more at out_valid, out_data, out_last and out_error at grade 1200. Their setup has about 250 ps to spare at SS.
+The top's own ports are counted from the mean of the top's own registers in its sign-off and from the mean of every register of the decoder in flat timing, which lies 8.7 ps later at FF on the first layouts. The output slice's registers hang on SLVT clock gates, whose branches scale differently from the RVT tree and come out early at FF, and flat timing read out_data's hold 7.9 ps short there. The top's own hold repair keeps 15 ps more at out_valid, out_data, out_last, out_error and in_ready at grade 1200, whose setup has about 250 ps to spare at SS. Flat timing's reference also lies about 7 ps before the top's own at SS, where in_valid's hold into the input slice came to -6.1 ps on one layout, and the stream's inputs keep 10 ps more.
 
 The scan ports are driven from and to top pins, not by another level's boundary register, so they keep 65% of the period outside (541.45 ps) and a least input delay of 0. In shift mode every port keeps 65% of the 10 ns period outside. The top gives scan_in 500 ps outside the decoder in func mode, as in grade 1000, where the frame unit's scan_in path took 922 ps at SS from the top pin to its first register (314.5 ps of it inside, with 196.5 ps of hold buffers). These paths carry no data in func mode but are timed there, and as they stand they do not fit the 833 ps period.
 
@@ -540,7 +540,7 @@ all               28                 27.36 mW
 
 As in grade 1000, the sign-off's power check counts each memory at its Liberty power plus this allowance, so power and drop figures are upper bounds and estimates.
 
-The static drop limit of 2% for each rail keeps its shares, 0.6% inside each partition from its M6 pins and 1.4% in the top from the feed points, and the feed pitch stays at 30 um. The M9 straps and the feed points keep their positions, because the controller's grid feeds the decoder there. On a given grid the static drop is proportional to the current, so a level's drop in grade 1200 is its drop in grade 1000 times the ratio of its power in the two grades. A level whose drop would then exceed its share gets a grid whose resistance is lower by at least that drop over the share. A partition gets denser M5 straps, and more M6 straps within the two thirds of M6 that the top does not reserve. The top's M8 and M9 straps get wider at their present positions. The top's drop counts the power of the whole decoder, and a partition's counts its own.
+The static drop limit of 2% for each rail keeps its shares, 0.6% inside each partition from its M6 pins and 1.4% in the top from the feed points, and the feed pitch stays at 30 um. The M9 straps and the feed points keep their positions, because the controller's grid feeds the decoder there. On a given grid the static drop is proportional to the current, so a level's drop in grade 1200 is its drop in grade 1000 times the ratio of its power in the two grades. A level whose drop would then exceed its share gets a grid whose resistance is lower by at least that drop over the share. A partition gets denser M5 straps, and more M6 straps within the two thirds of M6 that the top does not reserve. The top's M9 straps get wider at their present positions, and its M8 straps denser (below). The top's drop counts the power of the whole decoder, and a partition's counts its own.
 
 The grids are sized from each level's own power on the sustained workload at TT in its grade 1200 sign-off, the figure that came to 133.6 mW for the whole decoder in grade 1000 (Power). That figure comes from the grade 1200 layouts. Until then, the grade 1000 figures scaled with the clock are a lower bound only, because the faster flavours add leakage and capacitance. The table gives that bound, from the figures of run make_signoff_1 on the rail with the larger drop.
 
@@ -552,7 +552,7 @@ frame unit   0.6%   35.53 mW         0.257%, VSS       42.64 mW     0.308%      
 top          1.4%   133.56 mW        1.329%, VDD       160.27 mW    1.595%              at least 1.14 times
 ===========  =====  ===============  ================  ===========  ==================  ====================
 
-The lane's and the frame unit's grids of grade 1000 were tried first at this grade's power. The lane's first sign-off read 0.677% and 0.646%, and its syndrome memories' M5 straps are now denser; the frame unit keeps its grid. For the top, the drop of grade 1000 runs mostly along the M7 straps between M8 crossings and along M9 from the feed points (Power). The M8 straps therefore come every 5.4 um in place of 10.8 um, on grade 1000's positions and halfway between them, which halves the M7 runs, and the M9 straps widen from 3.2 um to 3.84 um about the same centre lines, the widest that the rule deck takes below its 4 um bound. The feed points stay where they are.
+The lane's and the frame unit's grids of grade 1000 were tried first at this grade's power. The lane's first sign-off read 0.677% and 0.646%, and its syndrome memories' M5 straps are now denser; the frame unit keeps its grid. For the top, the drop of grade 1000 runs mostly along the M7 straps between M8 crossings and along M9 from the feed points (Power). The M9 straps therefore widen from 3.2 um to 3.84 um about grade 1000's centre lines, the widest that the rule deck takes below its 4 um bound, and the feed points stay where they are. The M8 straps come every 5.4 um in place of 10.8 um, which halves the M7 runs between crossings. They alternate between the rails as the grid generator lays them, so half of grade 1000's M8 places carry the other rail, and the top's M8 pin ends at the die's edge move with them. The requirements fix the M9 straps, where the controller's grid feeds the decoder, and not the M8 straps, so the grade's floorplan check lists the M8 straps and their pin ends without comparing them, and compares everything else. M8 straps widened in place from 1.6 um to 2.0 um, the kit's widest M8, left 1.48% on VDD, over the top's share (run grade_1200_layout_2), and the grid generator takes one set of straps a layer, so grade 1000's M8 straps could not be kept with others added between them.
 
 Utilization and threshold flavours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,18 +562,18 @@ Utilization keeps its targets of 52% in the lane and 54% in the frame unit, in t
 Placed size of the top at grade 1200
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's placed cells are counted as for grade 1000 (Placed size of the top), by scripts/top_repeaters.py on the grade's routed top, in run grade_1200_layout_2. The mean repeater spacing on buses of 100 um or more is 37.4 um, against 37.2 um in grade 1000, and the repeaters that the buses need at that spacing come to 583, against 610. The hold cells come to 684, against 471 in grade 1000; at this grade the top's hold repair also keeps 15 ps more at the south stream's outputs (Partition ports). The clock cells are 274 and the port buffers 350. The top's layout is held to a tenth more than this figure, as in grade 1000.
+The top's placed cells are counted as for grade 1000 (Placed size of the top), by scripts/top_repeaters.py on the grade's routed top, in run grade_1200_signoff_2. The mean repeater spacing on buses of 100 um or more is 37.2 um, as in grade 1000, and the repeaters that the buses need at that spacing come to 604, against 610. The hold cells come to 651, against 471 in grade 1000; at this grade the top's hold repair also keeps 15 ps more at the stream's outputs and 10 ps more at its inputs (Partition ports). The clock cells are 251 and the port buffers 350. The top's layout is held to a tenth more than this figure, as in grade 1000.
 
 ============================  =====
 item                          cells
 ============================  =====
 synthesized logic, planned    3,200
-repeaters                     583
-hold cells                    684
+repeaters                     604
+hold cells                    651
 port buffers                  350
-clock cells                   274
+clock cells                   251
 tie cells                     6
-placed cells                  5,097
+placed cells                  5,062
 ============================  =====
 
 The cells check of grade 1200 reads the top's figure from this table.
@@ -581,7 +581,7 @@ The cells check of grade 1200 reads the top's figure from this table.
 =======  ==========================
 module   placed cells at grade 1200
 =======  ==========================
-ecc_top  5,097
+ecc_top  5,062
 =======  ==========================
 
 Frame time

@@ -19,18 +19,18 @@ ecc_frame_1200,bench_frame_cycles,636.7
 ecc_frame_1200,bench_latency_idle_cycles,264
 ecc_frame_1200,bench_latency_workload_cycles,262.7
 ecc_frame_1200,bench_latency_workload_max_cycles,270
-ecc_frame_1200,cell_area_um2,7059.65
+ecc_frame_1200,cell_area_um2,7046.63
 ecc_frame_1200,core_area_um2,19317.9
 ecc_frame_1200,die_area_um2,19317.9
 ecc_frame_1200,excepted_endpoints,0
 ecc_frame_1200,exceptions,4
-ecc_frame_1200,hold_slack_ns,0.005732
+ecc_frame_1200,hold_slack_ns,0.005653
 ecc_frame_1200,period_ns,0.833
-ecc_frame_1200,power_mw,42.643
-ecc_frame_1200,setup_slack_ns,0.022414
+ecc_frame_1200,power_mw,42.6187
+ecc_frame_1200,setup_slack_ns,0.027365
 ecc_frame_1200,synth_cells,35335
 ecc_frame_1200,timed_endpoints,44196
-ecc_frame_1200,wire_length_um,335993
+ecc_frame_1200,wire_length_um,336696
 ecc_lane,bench_frame_cycles,636.7
 ecc_lane,bench_latency_idle_cycles,264
 ecc_lane,bench_latency_workload_cycles,262.8
@@ -80,6 +80,23 @@ ecc_top,setup_slack_ns,0.024072
 ecc_top,synth_cells,3190
 ecc_top,timed_endpoints,7281
 ecc_top,wire_length_um,62205.1
+ecc_top_1200,bench_frame_cycles,636.7
+ecc_top_1200,bench_latency_idle_cycles,264
+ecc_top_1200,bench_latency_workload_cycles,262.7
+ecc_top_1200,bench_latency_workload_max_cycles,270
+ecc_top_1200,cell_area_um2,836.309
+ecc_top_1200,core_area_um2,62272.7
+ecc_top_1200,die_area_um2,62433.2
+ecc_top_1200,excepted_endpoints,874
+ecc_top_1200,exceptions,11
+ecc_top_1200,hold_slack_ns,0.005317
+ecc_top_1200,max_delays_ns,10.833
+ecc_top_1200,period_ns,0.833
+ecc_top_1200,power_mw,159.873
+ecc_top_1200,setup_slack_ns,0.003685
+ecc_top_1200,synth_cells,3209
+ecc_top_1200,timed_endpoints,7281
+ecc_top_1200,wire_length_um,62567.9
 ecc_top_reset_gate,bench_frame_cycles,636.7
 ecc_top_reset_gate,bench_latency_idle_cycles,264
 ecc_top_reset_gate,bench_latency_workload_cycles,262.8

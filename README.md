@@ -49,36 +49,36 @@ Margins that meet but are thin:
 
 ## Speed grade 1200 (release 1.2, not yet released)
 
-Release 1.2 adds a second speed grade, 1200: the 1.1 decoder laid out again for a 1.2 GHz core clock (0.833 ns) in the same outlines and with the same pins, so that it replaces grade 1000 in the controller's floorplan. Its RTL is the 1.1 RTL with one patch of the grade (`grades/1200/rtl.patch`, a copy of the core reset for the south stream slice), and its testbench the 1.1 testbench with `grades/1200/tb.patch` (an exact 0.833 ns clock, and the reset lengths and waits of the grade). `GRADE=1200` on make's command line builds it into `build/LEVEL_1200/`, and `signoff/ecc_lane_1200.toml`, `ecc_frame_1200.toml` and `ecc_top_1200.toml` sign it off. Grade 1000 (releases 1.0 and 1.1) is unchanged: its four finished layouts, rebuilt from commit a647c0d in an empty build folder, are byte for byte those of release 1.1. The specification derives the grade's budgets in its section Speed grade 1200.
+Release 1.2 adds a second speed grade, 1200: the 1.1 decoder laid out again for a 1.2 GHz core clock (0.833 ns) in the same outlines and with the same pins, so that it replaces grade 1000 in the controller's floorplan. Its RTL is the 1.1 RTL with one patch of the grade (`grades/1200/rtl.patch`, a copy of the core reset for the south stream slice), and its testbench the 1.1 testbench with `grades/1200/tb.patch` (an exact 0.833 ns clock, the reset lengths and waits of the grade, and rst_n changed in the nonblocking region, so that a change on a clk edge is seen alike by the decoder and the checks). `GRADE=1200` on make's command line builds it into `build/LEVEL_1200/`, and `signoff/ecc_lane_1200.toml`, `ecc_frame_1200.toml` and `ecc_top_1200.toml` sign it off. Grade 1000 (releases 1.0 and 1.1) is unchanged: its four finished layouts, rebuilt from synthesis in an empty build folder at commit 3b435dd, are byte for byte those of release 1.1, and nothing that grade 1000's layouts read has changed since. The specification derives the grade's budgets in its section Speed grade 1200.
 
-Release 1.2 has not been made: no clean-checkout `make signoff SIGNOFF_ARGS=--release` of both grades has run. The figures below are from the development build and name their runs.
+Release 1.2 has not been made: no clean-checkout `make signoff SIGNOFF_ARGS=--release` of both grades has run. The figures below are from the development build at the commit named in record grade_1200_signoff_2, and name their runs.
 
 | target (the specification's) | grade 1000 | grade 1200 | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.2 GHz (0.833 ns) | |
-| sign-off | SIGNOFF PASS, every level | lane and frame unit SIGNOFF PASS; top SIGNOFF FAIL on drc and levels (open) | release_1_1; grade_1200_signoff_1 |
-| setup / hold at sign-off, lane | +19.7 / +6.7 ps | +24.3 / +5.9 ps | release_1_1; grade_1200_signoff_1 |
-| setup / hold at sign-off, frame unit | +6.3 / +8.5 ps | +22.4 / +5.7 ps | release_1_1; grade_1200_signoff_1 |
-| flat timing, setup at SS, hold at SS and FF | +12.3, +11.8, +6.2 ps | +5.5, +0.3, -7.9 ps (open: out_data at FF) | release_1_1; grade_1200_layout_1 |
-| partition buses within their derived shares, flat | every bus | 20 buses over at SS, 22 at FF (open) | grade_1200_layout_1 |
-| reset paths at SS, flat (in_ready, out_valid) | +132.4, +87.6 ps | +41.8, +139.5 ps | release_1_1; grade_1200_layout_1 |
-| utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 54.0% | release_1_1; grade_1200_layout_1 |
-| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 18.1, 524.4, 53.0 ps | 3.2, 581.2, 73.1 ps | release_1_1; grade_1200_layout_1 |
-| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.7% | 5.5%, 0.8%, 4.7% | release_1_1; grade_1200_layout_1 |
-| hold buffers under 10% of cell area | 1.6%, 4.7%, 5.9% | 0.8%, 4.0%, 5.1% | release_1_1; grade_1200_layout_1 |
-| static drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.26%, top 1.33% | lane 0.53%, frame unit 0.35%, top not yet measured | release_1_1; grade_1200_signoff_1 |
-| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | release_1_1; grade_1200_bench_1 |
-| full scan, four-state reset | 18 chains; every level | 18 chains; every level | release_1_1; grade_1200_layout_1 |
-| the top's cell count, at most 1.1 times its placed plan | 5,158 of 5,377 | 5,395 of 5,377 (open) | release_1_1; grade_1200_layout_1 |
+| sign-off | SIGNOFF PASS, every level | SIGNOFF PASS for the lane, the frame unit and the top | release_1_1; grade_1200_signoff_2 |
+| setup / hold at sign-off, lane | +19.7 / +6.7 ps | +24.3 / +5.9 ps | release_1_1; grade_1200_signoff_2 |
+| setup / hold at sign-off, frame unit | +6.3 / +8.5 ps | +27.4 / +5.7 ps | release_1_1; grade_1200_signoff_2 |
+| setup / hold at sign-off, top | +23.9 / +5.5 ps | +3.7 / +5.3 ps | release_1_1; grade_1200_signoff_2 |
+| flat timing, setup at SS, hold at SS and FF | +12.3, +11.8, +6.2 ps | +13.4, +10.1, +5.7 ps | release_1_1; grade_1200_layout_2 |
+| partition buses within their shares, flat | every bus | all but one: the frame unit's syn2_data 2.7 ps late at SS (open) | grade_1200_layout_2 |
+| reset paths at SS, flat (in_ready, out_valid) | +132.4, +87.6 ps | +25.4, +36.7 ps | release_1_1; grade_1200_layout_2 |
+| utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 53.9% | release_1_1; grade_1200_signoff_2 |
+| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 18.1, 524.4, 53.0 ps | 5.4, 580.8, 59.3 ps | release_1_1; grade_1200_signoff_2 |
+| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.7% | 5.5%, 0.7%, 5.5% | release_1_1; grade_1200_signoff_2 |
+| hold buffers under 10% of cell area | 1.6%, 4.7%, 5.9% | 0.8%, 3.7%, 5.7% | release_1_1; grade_1200_signoff_2 |
+| static drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.26%, top 1.33% | lane 0.53% / 0.51%, frame unit 0.33% / 0.27%, top 1.11% / 1.05% with the partitions' power counted (VDD / VSS) | release_1_1; grade_1200_signoff_2 |
+| power on the workload, TT and SS | 133.6 mW at TT | 159.9 mW at TT, 152.5 mW at SS; leakage 3.7 mW and 4.1 mW | release_1_1; grade_1200_signoff_2 |
+| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | release_1_1; grade_1200_signoff_2 |
+| full scan, four-state reset | 18 chains; every level | 18 chains; every level | release_1_1; grade_1200_signoff_2 |
+| the top's cell count, at most 1.1 times its placed plan | 5,158 of 5,377 | 5,476 of 5,568 (the grade's own plan, 5,062) | release_1_1; grade_1200_layout_2 |
 
 Open in grade 1200, each with its cause:
 
-- Flat timing at FF misses hold by 7.9 ps on out_data, from the output slice's registers to the port against the whole decoder's mean clock arrival. The slices' clock gates take the SLVT flavour at this grade, and their branches, balanced at SS on global routes, come out about 30 ps early at FF, since SLVT and RVT scale differently between the corners. The top's own sign-off, which takes the mean of the top's own port registers, is the judge of the top's ports. With the counters' gates skewed by 20 ps in place of 28 ps, flat hold was +5.6 ps at FF and the top's sign-off missed setup by 0.6 ps at one gate enable.
-- Flat timing reads 20 partition buses at SS and 22 at FF outside the shares that the specification derives, by up to 21 ps (the frame unit's out_data) late and 7 ps early (the lanes' pass_corrections). Flat timing counts the OCV of the whole 580 ps insertion against a partition's share, while the partition's own sign-off counts only its own tree's, and the shares were derived from grade 1000's paths. Every one of these paths meets end to end.
-- The gate-level reset_both run on the assembled grade 1200 netlists fails: in_ready is still high at edge 4 of a core reset. The RTL run passes. rst_n falls within a picosecond of a clk edge there (0.61 k + 0.113 ns offsets on a 0.833 ns clock), and the zero-delay netlist's synchronizer takes it one edge later than the testbench counts. The same run passes at 0.832 and 0.834 ns and fails only at 0.833 ns, which fits that cause, but no waveform has confirmed it.
-- The top's cell count, 5,395, is over the 5,377 that the check allows for grade 1000's placed plan. The plan has no grade 1200 figure yet.
-- The top's sign-off finds one V4 spacing fault at lane 0's east edge (87.25, 109.93) that the router did not report, and its levels check failed because the partitions' GDS files were written again, with the same DEF, after their own runs. Its power and drop therefore count the top's own cells only, and the whole block's drop, with the wider M8 and M9 straps that the plan expects it to need, is still to be measured (record grade_1200_signoff_1).
+- Flat timing reads the frame unit's syn2_data 2.7 ps past its late limit at SS, after three attempts (record grade_1200_layout_2): both partitions' outputs repaired 25 ps beyond sign-off on both sides (worse, 25 buses out), the common clock path down to each partition's pin taken off the outputs' limits with the frame unit's outputs at 25 ps (no bus out on one top, 0.7 ps on the next), and the frame unit's outputs at 40 ps, which its layout did not reach. The bus's worst bits leave registers at the late end of the frame unit's tree, 117 ps from clock to output into 3.9 fF, and flat timing, which reads the partition's mean clock arrival, takes no common path off inside the partition (9.1 ps on that bit in its own timing). Every path through the bus meets from register to register, and grade 1200's own checks fail on this item alone.
 - Release 1.2 itself: the clean-checkout sign-off of both grades and the hand-off of both.
+
+Changed since release 1.1 for both grades: flat timing now takes the common clock path down to a partition's clock pin off that partition's outputs' limits (release 1.1's bus margins were read without it), and the own checks have a power part (each level's power and leakage at TT and SS).
 
 
 ## Open
@@ -97,7 +97,7 @@ A layout stage reruns when its thread count changes, since results are kept only
 
 ## Building
 
-`GRADE` selects the speed grade, 1000 (the default) or 1200, and `make signoff` and `make handoff` run both grades, with one verdict line for each. Release 1.1 is the released top with one functional ECO, reset_gate, which gates the stream handshakes with the core reset (`eco/reset_gate/`, described under ECO in `doc/integration.rst`). `RELEASE=1.0` on make's command line gives the own checks and the hand-off the released top instead of the 1.1 one. `make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level and the ECO from a clean checkout to GDS and runs the sign-off command on each configuration (the lane, the frame unit, the released top and the top with the ECO), partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, floorplan, four-state reset, scan shift and the workload on the assembled netlist), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
+`GRADE` selects the speed grade, 1000 (the default) or 1200, and `make signoff` and `make handoff` run both grades, with one verdict line for each. Release 1.1 is the released top with one functional ECO, reset_gate, which gates the stream handshakes with the core reset (`eco/reset_gate/`, described under ECO in `doc/integration.rst`). `RELEASE=1.0` on make's command line gives the own checks and the hand-off the released top instead of the 1.1 one. `make synth` synthesizes every level, `make ecc_lane-place` (or `-cts`, `-route`, `-eco`, `-finish`) runs the layout stages of a level, `make flat-timing` times the assembled decoder flat, `make handoff` writes the hand-off views of every level (GDS, LEF, Liberty, netlists, SPEF and SDC) with a manifest into `build/handoff/`, `make check` runs the project's own checks (size, floorplan, four-state reset, cell figures, scan shift, each with a bad input that it must refuse) and `make signoff` rebuilds every level and the ECO from a clean checkout to GDS and runs the sign-off command on each configuration (at grade 1000 the lane, the frame unit, the released top and the top with the ECO; at grade 1200 the lane, the frame unit and the top), partitions first (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks of the finished layouts (`make signoff-checks`: flat timing, clock figures, cell figures, each level's static drop as its sign-off gives it, each level's power and leakage at TT and SS, floorplan, four-state reset, scan shift and the workload on the assembled netlist, and for grade 1200 the reset paths on the top sign-off's parasitics), which end in one line for each part. Each step reruns when the content of its inputs changes. The eco stage (`flow/eco.tcl`, `flow/top_eco.tcl`) repairs setup, hold, slew and load on the extracted routes and routes again only the nets whose cells were added, resized or moved, and a later functional or metal-only change is applied there too. The tools and the commands that run each step are described in `tools/README.rst`. Build products go to `build/`.
 
 ## Hand-off
 
@@ -113,6 +113,7 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the frame unit through placement, with the same checks, and the partitions' timing views,
 - the early sign-off of every level, on the placed partitions and on the synthesized top with the partitions' views,
 - the project's own checks of synthesized size and of the floorplan,
-- the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check.
+- the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check,
+- grade 1200's lane through placement on grade 1000's pins, with its placed-design checks and its early sign-off.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit b807767 took 876 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 8 parts of 8. It builds and checks grade 1000 only; the grade 1200 lane is not part of it.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit 5a49e6d took 813 s with 4 threads a tool on a fresh clone with an empty HOME, beside a sign-off run, and passed 9 parts of 9.
