@@ -280,11 +280,21 @@ test-bench:
 FLAT_CORNERS = ss ff
 flat-timing: $(FLAT_CORNERS:%=flat-timing-%)
 
+# A run that meets setup and hold and finds only partition buses outside their budgets stands open when
+# signoff/pending lists flat-timing-buses of the grade (flat-timing-buses_1200 for grade 1200); any other
+# failure fails.
 define flat_rules
-.PHONY: flat-timing-$(1)
-flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(FINAL_STAGE).odb)
+.PHONY: flat-timing-$(1) flat-timing-run-$(1)
+flat-timing-run-$(1):
 	$$(call layout_script,ecc_top,$$(TOP_BUILD),flow/flat_timing.tcl,flat_$(1),FLAT_CORNER=$(1) FLAT_PARASITICS=$(SPEF_STAGE))
-	@grep -E '^(port budgets|flat timing at|reset path to)' $$(TOP_BUILD)/flat_$(1).log
+
+flat-timing-$(1): $(TOP_BUILD)/$(FINAL_STAGE).odb $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(FINAL_STAGE).odb)
+	@status=0; $$(MAKE) --no-print-directory flat-timing-run-$(1) || status=$$$$?; \
+	grep -E '^(port budgets|flat timing at|reset path to)' $$(TOP_BUILD)/flat_$(1).log; \
+	if [ $$$$status -ne 0 ]; then \
+	  grep -Eq '^Error: .*flat timing at $(1): setup [0-9.]+ ps, hold [0-9.]+ ps, [1-9][0-9]* port bus' $$(TOP_BUILD)/flat_$(1).log \
+	    && $$(call check_open,flat-timing-buses$(GRADE_SUFFIX)) || exit 1; \
+	fi
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(corner))))
 

@@ -75,7 +75,7 @@ Release 1.2 has not been made: no clean-checkout `make signoff SIGNOFF_ARGS=--re
 
 Open in grade 1200, each with its cause:
 
-- Flat timing reads the frame unit's syn2_data 2.7 ps past its late limit at SS, after three attempts (record grade_1200_layout_2): both partitions' outputs repaired 25 ps beyond sign-off on both sides (worse, 25 buses out), the common clock path down to each partition's pin taken off the outputs' limits with the frame unit's outputs at 25 ps (no bus out on one top, 0.7 ps on the next), and the frame unit's outputs at 40 ps, which its layout did not reach. The bus's worst bits leave registers at the late end of the frame unit's tree, 117 ps from clock to output into 3.9 fF, and flat timing, which reads the partition's mean clock arrival, takes no common path off inside the partition (9.1 ps on that bit in its own timing). Every path through the bus meets from register to register, and grade 1200's own checks fail on this item alone.
+- Listed in `signoff/pending`: flat timing reads the frame unit's syn2_data 2.7 ps past its late limit at SS, after three attempts (record grade_1200_layout_2): both partitions' outputs repaired 25 ps beyond sign-off on both sides (worse, 25 buses out), the common clock path down to each partition's pin taken off the outputs' limits with the frame unit's outputs at 25 ps (no bus out on one top, 0.7 ps on the next), and the frame unit's outputs at 40 ps, which its layout did not reach. The bus's worst bits leave registers at the late end of the frame unit's tree, 117 ps from clock to output into 3.9 fF, and flat timing, which reads the partition's mean clock arrival, takes no common path off inside the partition (9.1 ps on that bit in its own timing). Every path through the bus meets from register to register. Grade 1200 is not signed off at this item, and it is its own checks' one open part.
 - Release 1.2 itself: the clean-checkout sign-off of both grades and the hand-off of both.
 
 Changed since release 1.1 for both grades: flat timing now takes the common clock path down to a partition's clock pin off that partition's outputs' limits (release 1.1's bus margins were read without it), and the own checks have a power part (each level's power and leakage at TT and SS).
@@ -83,7 +83,7 @@ Changed since release 1.1 for both grades: flat timing now takes the common cloc
 
 ## Open
 
-Nothing is open in `signoff/pending`, and the decoder is signed off. Weaknesses that stay listed:
+Grade 1000 has nothing open. `signoff/pending` holds one row, flat-timing-buses_1200: grade 1200's frame unit's syn2_data stands 2.7 ps past its late limit in flat timing at SS, and grade 1200 is not signed off at that item; its own checks stand at 9 passed and 1 open (record grade_1200_signoff_2). Weaknesses that stay listed:
 
 - The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). The flag buses between the lanes and the frame unit still carry repeaters that setup repair adds at that boundary, which the length model does not count, so the top stands close to its bar.
 - The top's drop, 1.33% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
