@@ -300,4 +300,4 @@ The power figures are the sign-off's on the workload at TT, and the project's ow
 
 Each partition's own tree is 357 to 359 ps long at SS at this grade, the lanes padded to the frame unit, and the clk pin's latency to the registers is about 40 ps longer than in grade 1000. The chip's clock tree must treat the block's clk pin as a sink with the latency that the grade's hand-off SDC gives.
 
-``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. The hand-off of grade 1200 has not yet been made from a release build.
+``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. The hand-off of grade 1200 has not yet been made from a release build; on the development build of commit cf3a9bb it wrote its 39 files and their manifest.
