@@ -63,6 +63,7 @@ Release 1.2 has not been made: no clean-checkout `make signoff SIGNOFF_ARGS=--re
 | flat timing, setup at SS, hold at SS and FF | +12.3, +11.8, +6.2 ps | +13.4, +10.1, +5.7 ps | release_1_1; grade_1200_layout_2 |
 | partition buses within their shares, flat | every bus | all but one: the frame unit's syn2_data 2.7 ps late at SS (open) | grade_1200_layout_2 |
 | reset paths at SS, flat (in_ready, out_valid) | +132.4, +87.6 ps | +25.4, +36.7 ps | release_1_1; grade_1200_layout_2 |
+| reset paths at SS on the top sign-off's parasitics (in_ready, out_valid) | | +40.2, +56.8 ps | grade_1200_signoff_2 |
 | utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 53.9% | release_1_1; grade_1200_signoff_2 |
 | taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 18.1, 524.4, 53.0 ps | 5.4, 580.8, 59.3 ps | release_1_1; grade_1200_signoff_2 |
 | SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.7% | 5.5%, 0.7%, 5.5% | release_1_1; grade_1200_signoff_2 |
