@@ -117,4 +117,4 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check,
 - grade 1200's lane through placement on grade 1000's pins, with its placed-design checks and its early sign-off.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit 5a49e6d took 813 s with 4 threads a tool on a fresh clone with an empty HOME, beside a sign-off run, and passed 9 parts of 9.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit cf3a9bb took 767 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 9 parts of 9.
