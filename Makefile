@@ -89,10 +89,12 @@ PREVIOUS_cts = place.odb
 PREVIOUS_route = cts.odb
 PREVIOUS_eco = route.odb
 PREVIOUS_finish = eco.odb
-# The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views.
+# The top has stage scripts of its own where flow/top_STAGE.tcl exists, and reads the partitions' views,
+# the timing view of every corner among them (flow/ecc_top.tcl takes the fast one for hold), so that a
+# change to any of them makes the top's stages run again.
 stage_script = $(if $(and $(filter ecc_top,$(1)),$(wildcard flow/top_$(2).tcl)),top_$(2),$(2))
-VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(call level_build,$(partition))/$(partition).lib)
-VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),$(addprefix $(call level_build,$(partition))/$(partition),.lib .lef))
+VIEWS_ecc_top = $(foreach partition,$(PARTITIONS),$(addprefix $(call level_build,$(partition))/$(partition),.lib _tt.lib _ff.lib))
+VIEW_FILES_ecc_top = $(foreach partition,$(PARTITIONS),$(addprefix $(call level_build,$(partition))/$(partition),.lib _tt.lib _ff.lib .lef))
 # The frame unit puts its lane ports opposite the pins of the lane's abstract, grade 1000's at
 # every grade, since a faster grade keeps the pins
 VIEWS_ecc_frame = build/ecc_lane/ecc_lane.lib
