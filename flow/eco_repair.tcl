@@ -150,3 +150,75 @@ proc buffer_drivers {drivers} {
     }
   }
 }
+
+# The next faster threshold flavour of the same cell: RVT to LVT, LVT to
+# SLVT, or nothing. ASAP7's flavours share one footprint and pin geometry.
+proc faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set faster [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+        return $faster
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Setup that still misses on the extracted routes after every repair: a
+# register whose data input misses takes the next faster flavour of the gate
+# that drives that input alone, round by round. The swap keeps footprint and
+# wires, and touches no other path's delay but through that gate's input
+# load. A swap that leaves the register's hold under hold_guard ps at any
+# corner is taken back. Hold cells and port buffers stay. Returns the cells
+# swapped.
+proc swap_flavour_at_misses {hold_guard rounds} {
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set end [get_property $path endpoint]
+      set end_name [get_full_name $end]
+      if {[string first / $end_name] < 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $end]
+      if {$net eq ""} {
+        continue
+      }
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $drivers] != 1 || [llength $loads] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
+        continue
+      }
+      set cell [get_cells -of_objects $drivers]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || $master in $::hold_delay_cells} {
+        continue
+      }
+      set faster [faster_flavour $master]
+      if {$faster eq ""} {
+        continue
+      }
+      set slack [get_property $path slack]
+      replace_cell $name $faster
+      set hold [get_property $end slack_min]
+      if {$hold < $hold_guard} {
+        replace_cell $name $master
+        puts [format "flavour: %s kept as %s, since %s would hold %.1f ps" $name $master $end_name $hold]
+        continue
+      }
+      puts [format "flavour: %s from %s to %s for %s (setup %.1f ps, hold now %.1f ps)" \
+        $name $master $faster $end_name $slack $hold]
+      lappend swapped $name
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}

@@ -75,6 +75,18 @@ write_spef $build/eco.spef
 read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $build/eco.spef
+
+# Setup that the hold repair's delay left short on the extracted routes, at
+# a register's data input: the gate that drives it alone takes a faster
+# flavour, which keeps every wire, and the stage is saved again. The
+# register keeps 10 ps of hold at each corner beyond the uncertainty, since
+# flat timing reads hold inside a level a few ps worse than its own timing.
+set flavour_hold_guard 10.0
+set swapped [swap_flavour_at_misses $flavour_hold_guard 2]
+if {[llength $swapped]} {
+  incr changed_cells [llength $swapped]
+  save_stage eco
+}
 top_timing_report $build/eco_timing.rpt
 set report [open $build/eco_timing.rpt a]
 puts $report "eco: $changed_cells cells added, resized or moved, $rerouted_nets nets routed again"
