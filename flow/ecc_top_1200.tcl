@@ -60,6 +60,20 @@ set port_hold_margins {
   {in_valid in_data[*] in_last out_ready} 10.0
 }
 
+# reset paths to the stream's handshake outputs
+# The core reset reaches in_ready and, by its south copy, out_valid within
+# their budgets of 500 and 450 ps at SS (specification, Speed grade 1200),
+# and flat timing, whose port reference lies about 10 ps before the top's,
+# keeps them about 25 ps apart. A clean build's route stage put a delay cell
+# of 32 ps at reset_n's own output for the hold of two u_link registers at
+# FF, which left in_ready 11.7 ps short in flat timing and the frame unit's
+# rst_n 1.6 ps past its limit. Hold repair now keeps off these paths' nets
+# and mends hold at the loads that need it.
+set hold_kept_off {
+  reset_n$_DFF_P_ in_ready
+  reset_south_n$_DFF_P_ out_valid
+}
+
 # power grid
 # The sustained workload draws about 160 mW at this grade, 1.2 times grade
 # 1000's, which would take the top's drop from 1.33% to about 1.59% on

@@ -158,6 +158,36 @@ proc apply_port_hold_margins {} {
   }
 }
 
+# A grade may keep hold repair off the nets of some setup paths
+# (hold_kept_off: launching registers and endpoints), so that no delay cell
+# lands on them; hold is then repaired nearer the loads that need it.
+# Returns the nets, set dont-touch, for release_hold_kept_off.
+proc hold_kept_off_nets {} {
+  if {![info exists ::hold_kept_off]} {
+    return {}
+  }
+  set nets {}
+  foreach {from to} $::hold_kept_off {
+    set starts [get_cells -quiet $from]
+    set ends [get_ports -quiet $to]
+    if {![llength $starts] || ![llength $ends]} {
+      error "hold_kept_off: no match for $from or $to"
+    }
+    foreach path [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 100 -endpoint_path_count 10] {
+      foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  set nets [get_nets [dict keys $nets]]
+  set_dont_touch $nets
+  puts "hold: [llength $nets] nets of the kept paths take no delay cell"
+  return $nets
+}
+
 # Hold repair at both corners with the kit's delay cells, first with the
 # test ports free, so that shift paths are repaired too, then in the shift
 # mode itself. A mode read after another keeps what it does not set itself,
@@ -175,7 +205,11 @@ proc repair_top_hold {estimate} {
     if {$mode eq "flow"} {
       apply_port_hold_margins
     }
+    set kept [hold_kept_off_nets]
     repair_timing -hold -hold_margin $::hold_margin
+    if {[llength $kept]} {
+      unset_dont_touch $kept
+    }
   }
   unset_input_delay -clock [get_clocks clk] [get_ports rst_n]
   set_dont_use $::hold_delay_cells

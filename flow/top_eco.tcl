@@ -42,7 +42,11 @@ foreach mode {flow shift} {
   if {$mode eq "flow"} {
     apply_port_hold_margins
   }
+  set kept [hold_kept_off_nets]
   repair_timing -hold -hold_margin $hold_margin
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
 }
 unset_input_delay -clock [get_clocks clk] [get_ports rst_n]
 set_dont_use $hold_delay_cells
