@@ -82,3 +82,8 @@ The pictures show M4 to M7 of the finished top, and its M8 (across) and M9 (upri
 .. image:: grade_1200_signoff_2.png
 
 .. image:: grade_1200_signoff_2_grid.png
+
+Found later
+-----------
+
+The top signed off here had been built on the frame unit's FF timing view of its earlier layout, since the top's stages listed only the partitions' SS views as inputs; a clean build of the same commit gives another top (record grade_1200_layout_3).
