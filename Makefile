@@ -340,7 +340,7 @@ signoff:
 # The sign-off runs stay on a line of their own without $(MAKE), which make -n would otherwise run.
 ifeq ($(GRADE),1200)
 SIGNOFF_CONFIGS = $(LEVELS:%=%_1200)
-SIGNOFF_NEEDS = grade-sources grade-power-sources
+SIGNOFF_NEEDS = grade-sources grade-power-sources grade-reference
 else
 SIGNOFF_CONFIGS = $(LEVELS) ecc_top_reset_gate
 SIGNOFF_NEEDS = signoff/ecc_top.power.toml reset-gate-sources reset-gate-synth reset-gate-layout
@@ -359,6 +359,12 @@ signoff-grade: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(FINAL_ST
 	  echo "grade $(GRADE): PASS, SIGNOFF PASS for $(SIGNOFF_CONFIGS); $$checks" > $(GRADE_LINE); \
 	fi; \
 	cat $(GRADE_LINE); rm -f build/signoff/checks_failed; grep -q ': PASS' $(GRADE_LINE)
+
+# grade 1000's finished layouts, against which the grade's floorplan part compares its own, made in
+# one run of their own, so that the grades may sign off in either order
+.PHONY: grade-reference
+grade-reference:
+	@$(MAKE) --no-print-directory GRADE=1000 $(LEVELS:%=%-finish)
 
 # The top's feed points, as its power grid stage writes them, are committed
 # for the sign-off configuration, which reads them without a layout too.
