@@ -38,4 +38,5 @@ grade_1200_signoff_1        signoff  +5.9      0         +5.4             1    8
 grade_1200_layout_2         flat     +13.4     0         +5.7
 grade_1200_signoff_2        signoff  +3.7      0         +5.3             0    836.3
 grade_1200_layout_3         flat     +9.5      0         +5.7                  835.2
+release_1_2_attempt_3       signoff  +3.2      0         +5.7             0    835.2
 ==========================  =======  ========  ========  =====  ========  ===  =============
