@@ -84,4 +84,4 @@ the top's hold cells, share of cell area       661, 5.6%        770, 6.4%
 the top's cells against its bar                5,459 of 5,568   5,568 of 5,568
 =============================================  ===============  ===============
 
-The top's cell count now stands at its bar exactly: the hold repair mends hold at 109 more loads instead of one shared driver. The sign-off of this top is in release_1_2.
+The top's cell count now stands at its bar exactly: the hold repair mends hold at 109 more loads instead of one shared driver. The sign-off of this top is in release_1_2_attempt_3.
