@@ -49,13 +49,16 @@ def main():
     if failed:
         sys.exit(1)
     totals = []
+    summary = []
     for corner in corners:
         power = sum(COUNT[level] * figures[level, corner][0] for level in COUNT)
         leakage = sum(COUNT[level] * figures[level, corner][1] for level in COUNT)
         totals.append(f"{power:8.2f} mW {leakage:9.3f} mW")
+        summary.append(f"{corner.upper()} {power:.2f} mW, leakage {leakage:.3f} mW")
     print(f"{'decoder':10s} " + " ".join(totals))
     print("PASS power: every level's power and leakage at " + " and ".join(c.upper() for c in corners) +
           ", memories at their Liberty power plus the sign-off's allowance")
+    print("decoder power on the workload: " + "; ".join(summary))
 
 
 if __name__ == "__main__":

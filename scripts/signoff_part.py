@@ -15,6 +15,7 @@ FIGURES = {
     "floorplan": [r"check_floorplan (\w+): (\d+ of \d+) checks"],
     "xprop": [r"(?:PASS|FAIL) xprop (\w+): (\d+ control outputs known)"],
     "scan": [r"(?:PASS|FAIL) scan shift (\w+): (\d+ chains?, \d+ flops)"],
+    "power": [r"^(decoder) power on the workload: (.*)"],
     "workload": [r"(?:PASS|FAIL)\S* (.*)()"],
 }
 
