@@ -35,6 +35,8 @@ Each check took 1,121 to 1,441 s with three threads. The draw is not even over t
 
 The window count that scripts/eco_windows.py takes from scripts/drc_windows.py finds 130 or 131 distinct windows in seven of these draws. It places a window file under the centre of its small shapes, and in sparse windows near the die's west and east edges (columns 0 to 2 and 27 to 29) and in columns 7 and 8 that centre falls one column or row off. In every window file at least 92% of the shapes lie within 0.6 um of one window, and over 99.7% in files of more than 2,000 shapes. Placed by that margin instead, each of the 23 draws has 132 distinct windows, and the placement agrees with the count for every file in or beside a changed window, so the changed windows above are the same either way.
 
+scripts/drc_windows.py now places a window file by that margin: in the window that the most of its shapes touch, each window widened by 0.6 um, and it refuses a file unless that window holds 90% of the shapes (tests/cases/drc_windows_cases.sh, run by hand with a Python that has the klayout module, shows it placing a made-up file in window (3, 2) and refusing one split between two windows). Run again on the 22 draws whose window files are kept (seeds 2, 3 and 6 to 25; the default draw of eco_reset_gate_1 kept none), it gives 132 distinct windows in every draw and 639 of the die's 660 in all, and scripts/eco_windows.py with those draws gives each draw the same number of changed windows as the table above and the same result: 17 of 18 checked, (20, 4) not.
+
 Not checked
 -----------
 

@@ -3,10 +3,13 @@
 Each drawn window is streamed as drc/windowN.gds: its cells' shapes, flat,
 with the context that reaches a little past the window, and the die's
 outline. The die is cut into the fewest equal windows of at most 10 um on
-each axis (30 x 22 of 9.91 x 9.55 um on a die of 297.216 x 210.06 um). Long
-wires run on past a window, so it is found under the centre of its small
-shapes (cuts, pins and cell pieces under 2 um).
-Run with a Python that has the klayout module.
+each axis (30 x 22 of 9.91 x 9.55 um on a die of 297.216 x 210.06 um). A
+file's window is the one that the largest share of its shapes touches, each
+window widened by the context's 0.6 um; the file fails unless that share is
+at least 90%. The centre of the small shapes alone, used before, fell one
+column or row off in sparse windows near the die's edges.
+Run with a Python that has the klayout module; tests/cases/drc_windows_cases.sh
+shows the count refusing a file that no one window holds.
 """
 
 import argparse
@@ -18,28 +21,41 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
-SMALL_UM = 2.0
+MARGIN_UM = 0.61
+SHARE = 0.9
 
 
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = db.DBox()
     die = top.dbbox()
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+    width = die.width() / columns
+    height = die.height() / rows
+    touches = {}
+    shapes = 0
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             bounds = shape.dbbox()
-            if bounds.width() < SMALL_UM and bounds.height() < SMALL_UM:
-                box += bounds
-    if box.empty():
-        raise SystemExit(f"drc windows: no small shapes in {path}")
-    centre = box.center()
-    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
-    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
-    column = min(columns - 1, max(0, math.floor((centre.x - die.left) / (die.width() / columns))))
-    row = min(rows - 1, max(0, math.floor((centre.y - die.bottom) / (die.height() / rows))))
-    return (column, row)
+            if bounds == die:
+                continue
+            shapes += 1
+            first_column = max(0, math.ceil((bounds.left - die.left - MARGIN_UM) / width - 1))
+            last_column = min(columns - 1, math.floor((bounds.right - die.left + MARGIN_UM) / width))
+            first_row = max(0, math.ceil((bounds.bottom - die.bottom - MARGIN_UM) / height - 1))
+            last_row = min(rows - 1, math.floor((bounds.top - die.bottom + MARGIN_UM) / height))
+            for column in range(first_column, last_column + 1):
+                for row in range(first_row, last_row + 1):
+                    touches[column, row] = touches.get((column, row), 0) + 1
+    if not touches:
+        raise ValueError(f"no shapes in {path}")
+    window, count = max(touches.items(), key=lambda item: (item[1], item[0]))
+    if count < SHARE * shapes:
+        raise ValueError(f"no window holds {SHARE:.0%} of the shapes in {path}: "
+                         f"{count} of {shapes} in {window}, the most")
+    return window
 
 
 def main():
@@ -57,7 +73,13 @@ def main():
             print(f"FAIL {folder}: no drawn windows")
             status = 1
             continue
-        windows = {window_of(path) for path in files}
+        windows = set()
+        for path in files:
+            try:
+                windows.add(window_of(path))
+            except ValueError as error:
+                print(f"FAIL {folder}: {error}")
+                status = 1
         new = windows - seen
         seen |= windows
         line = f"{folder}: {len(files)} windows drawn, {len(windows)} distinct, {len(new)} not in an earlier draw"

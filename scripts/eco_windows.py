@@ -154,7 +154,11 @@ def main():
         if not files:
             print(f"FAIL {folder}: no drawn windows")
             return 1
-        drawn = {window_of(path) for path in files}
+        try:
+            drawn = {window_of(path) for path in files}
+        except ValueError as error:
+            print(f"FAIL {folder}: {error}")
+            return 1
         new = (drawn & set(changed)) - checked
         checked |= drawn & set(changed)
         print(f"{folder}: {len(drawn)} windows drawn, {len(drawn & set(changed))} of them changed, {len(new)} not in an earlier draw")
