@@ -118,11 +118,12 @@ all: synth
 # $(call inputs,LEVEL,STAGE,FILES,SETTINGS)
 define inputs
 	@mkdir -p build/$(1)
-	@{ sha256sum $(3) && echo '$(4)'; } > build/$(1)/$(2).inputs.new
-	@if cmp -s build/$(1)/$(2).inputs.new build/$(1)/$(2).inputs; then \
-	  rm build/$(1)/$(2).inputs.new; \
+	@new=build/$(1)/$(2).inputs.new.$$$$; \
+	{ sha256sum $(3) && echo '$(4)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new build/$(1)/$(2).inputs; then \
+	  rm $$new; \
 	else \
-	  mv build/$(1)/$(2).inputs.new build/$(1)/$(2).inputs; \
+	  mv $$new build/$(1)/$(2).inputs; \
 	fi
 endef
 
@@ -361,9 +362,11 @@ signoff-grade: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(FINAL_ST
 	cat $(GRADE_LINE); rm -f build/signoff/checks_failed; grep -q ': PASS' $(GRADE_LINE)
 
 # grade 1000's finished layouts, against which the grade's floorplan part compares its own, made in
-# one run of their own, so that the grades may sign off in either order
+# one run of their own, so that the grades may sign off in either order. It waits for the run that
+# makes grade 1000's floorplans, since two runs at once on grade 1000's folder race on its stages'
+# input lists (a release run with make -j2 stopped at build/ecc_lane/eco.inputs).
 .PHONY: grade-reference
-grade-reference:
+grade-reference: $(if $(GRADE_SUFFIX),$(foreach level,$(LEVELS),build/$(level)/floorplan.def) build/ecc_lane/ecc_lane.lib)
 	@$(MAKE) --no-print-directory GRADE=1000 $(LEVELS:%=%-finish)
 
 # The top's feed points, as its power grid stage writes them, are committed
