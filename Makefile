@@ -182,7 +182,7 @@ $(1)-views: $(addprefix $(call level_build,$(1))/$(1),.lib _tt.lib _ff.lib)
 $(call level_build,$(1))/views.inputs: $(call level_build,$(1))/$(VIEW_STAGE).odb FORCE
 	$$(call inputs,$(notdir $(call level_build,$(1))),views,$(call level_build,$(1))/$(VIEW_STAGE).odb flow/views.tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,views,$(1)) constraints/$(1).sdc,$(VIEW_STAGE))
 
-$(call level_build,$(1))/$(1).lib: $(call level_build,$(1))/views.inputs
+$(call level_build,$(1))/$(1).lib $(call level_build,$(1))/$(1).lef &: $(call level_build,$(1))/views.inputs
 	$$(call layout_stage,$(1),views,views_ss,VIEW_CORNER=ss VIEW_STAGE=$(VIEW_STAGE))
 
 $(call level_build,$(1))/$(1)_tt.lib: $(call level_build,$(1))/views.inputs
