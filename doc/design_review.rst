@@ -145,27 +145,27 @@ Release 1.2 adds grade 1200, the decoder of release 1.1 built for a 1.2 GHz core
      - A minimum input delay taken at FF, less the tap spread and OCV, removed none of the frame unit's input hold buffers. The path from in_data to u_input.port_data_q is about 145 ps, with 200 ps of hold buffers at SS, against 292 ps inside the partition at 0.833 ns with grade 1000's split of the period. The driving register's clock-to-output and buffer at FF, about 30 ps, less 20 ps of tap spread and 15 ps of OCV come to about -5 ps, no better than 0, so the buffers and the miss of 53 ps stay.
      - serious
      - Partition port delays, minimum and maximum, count from the clock arrival at the boundary registers at each corner. The minimum is the driving boundary register's clock-to-output and output buffer in grade 1200's own cells, less the tap spread and the OCV of the two subtrees, at SS and at FF, and flat hold must be positive at both corners. Each class of port gets its own shares of the period (Partition ports).
-     - The frame unit's input paths in the sign-off of signoff/ecc_frame_1200.toml, and flat timing of grade 1200 at SS and FF with every partition bus's early and late margin. The frame unit's sign-off passes under the release bars (+27.4 ps setup, +5.7 ps hold, record release_1_2_attempt_3). Flat hold is +15.5 ps at SS and +5.7 ps at FF, with the stream ports' extra hold in the top's repair (records grade_1200_layout_2, release_1_2_attempt_3). Open: the frame unit's syn2_data stands 2.7 ps past its late limit at SS in flat timing after three attempts; every other bus is within its share at both corners (records grade_1200_layout_2, release_1_2_attempt_3).
+     - The frame unit's input paths in the sign-off of signoff/ecc_frame_1200.toml, and flat timing of grade 1200 at SS and FF with every partition bus's early and late margin. The frame unit's sign-off passes under the release bars (+27.4 ps setup, +5.7 ps hold, record release_1_2). Flat hold is +15.5 ps at SS and +5.7 ps at FF, with the stream ports' extra hold in the top's repair (records grade_1200_layout_2, release_1_2). Open: the frame unit's syn2_data stands 2.7 ps past its late limit at SS in flat timing after three attempts; every other bus is within its share at both corners (records grade_1200_layout_2, release_1_2).
    * - 21
      - Scaling the stream budgets with the period relaxed the requirements' 500 ps and 450 ps, and with the budgets kept the south reset path fails. With 450 ps outside, reset_n to out_valid has 833 - 450 - 30 = 353 ps, and in release 1.1 it used 420 ps with every cell on it but the register already SLVT, a miss of 67 ps.
      - serious
      - The stream budgets keep their values in picoseconds. The output slice takes its own copy of the core reset, loaded from the synchronizer in the same cycle and with the same test-mode bypass, as an RTL patch of the grade (grades/1200/rtl.patch) that gives its reason (Reset paths).
-     - The reset paths' slack at SS in the sign-off of signoff/ecc_top_1200.toml and in flat timing of grade 1200, and the testbench's reset runs (+test=reset_core,reset_window,reset_output_cut) at +period_ns=0.833 on the grade's RTL and assembled netlists. Flat timing gives +33.3 ps to in_ready and +87.3 ps to out_valid at SS, the top's sign-off passes its slack check under the release bars, the reset paths on that sign-off's parasitics keep +36.8 ps to in_ready and +94.7 ps to out_valid at SS, and the reset runs pass on the grade's RTL and on the assembled netlists, reset_both included, since rst_n now changes in the testbench's nonblocking region (records grade_1200_layout_2, release_1_2_attempt_3). The top's hold repair keeps delay cells off these paths' nets, since one at reset_n's output had left in_ready 11.7 ps short in flat timing (record grade_1200_layout_3).
+     - The reset paths' slack at SS in the sign-off of signoff/ecc_top_1200.toml and in flat timing of grade 1200, and the testbench's reset runs (+test=reset_core,reset_window,reset_output_cut) at +period_ns=0.833 on the grade's RTL and assembled netlists. Flat timing gives +33.3 ps to in_ready and +87.3 ps to out_valid at SS, the top's sign-off passes its slack check under the release bars, the reset paths on that sign-off's parasitics keep +36.8 ps to in_ready and +94.7 ps to out_valid at SS, and the reset runs pass on the grade's RTL and on the assembled netlists, reset_both included, since rst_n now changes in the testbench's nonblocking region (records grade_1200_layout_2, release_1_2). The top's hold repair keeps delay cells off these paths' nets, since one at reset_n's output had left in_ready 11.7 ps short in flat timing (record grade_1200_layout_3).
    * - 22
      - The plan gave the feed pitch as 40 um in one place and 30 um in another, and at 40 um the top's share fails. At 160 mW over about 0.076 mm2, the plan's own model gives the top about 2.25% at 40 um, over the whole 2% per rail.
      - serious
      - The 30 um pitch as built is a requirement on the controller's grid, given in the integration notes. Grade 1200 keeps it and the positions of the M9 straps, and sizes each level's grid from that level's own power in grade 1200 (Power and static drop).
-     - The grade 1200 top's static drop on VDD and VSS at the 30 um pitch in the sign-off of signoff/ecc_top_1200.toml, and the drop part of the project's own checks of grade 1200. The top's sign-off, with the partitions' power counted (159.9 mW on the workload), reads 1.11% and 1.05% on VDD and VSS with the M9 straps widened at their places and the M8 straps every 5.4 um (records grade_1200_signoff_2, release_1_2_attempt_3).
+     - The grade 1200 top's static drop on VDD and VSS at the 30 um pitch in the sign-off of signoff/ecc_top_1200.toml, and the drop part of the project's own checks of grade 1200. The top's sign-off, with the partitions' power counted (159.9 mW on the workload), reads 1.11% and 1.05% on VDD and VSS with the M9 straps widened at their places and the M8 straps every 5.4 um (records grade_1200_signoff_2, release_1_2).
    * - 23
      - Keeping the outlines with utilization left without a target relaxed the requirements' 52% and 54%. 4% more cell area in a lane from upsizing takes it from 52% to about 54% in the same outline.
      - serious
      - Utilization keeps its targets and its check. Threshold swaps, which keep each cell's footprint, come before upsizing and buffering (Utilization and threshold flavours).
-     - The floorplan part of the project's own checks on the grade 1200 lane and frame unit, and its cells part for the SLVT share and hold buffers of every level: 52.5% and 53.9% routed (record grade_1200_signoff_2, whose lane and frame unit layouts are those of release_1_2_attempt_3), SLVT at most 5.5% and hold cells at most 6.4% of a level's cell area (record release_1_2_attempt_3).
+     - The floorplan part of the project's own checks on the grade 1200 lane and frame unit, and its cells part for the SLVT share and hold buffers of every level: 52.5% and 53.9% routed (record grade_1200_signoff_2, whose lane and frame unit layouts are those of release_1_2), SLVT at most 5.5% and hold cells at most 6.4% of a level's cell area (record release_1_2).
    * - 24
      - The grade named only the RTL patch of release 1.1, so the released testbench would check release 1.0's reset behaviour. That bench expects a beat to move at the fourth edge of a core reset, which the 1.1 RTL never does.
      - minor
      - The grade's testbench is the released testbench with eco/reset_gate/tb.patch, run with +period_ns=0.833. A patch of the grade's own, grades/1200/tb.patch, makes its clock keep that period exactly.
-     - The bench and gate-level checks of signoff/ecc_lane_1200.toml, ecc_frame_1200.toml and ecc_top_1200.toml, which pass in all three (records grade_1200_signoff_2, release_1_2_attempt_3).
+     - The bench and gate-level checks of signoff/ecc_lane_1200.toml, ecc_frame_1200.toml and ecc_top_1200.toml, which pass in all three (records grade_1200_signoff_2, release_1_2).
    * - 25
      - Reset lengths and waits counted in core cycles cover less time at 1.2 GHz. A count of 2k core cycles covers k fabric cycles at 1.0 GHz and about 0.83k at 1.2 GHz.
      - minor

@@ -284,20 +284,20 @@ The ports, registers, function and cycle behaviour are those of release 1.1, and
 figure                          grade 1000       grade 1200       run
 ==============================  ===============  ===============  ===================
 clk period                      1.0 ns           0.833 ns
-block power, workload, TT       133.56 mW        159.85 mW        release_1_2_attempt_3
-block power, workload, SS                        152.46 mW        release_1_2_attempt_3
-block leakage, TT / SS                           3.67 / 4.13 mW   release_1_2_attempt_3
-current on each rail, TT        191 mA           228 mA           release_1_2_attempt_3
-block drop, VDD and VSS         1.33%, 1.25%     1.11%, 1.05%     release_1_2_attempt_3
-lane power, workload            23.98 mW         28.68 mW         release_1_2_attempt_3
-frame unit power, workload      35.53 mW         42.62 mW         release_1_2_attempt_3
-lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     release_1_2_attempt_3
-frame unit drop, VDD and VSS    0.24%, 0.26%     0.33%, 0.27%     release_1_2_attempt_3
-clk insertion, SS / FF          524.4 / 287.3    583.6 / 312.7    release_1_2_attempt_3
+block power, workload, TT       133.56 mW        159.85 mW        release_1_2
+block power, workload, SS                        152.46 mW        release_1_2
+block leakage, TT / SS                           3.67 / 4.13 mW   release_1_2
+current on each rail, TT        191 mA           228 mA           release_1_2
+block drop, VDD and VSS         1.33%, 1.25%     1.11%, 1.05%     release_1_2
+lane power, workload            23.98 mW         28.68 mW         release_1_2
+frame unit power, workload      35.53 mW         42.62 mW         release_1_2
+lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     release_1_2
+frame unit drop, VDD and VSS    0.24%, 0.26%     0.33%, 0.27%     release_1_2
+clk insertion, SS / FF          524.4 / 287.3    583.6 / 312.7    release_1_2
 ==============================  ===============  ===============  ===================
 
 The power figures are the sign-off's on the workload at TT, and the project's own power check's at SS on the same wires and activity, with each memory counted at its Liberty power plus the specification's allowance (1.8 mW for a 256 x 128 or 64 x 256 memory and 0.36 mW for a 64 x 28 in grade 1200), so they are upper bounds; the memories' views are typical only, so their share of the SS figures is the typical one. The current is the block's power at 0.7 V. The top's drop counts the power of the whole block, fed at the same 70 points on each rail as grade 1000. The top's M9 straps are 3.84 um wide in place of 3.2 um, on the same centre lines, and its M8 straps come every 5.4 um in place of 10.8 um, alternating between the rails; the block's supply pins keep their M9 shapes on grade 1000's centre lines, and their M8 ends at the die's edge follow the new M8 straps. The controller's grid feeds the block at the M9 feed points, as in grade 1000.
 
 Each partition's own tree is 357 to 359 ps long at SS at this grade, the lanes padded to the frame unit, and the clk pin's latency to the registers is about 40 ps longer than in grade 1000. The chip's clock tree must treat the block's clk pin as a sink with the latency that the grade's hand-off SDC gives.
 
-``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. No release has handed off grade 1200 yet. The clean-checkout build of commit c9b9c86 (record release_1_2_attempt_3) wrote 39 files and a manifest for each grade, and grade 1000's GDS files there equal release 1.1's.
+``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. Release 1.2 (commit 9891a6c, record release_1_2) handed off both grades: 39 files and a manifest for each, grade 1000's GDS files the same as release 1.1's.

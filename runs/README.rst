@@ -40,4 +40,5 @@ grade_1200_signoff_2        signoff  +3.7      0         +5.3             0    8
 grade_1200_layout_3         flat     +9.5      0         +5.7                  835.2
 release_1_2_attempt_3       signoff  +3.2      0         +5.7             0    835.2
 release_1_2_attempt_4       signoff  +6.3      0         +5.5   0         0    804.7
+release_1_2                 signoff  +3.2      0         +5.5   0         0    835.2
 ==========================  =======  ========  ========  =====  ========  ===  =============

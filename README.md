@@ -10,7 +10,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-Release 1.1 is commit bb4c2e6: the lanes and the frame unit of release 1.0, and the released top with one functional ECO, reset_gate, which gates in_ready, out_valid and the frame unit's in_valid and out_ready with the core reset, so that no beat moves into or out of logic in reset (record eco_reset_gate_1). From a clean checkout of it (build/ empty, 4 threads a tool), `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane, the frame unit, the released top and the top with the ECO, under the release bars with nothing open, every one of the project's own checks on the 1.1 design passed after them, and `make handoff` built every view, the top's from the ECO top and the partitions' the same as release 1.0's (record release_1_1). Release 1.0 is commit 30f8e9f (record release_1_0), and make still builds and signs off its top. The RTL of the levels is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. The 1.1 change to the top's stream slices is the patch eco/reset_gate/rtl.patch. The figures below are from the 1.1 release run unless another run is named.
+Release 1.2 is commit 9891a6c: grade 1000 as in release 1.1, below, and speed grade 1200, in the next section (record release_1_2). Release 1.1 is commit bb4c2e6: the lanes and the frame unit of release 1.0, and the released top with one functional ECO, reset_gate, which gates in_ready, out_valid and the frame unit's in_valid and out_ready with the core reset, so that no beat moves into or out of logic in reset (record eco_reset_gate_1). From a clean checkout of it (build/ empty, 4 threads a tool), `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane, the frame unit, the released top and the top with the ECO, under the release bars with nothing open, every one of the project's own checks on the 1.1 design passed after them, and `make handoff` built every view, the top's from the ECO top and the partitions' the same as release 1.0's (record release_1_1). Release 1.0 is commit 30f8e9f (record release_1_0), and make still builds and signs off its top. The RTL of the levels is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them. The 1.1 change to the top's stream slices is the patch eco/reset_gate/rtl.patch. The figures below are from the 1.1 release run unless another run is named.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -47,37 +47,36 @@ Margins that meet but are thin:
 | the top's hold slack | +5.5 ps on a shift path in the output slice (+7.9 ps in ecc_top_signoff_3) | release_1_1 |
 | the top's cell count | 5,158 against at most 5,377 | release_1_1 |
 
-## Speed grade 1200 (release 1.2, not yet released)
+## Speed grade 1200 (release 1.2)
 
 Release 1.2 adds a second speed grade, 1200: the 1.1 decoder laid out again for a 1.2 GHz core clock (0.833 ns) in the same outlines and with the same pins, so that it replaces grade 1000 in the controller's floorplan. Its RTL is the 1.1 RTL with one patch of the grade (`grades/1200/rtl.patch`, a copy of the core reset for the south stream slice), and its testbench the 1.1 testbench with `grades/1200/tb.patch` (an exact 0.833 ns clock, the reset lengths and waits of the grade, and rst_n changed in the nonblocking region, so that a change on a clk edge is seen alike by the decoder and the checks). `GRADE=1200` on make's command line builds it into `build/LEVEL_1200/`, and `signoff/ecc_lane_1200.toml`, `ecc_frame_1200.toml` and `ecc_top_1200.toml` sign it off. Grade 1000 (releases 1.0 and 1.1) is unchanged: its four finished layouts, rebuilt from synthesis in an empty build folder at commit 3b435dd, are byte for byte those of release 1.1, and nothing that grade 1000's layouts read has changed since. The specification derives the grade's budgets in its section Speed grade 1200.
 
-Release 1.2 has not been made. Three clean-checkout release runs of both grades were made. The first (commit c500e27) found that grade 1200's top was built from other partition views than in the development build, and that top missed setup by 0.8 ps and then, once mended, the reset path to in_ready in flat timing (record grade_1200_layout_3); the second was stopped while it built. The third, at commit c9b9c86 with grade 1200 first, gave SIGNOFF PASS under the release bars for grade 1200's lane, frame unit and top, but the grade's floorplan part could not run there, since grade 1000's layouts, which it compares against, were not built yet; make now builds them first (record release_1_2_attempt_3). The grade 1200 figures below are from that run unless another run is named.
+Release 1.2 is commit 9891a6c. From a clean checkout of it (build/ empty, 4 threads a tool), `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS under the release bars for all seven configurations, grade 1000's four and grade 1200's lane, frame unit and top; grade 1000's own checks passed 10 of 10, and grade 1200's passed 9 of 10 with the tenth open at its one listed item below, so grade 1200 is not signed off at that item; `make handoff` then wrote both grades' views, grade 1000's GDS the same as release 1.1's (record release_1_2). Four attempts came before it: the first two are in grade_1200_layout_3, the third could not run grade 1200's floorplan part for the order of the grades (release_1_2_attempt_3), and in the fourth two recursive makes raced on grade 1000's folder and stopped grade 1200's sign-off before it began (release_1_2_attempt_4). The grade 1200 figures below are from release_1_2 unless another run is named.
 
 | target (the specification's) | grade 1000 | grade 1200 | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.2 GHz (0.833 ns) | |
-| sign-off | SIGNOFF PASS, every level | SIGNOFF PASS for the lane, the frame unit and the top, under the release bars | release_1_1; release_1_2_attempt_3 |
-| setup / hold at sign-off, lane | +19.7 / +6.7 ps | +24.3 / +5.9 ps | release_1_1; release_1_2_attempt_3 |
-| setup / hold at sign-off, frame unit | +6.3 / +8.5 ps | +27.4 / +5.7 ps | release_1_1; release_1_2_attempt_3 |
-| setup / hold at sign-off, top | +23.9 / +5.5 ps | +3.2 / +5.7 ps | release_1_1; release_1_2_attempt_3 |
-| flat timing, setup at SS, hold at SS and FF | +12.3, +11.8, +6.2 ps | +9.5, +15.5, +5.7 ps | release_1_1; release_1_2_attempt_3 |
-| partition buses within their shares, flat | every bus | all but one: the frame unit's syn2_data 2.7 ps late at SS (open) | release_1_1; release_1_2_attempt_3 |
-| reset paths at SS, flat (in_ready, out_valid) | +132.4, +87.6 ps | +33.3, +87.3 ps | release_1_1; release_1_2_attempt_3 |
-| reset paths at SS on the top sign-off's parasitics (in_ready, out_valid) | | +36.8, +94.7 ps | release_1_2_attempt_3 |
-| utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 53.9% (the same lane and frame unit layouts as release_1_2_attempt_3) | release_1_1; grade_1200_signoff_2 |
-| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 18.1, 524.4, 53.0 ps | 0.9, 583.6, 55.8 ps | release_1_1; release_1_2_attempt_3 |
-| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.7% | 5.5%, 0.7%, 4.5% | release_1_1; release_1_2_attempt_3 |
-| hold buffers under 10% of cell area | 1.6%, 4.7%, 5.9% | 0.8%, 3.7%, 6.4% | release_1_1; release_1_2_attempt_3 |
-| static drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.26%, top 1.33% | lane 0.53% / 0.51%, frame unit 0.33% / 0.27%, top 1.11% / 1.05% with the partitions' power counted (VDD / VSS) | release_1_1; release_1_2_attempt_3 |
-| power on the workload, TT and SS | 133.6 mW at TT | 159.9 mW at TT, 152.5 mW at SS; leakage 3.7 mW and 4.1 mW | release_1_1; release_1_2_attempt_3 |
-| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | release_1_1; release_1_2_attempt_3 |
-| full scan, four-state reset | 18 chains; every level | 18 chains; every level | release_1_1; release_1_2_attempt_3 |
-| the top's cell count, at most 1.1 times its placed plan | 5,158 of 5,377 | 5,568 of 5,568 (the grade's own plan, 5,062), at its bar | release_1_1; release_1_2_attempt_3 |
+| sign-off | SIGNOFF PASS, every level | SIGNOFF PASS for the lane, the frame unit and the top, under the release bars | release_1_1; release_1_2 |
+| setup / hold at sign-off, lane | +19.7 / +6.7 ps | +24.3 / +5.9 ps | release_1_1; release_1_2 |
+| setup / hold at sign-off, frame unit | +6.3 / +8.5 ps | +27.4 / +5.7 ps | release_1_1; release_1_2 |
+| setup / hold at sign-off, top | +23.9 / +5.5 ps | +3.2 / +5.7 ps | release_1_1; release_1_2 |
+| flat timing, setup at SS, hold at SS and FF | +12.3, +11.8, +6.2 ps | +9.5, +15.5, +5.7 ps | release_1_1; release_1_2 |
+| partition buses within their shares, flat | every bus | all but one: the frame unit's syn2_data 2.7 ps late at SS (open) | release_1_1; release_1_2 |
+| reset paths at SS, flat (in_ready, out_valid) | +132.4, +87.6 ps | +33.3, +87.3 ps | release_1_1; release_1_2 |
+| reset paths at SS on the top sign-off's parasitics (in_ready, out_valid) | | +36.8, +94.7 ps | release_1_2 |
+| utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 53.9% (the same lane and frame unit layouts as release_1_2) | release_1_1; grade_1200_signoff_2 |
+| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 18.1, 524.4, 53.0 ps | 0.9, 583.6, 55.8 ps | release_1_1; release_1_2 |
+| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.7% | 5.5%, 0.7%, 4.5% | release_1_1; release_1_2 |
+| hold buffers under 10% of cell area | 1.6%, 4.7%, 5.9% | 0.8%, 3.7%, 6.4% | release_1_1; release_1_2 |
+| static drop 0.6% per partition, 1.4% at the top, per rail | lane 0.57%, frame unit 0.26%, top 1.33% | lane 0.53% / 0.51%, frame unit 0.33% / 0.27%, top 1.11% / 1.05% with the partitions' power counted (VDD / VSS) | release_1_1; release_1_2 |
+| power on the workload, TT and SS | 133.6 mW at TT | 159.9 mW at TT, 152.5 mW at SS; leakage 3.7 mW and 4.1 mW | release_1_1; release_1_2 |
+| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | release_1_1; release_1_2 |
+| full scan, four-state reset | 18 chains; every level | 18 chains; every level | release_1_1; release_1_2 |
+| the top's cell count, at most 1.1 times its placed plan | 5,158 of 5,377 | 5,568 of 5,568 (the grade's own plan, 5,062), at its bar | release_1_1; release_1_2 |
 
 Open in grade 1200, each with its cause:
 
 - Listed in `signoff/pending`: flat timing reads the frame unit's syn2_data 2.7 ps past its late limit at SS, after three attempts (record grade_1200_layout_2): both partitions' outputs repaired 25 ps beyond sign-off on both sides (worse, 25 buses out), the common clock path down to each partition's pin taken off the outputs' limits with the frame unit's outputs at 25 ps (no bus out on one top, 0.7 ps on the next), and the frame unit's outputs at 40 ps, which its layout did not reach. The bus's worst bits leave registers at the late end of the frame unit's tree, 117 ps from clock to output into 3.9 fF, and flat timing, which reads the partition's mean clock arrival, takes no common path off inside the partition (9.1 ps on that bit in its own timing). Every path through the bus meets from register to register. Grade 1200 is not signed off at this item, and it is its own checks' one open part.
-- Release 1.2 itself: one clean-checkout sign-off of both grades in which every part passes or is listed, and the hand-off of both. The third attempt (record release_1_2_attempt_3) missed only at grade 1200's floorplan part, which could not run for the order of the grades.
 - Thin in grade 1200: the top's cell count stands at its bar (5,568 of 5,568), since its hold repair now mends hold at the loads of the reset paths' nets and not at their shared drivers (record grade_1200_layout_3); the top's setup slack at sign-off is +3.2 ps.
 
 Changed since release 1.1 for both grades: flat timing now takes the common clock path down to a partition's clock pin off that partition's outputs' limits (release 1.1's bus margins were read without it), and the own checks have a power part (each level's power and leakage at TT and SS).
@@ -85,7 +84,7 @@ Changed since release 1.1 for both grades: flat timing now takes the common cloc
 
 ## Open
 
-Grade 1000 has nothing open. `signoff/pending` holds one row, flat-timing-buses_1200: grade 1200's frame unit's syn2_data stands 2.7 ps past its late limit in flat timing at SS, and grade 1200 is not signed off at that item. In the last release attempt grade 1200's own checks stood at 8 passed, 1 open (that bus) and 1 that could not run (floorplan, for the order of the grades; it passes on the same layouts, record release_1_2_attempt_3). Weaknesses that stay listed:
+Grade 1000 has nothing open. `signoff/pending` holds one row, flat-timing-buses_1200: grade 1200's frame unit's syn2_data stands 2.7 ps past its late limit in flat timing at SS, and grade 1200 is not signed off at that item. In release 1.2 grade 1200's own checks stood at 9 passed and 1 open, that bus (record release_1_2). Weaknesses that stay listed:
 
 - The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top). The flag buses between the lanes and the frame unit still carry repeaters that setup repair adds at that boundary, which the length model does not count, so the top stands close to its bar.
 - The top's drop, 1.33% against its 1.4% share, leaves little margin, and the memories' power in it is an estimate.
@@ -120,4 +119,4 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the ECO's patched bench on the patched RTL (all twelve runs), and its failure on the released RTL at the core reset check,
 - grade 1200's lane through placement on grade 1000's pins, with its placed-design checks and its early sign-off.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit 62f6f74 took 692 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 9 parts of 9.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit bfba132 took 769 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 9 parts of 9.
