@@ -8,7 +8,7 @@ check_simulate = timeout 900 poppy sim --no-assert -nospecify $(2) $(addprefix -
 
 # an OpenROAD Tcl script in the layout tool
 # $(call check_layout_script,SCRIPT,LOG,ENVIRONMENT)
-check_layout_script = $(3) timeout 900 laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+check_layout_script = $(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) timeout 900 laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # A testbench run with plusargs, netlists without timing. Exit 0 alone is no
 # pass: the bench ends every run with its own verdict line.

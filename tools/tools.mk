@@ -16,10 +16,13 @@ define synthesize_files
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 endef
 
+# the layout tool's own commands that the flow calls through procs
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # layout stage: one process per stage, on flow/STAGE.tcl
 # $(call layout_stage,LEVEL,STAGE[,LOG,ENVIRONMENT])
 define layout_stage
-	@echo "$(2) of $(1)$(if $(GRADE_SUFFIX), at grade $(GRADE)) $(4)"; LEVEL=$(1) BUILD=$(call level_build,$(1)) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(4) \
+	@echo "$(2) of $(1)$(if $(GRADE_SUFFIX), at grade $(GRADE)) $(4)"; LEVEL=$(1) BUILD=$(call level_build,$(1)) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl > $(call level_build,$(1))/$(or $(3),$(2)).log 2>&1 \
 	  || { tail -40 $(call level_build,$(1))/$(or $(3),$(2)).log; exit 1; }
 endef
@@ -27,7 +30,7 @@ endef
 # layout script of a level in another folder, for a change applied to a built layout
 # $(call layout_script,LEVEL,FOLDER,SCRIPT,LOG,ENVIRONMENT)
 define layout_script
-	@echo "$(3) of $(1) in $(2) $(5)"; mkdir -p $(2); LEVEL=$(1) BUILD=$(2) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(5) \
+	@echo "$(3) of $(1) in $(2) $(5)"; mkdir -p $(2); LEVEL=$(1) BUILD=$(2) THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(5) \
 	laypnr -exit -no_splash -threads $(THREADS) $(3) > $(2)/$(4).log 2>&1 \
 	  || { tail -40 $(2)/$(4).log; exit 1; }
 endef
