@@ -119,6 +119,8 @@ set clock_port clk
 set htree_buffer BUFx12f_ASAP7_75t_R
 set htree_leg_buffer BUFx16f_ASAP7_75t_R
 set htree_frame_buffers {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# the H's wires, from its root to the partitions' clock pins
+set htree_layers M6-M7
 
 # sizes that the taps' balance may give each group of H-tree buffers
 set htree_size_groups {

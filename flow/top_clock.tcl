@@ -1,3 +1,22 @@
+# Routing layers of single nets come from a hook, since the clock range of
+# set_routing_layers also covers the top's own trees.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# the H-tree's nets, and those of buffers added on them, keep to its layers
+# in every stage that routes or repairs them
+proc hold_htree_layers {} {
+  if {[info commands hold_net_layers] eq ""} {
+    error "no hook that holds single nets to routing layers"
+  }
+  set nets [get_nets -quiet htree_*]
+  if {[llength $nets] == 0} {
+    error "no H-tree nets to hold to $::htree_layers"
+  }
+  hold_net_layers $nets $::htree_layers
+}
+
 # rising arrival of a clock at a pin in ps, midway between early and late
 proc arrival_at {pin scene {clock clk}} {
   with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}

@@ -10,6 +10,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 
 # H-tree to the partitions, with a tap for the top's own core registers
 source $flow_dir/htree.tcl
+hold_htree_layers
 
 # registers in the tree below a net, through buffers but not through gates
 proc tree_sinks {net} {

@@ -8,6 +8,7 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+hold_htree_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 set_global_routing_layer_adjustment $long_layers $long_layer_adjustment
 

@@ -7,6 +7,7 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+hold_htree_layers
 
 # Global routing stops the stage on any overflow.
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment

@@ -15,7 +15,7 @@ proc set_thread_count {args} {}
 source flow/common.tcl
 foreach name {die_width die_height channel_limit macro_halo partition_masters partition_clock
     partition_pin_reach max_layer m6_period m6_reserved_width row_height scan_bits
-    synchronizer_first_stage} {
+    synchronizer_first_stage htree_layers} {
   puts "$name\t[set $name]"
 }
 foreach master $partition_masters {
@@ -40,6 +40,8 @@ NORTH = ["clk", "rst_n", "hclk", "hresetn", "in_*", "hsel", "haddr*", "htrans*",
 SOUTH = ["out_*"]
 
 OUTPUTS = ["out_*", "in_ready", "hreadyout", "hresp", "hrdata*", "irq", "scan_out*"]
+# the H-tree's nets, as the clock stage names them
+HTREE_NETS = "htree_*"
 # a scan path passes buffers and delay cells, never an inverter
 PASSING = re.compile(r"^(BUF|HB)")
 
@@ -470,6 +472,48 @@ def main():
     else:
         problems.append("no routed layout to check") if args.routed else None
     check("routing", f"routing up to {settings['max_layer']}, over the partitions in the M6 stripes and on M7", problems)
+
+    # The H-tree's wires lie on its own layers. Below them a net has only the
+    # via stacks down to the pins that it connects, within a cell's reach.
+    problems = []
+    wires = 0
+    if routed_file and os.path.exists(routed_file):
+        routed = read_def(routed_file)
+        lowest, highest = (int(name[1:]) for name in settings["htree_layers"].split("-"))
+        reach = 0.5
+        footprints = {}
+        for net, connections in routed["nets"].items():
+            if not fnmatch.fnmatchcase(net, HTREE_NETS):
+                continue
+            for inst, pin in connections:
+                comp = routed["components"].get(inst)
+                size = masters.get(comp["master"], {}).get("size") if comp else None
+                if size is None:
+                    continue
+                x, y = um(comp["x"]), um(comp["y"])
+                footprints.setdefault(net, []).append((x - reach, y - reach, x + size[0] + reach, y + size[1] + reach))
+        for net, layer, body in routed["wires"]:
+            if not fnmatch.fnmatchcase(net, HTREE_NETS):
+                continue
+            wires += 1
+            if lowest <= int(layer[1:]) <= highest:
+                continue
+            points = []
+            for text in re.findall(r"\(([^)]*)\)", body):
+                values = text.split()[:2]
+                x = points[-1][0] if values[0] == "*" and points else um(float(values[0]))
+                y = points[-1][1] if values[1] == "*" and points else um(float(values[1]))
+                points.append((x, y))
+            box = (min(x for x, y in points), min(y for x, y in points), max(x for x, y in points), max(y for x, y in points))
+            if not any(f[0] <= box[0] and f[1] <= box[1] and box[2] <= f[2] and box[3] <= f[3]
+                       for f in footprints.get(net, [])):
+                problems.append(f"net {net} on {layer} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), "
+                                f"away from its pins")
+        if wires == 0:
+            problems.append("no H-tree wires in the routed layout")
+    elif args.routed or args.finished:
+        problems.append("no routed layout to check")
+    check("htree", f"H-tree on {settings['htree_layers']} ({wires} wires), below only at its pins", problems)
 
     # the M6 reservation: over a partition the top's M6 metal of every kind,
     # via pads and supply straps included, lies in the stripes
