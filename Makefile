@@ -22,31 +22,13 @@ level_config = $(1)$(GRADE_SUFFIX)
 GRADE_SETTINGS = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).tcl)
 PIN_REFERENCE = $(if $(GRADE_SUFFIX),build/$(1)/floorplan.def)
 
-# release of grade 1000: 1.1 is the released top with the ECO reset_gate, whose views and checks
-# stand for the top; 1.0 is the released top itself. Grade 1200's top is built from the 1.1 RTL with
-# the grade's own patch.
-RELEASE ?= 1.1
-ifeq ($(GRADE),1200)
-TOP_BUILD = build/ecc_top_1200
-TOP_CONFIG = ecc_top_1200
-TOP_SOURCES = build/grade_1200/src
-TOP_SYNTH = build/ecc_top_1200/synth.v
+# The top of each grade is laid out from its own patched copy of the RTL and testbench
+# (scripts/grade.mk), and signed off by signoff/ecc_top.toml or ecc_top_GRADE.toml.
+TOP_SOURCES = build/grade_$(GRADE)/src
+TOP_BUILD = $(call level_build,ecc_top)
+TOP_CONFIG = $(call level_config,ecc_top)
+TOP_SYNTH = $(TOP_BUILD)/synth.v
 WORKLOAD_NEW_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(RESET_GATE_NEW_RUNS)))
-else ifeq ($(RELEASE),1.1)
-TOP_BUILD ?= build/ecc_top_reset_gate
-TOP_CONFIG ?= ecc_top_reset_gate
-TOP_SOURCES ?= build/reset_gate/src
-TOP_SYNTH ?= build/reset_gate/synth/synth.v
-WORKLOAD_NEW_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(RESET_GATE_NEW_RUNS)))
-else ifeq ($(RELEASE),1.0)
-TOP_BUILD ?= build/ecc_top
-TOP_CONFIG ?= ecc_top
-TOP_SOURCES ?=
-TOP_SYNTH ?= build/ecc_top/synth.v
-WORKLOAD_NEW_TESTS ?=
-else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
-endif
 # a level's layout folder in the release
 check_build = $(if $(filter ecc_top,$(1)),$(TOP_BUILD),$(call level_build,$(1)))
 
@@ -56,11 +38,9 @@ RTL_COMMON = rtl/common/ecc_pkg.sv $(filter-out rtl/common/ecc_pkg.sv,$(sort $(w
 RTL_ecc_lane = $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 RTL_ecc_frame = $(RTL_COMMON) $(sort $(wildcard rtl/frame/*.sv))
 RTL_ecc_top = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/ecc_lane.sv rtl/frame/ecc_frame.sv
-# grade 1200's top is synthesized from its patched copies
-ifeq ($(GRADE),1200)
+# the top is synthesized from the grade's patched copies
 RTL_ecc_top := $(addprefix $(TOP_SOURCES)/,$(RTL_ecc_top))
 SOURCES_READY_ecc_top = $(TOP_SOURCES)/ready
-endif
 
 # synthesis settings
 # Flip-flops and clock buffers take the first flavour. SLVT stays out unless timing needs it.
@@ -147,7 +127,7 @@ define stage_rules
 $(1)-$(2): $(call level_build,$(1))/$(2).odb
 
 $(call level_build,$(1))/$(2).inputs: $(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEWS_$(1)) $(if $(filter floorplan,$(2)),$(call PIN_REFERENCE,$(1))) FORCE
-	$$(call inputs,$(notdir $(call level_build,$(1))),$(2),$(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) $(if $(filter floorplan,$(2)),$(call PIN_REFERENCE,$(1))) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) constraints/$(1).sdc,$$(THREADS))
+	$$(call inputs,$(notdir $(call level_build,$(1))),$(2),$(call level_build,$(1))/$(PREVIOUS_$(2)) $(VIEW_FILES_$(1)) $(if $(filter floorplan,$(2)),$(call PIN_REFERENCE,$(1))) flow/$$(call stage_script,$(1),$(2)).tcl flow/$(1).tcl $(call GRADE_SETTINGS,$(1)) $$(call sourced,$$(call stage_script,$(1),$(2)),$(1)) $(if $(filter ecc_top,$(1)),$$(LAYOUT_HOOKS)) constraints/$(1).sdc,$$(THREADS))
 
 $(call level_build,$(1))/$(2).odb: $(call level_build,$(1))/$(2).inputs
 	$$(call layout_stage,$(1),$$(call stage_script,$(1),$(2)),$(2))
@@ -276,7 +256,7 @@ test:
 grade-1200-lane:
 	@$(MAKE) --no-print-directory GRADE=1200 ecc_lane-checks ecc_lane-early
 
-test-bench:
+test-bench: grade-sources
 	signoff run signoff/ecc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-bench
 
 # flat timing of the assembled decoder at SS and FF, from every level's final netlist and wires
@@ -336,15 +316,13 @@ signoff:
 	exit $$status
 
 # one grade: one configuration at a time, partitions first, each on its finished layout, then the
-# project's own checks of the grade's design. Grade 1000 signs off the released levels and the
-# released top with the ECO reset_gate, which ships in release 1.1.
+# project's own checks of the grade's design.
 # The sign-off runs stay on a line of their own without $(MAKE), which make -n would otherwise run.
+SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(call level_config,$(level)))
 ifeq ($(GRADE),1200)
-SIGNOFF_CONFIGS = $(LEVELS:%=%_1200)
 SIGNOFF_NEEDS = grade-sources grade-power-sources grade-reference
 else
-SIGNOFF_CONFIGS = $(LEVELS) ecc_top_reset_gate
-SIGNOFF_NEEDS = signoff/ecc_top.power.toml reset-gate-sources reset-gate-synth reset-gate-layout
+SIGNOFF_NEEDS = grade-sources signoff/ecc_top.power.toml
 endif
 GRADE_LINE = build/signoff/grade_$(GRADE).line
 signoff-grade: $(foreach level,$(LEVELS),$(call level_build,$(level))/$(FINAL_STAGE).odb) $(PARTITIONS:%=%-views) $(SIGNOFF_NEEDS)
@@ -382,7 +360,6 @@ grade-power-sources: $(TOP_BUILD)/pdn.odb
 	  || { echo "FAIL grade-power-sources: $(TOP_BUILD) is fed at other points than signoff/ecc_top.power.toml"; exit 1; }
 
 # hand-off views of every level, from its last stage, into build/handoff/LEVEL
-# The top's views come from the release's top, TOP_BUILD.
 # A partition hands over the abstract and timing views that the top was built
 # on, and the top's own are written from its finished layout. manifest.txt
 # lists every file with its size and sha256, and the commit.

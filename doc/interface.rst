@@ -89,7 +89,7 @@ offset   name            access  reset         fields
 0x020    IRQ_ENABLE      RW      0x0000_0000   bits 1:0 enable of IRQ_STATUS bits
 =======  ==============  ======  ============  ===========================================================
 
-The reset values are those of hresetn. STATUS bits 11:8 show the pass limit as the core holds it, which is the CTRL value as written. The floor of 2 is applied when a frame latches the limit, so CTRL = 1 reads back as 1 in both registers. After a reset of either domain alone, STATUS bits 11:8 come to equal CTRL bits 3:0 again without a write, because the handshake loop sends the configuration all the time. irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. A framing error counts when the frame's fill ends, with its last column syndrome loaded into the lanes.
+The reset values are those of hresetn. STATUS bits 11:8 show the pass limit as the core holds it, which is the CTRL value as written. The floor of 2 is applied when a frame latches the limit, so CTRL = 1 reads back as 1 in both registers. After a reset of either domain alone, STATUS bits 11:8 come to equal CTRL bits 3:0 again without a write, because the handshake loop sends the configuration all the time. irq is high while any IRQ_STATUS bit and its enable are both set. Snapshot registers come from the core through the handshake loop and are at most two loops old. The counters in the core clear with rst_n. A frame counts in FRAMES, UNCORRECTABLE and IRQ_STATUS when its last beat is taken. Its event bit is set in IRQ_STATUS, and irq follows, one hclk cycle after the snapshot that first shows it in the counters, or one loop earlier when its last beat is taken in the core side's own step. A framing error counts when the frame's fill ends, with its last column syndrome loaded into the lanes.
 
 Resets
 ------

@@ -197,11 +197,11 @@ Control outputs are never unknown once their reset has acted, even from an unkno
 
 Configuration and status cross between the clocks in a handshake loop that runs all the time. The fabric side holds a request toggle and the core side an acknowledge toggle. Each reaches the other clock through a two-stage synchronizer, and both reset to 0.
 
-* The fabric side steps in the cycle in which the synchronized acknowledge equals its request. It takes the core's status copy into the snapshot registers and ORs the copied event bits into IRQ_STATUS, loads CTRL bits 3:0 into the configuration that it holds for the core, and toggles the request. The held configuration does not change again until the next step.
+* The fabric side steps in the cycle in which the synchronized acknowledge equals its request. It takes the core's status copy into the snapshot registers and the copied event bits into a register of their own, loads CTRL bits 3:0 into the configuration that it holds for the core, and toggles the request. The held configuration does not change again until the next step. In the cycle after the step the taken event bits are ORed into IRQ_STATUS, so an event is set in IRQ_STATUS, and irq follows, one hclk cycle after the snapshot taken with it.
 * The core side steps in the cycle in which the synchronized request differs from its acknowledge, but never while it is in reset. It samples the held configuration, loads its status copy and sets the acknowledge equal to the request. The copy holds busy, the applied pass limit, the configured bit, the four counters and the two event bits (uncorrectable frame sent, framing error). The event bits are sticky in the core, and a step copies and clears them, so an event in the step's own cycle goes into that copy.
 * The core applies a configuration, and counts as configured, in the second cycle after a step whose sample equals the sample of the step before it.
 
-The status copy has no reset, so that a core reset never changes it while the fabric side may be taking it, and its clock gate opens for a load alone. Its event bits do clear with rst_n, so that a copy that the fabric side takes again after a core reset repeats no event. The fabric side takes no snapshot at its first step after hresetn, because that step answers no request of its own and the copy may be older than the reset. A configuration that hresetn changes without a request toggle can be sampled half-changed by the core, and the rule of two agreeing samples discards it.
+The status copy has no reset, so that a core reset never changes it while the fabric side may be taking it, and its clock gate opens for a load alone. Its event bits do clear with rst_n, so that a copy that the fabric side takes again after a core reset repeats no event. That clear can fall in the hclk cycle in which the fabric side takes them, so each event bit is taken by exactly one hclk register, and IRQ_STATUS, irq and the read data of IRQ_STATUS all follow from it. An event that a core reset clears while it is taken is therefore either set in IRQ_STATUS or lost with the core's reset, and irq, IRQ_STATUS and a read agree in every cycle. The fabric side takes no snapshot at its first step after hresetn, because that step answers no request of its own and the copy may be older than the reset. A configuration that hresetn changes without a request toggle can be sampled half-changed by the core, and the rule of two agreeing samples discards it.
 
 One loop takes 3 to 5 hclk cycles (6 to 10 ns), the last cycle only when a synchronizer stage resolves late. A reset of either side alone therefore ends with the configuration sent again and the snapshot refreshed within two loops, with no write needed.
 

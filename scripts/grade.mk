@@ -1,26 +1,30 @@
-# Grade 1200: the released RTL and testbench with both patches of the ECO
-# reset_gate and the grade's own patches, applied to copies in build/grade_1200/src
-GRADE_1200_DIR = build/grade_1200
-GRADE_1200_PATCHES = $(RESET_GATE_RTL_PATCH) $(RESET_GATE_TB_PATCH) grades/1200/rtl.patch grades/1200/tb.patch
+# each grade's RTL and testbench: the frozen sources with the patches of the
+# 1.1 change reset_gate, of the event register and of the grade itself,
+# applied to copies in build/grade_GRADE/src
+EVENT_TAKEN_PATCHES = changes/event_taken/rtl.patch changes/event_taken/tb.patch
+GRADE_DIR = build/grade_$(GRADE)
+GRADE_PATCHES_1000 = $(RESET_GATE_RTL_PATCH) $(RESET_GATE_TB_PATCH) $(EVENT_TAKEN_PATCHES)
+GRADE_PATCHES_1200 = $(GRADE_PATCHES_1000) grades/1200/rtl.patch grades/1200/tb.patch
+GRADE_PATCHES = $(GRADE_PATCHES_$(GRADE))
 
 .PHONY: grade-sources
-grade-sources: $(GRADE_1200_DIR)/src/ready
+grade-sources: $(GRADE_DIR)/src/ready
 
-$(GRADE_1200_DIR)/sources.inputs: FORCE
-	$(call inputs,grade_1200,sources,$(RESET_GATE_SOURCES) $(GRADE_1200_PATCHES),)
+$(GRADE_DIR)/sources.inputs: FORCE
+	$(call inputs,grade_$(GRADE),sources,$(RESET_GATE_SOURCES) $(GRADE_PATCHES),)
 
-$(GRADE_1200_DIR)/src/ready: $(GRADE_1200_DIR)/sources.inputs
-	$(call patched_copy,$(GRADE_1200_DIR)/src,$(GRADE_1200_PATCHES))
+$(GRADE_DIR)/src/ready: $(GRADE_DIR)/sources.inputs
+	$(call patched_copy,$(GRADE_DIR)/src,$(GRADE_PATCHES))
 
 # the grade's testbench list, as its top's sign-off runs it, on the grade's RTL
 GRADE_BENCH_DIR = $(CHECKS_DIR)/grade_bench
-GRADE_BENCH_LIST = designs/ecc_top_1200.json
-grade_bench_sources = $(addprefix $(GRADE_1200_DIR)/src/,$(CHECK_RTL_ecc_top)) $(SRAM_MODELS) \
-  $(addprefix $(GRADE_1200_DIR)/src/,$(RESET_GATE_BENCH_FILES))
+GRADE_BENCH_LIST = designs/$(TOP_CONFIG).json
+grade_bench_sources = $(addprefix $(GRADE_DIR)/src/,$(CHECK_RTL_ecc_top)) $(SRAM_MODELS) \
+  $(addprefix $(GRADE_DIR)/src/,$(RESET_GATE_BENCH_FILES))
 
 .PHONY: grade-bench
-grade-bench: $(GRADE_1200_DIR)/src/ready $(CELL_MODELS)
-	@echo "testbench list of $(GRADE_BENCH_LIST) on $(GRADE_1200_DIR)/src"
+grade-bench: $(GRADE_DIR)/src/ready $(CELL_MODELS)
+	@echo "testbench list of $(GRADE_BENCH_LIST) on $(GRADE_DIR)/src"
 	@rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)
 	@python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
 	  $(GRADE_BENCH_LIST) > $(GRADE_BENCH_DIR)/runs_listed.txt
@@ -40,7 +44,7 @@ grade-bench: $(GRADE_1200_DIR)/src/ready $(CELL_MODELS)
 
 # the stream handshakes' port paths from the core reset and its copy at SS, on
 # the parasitics that the grade's top sign-off extracted
-GRADE_TOP_SIGNOFF = build/signoff/ecc_top_1200
+GRADE_TOP_SIGNOFF = build/signoff/$(TOP_CONFIG)
 .PHONY: grade-reset-paths
 grade-reset-paths: $(TOP_BUILD)/finish.odb
 	@test -s $(GRADE_TOP_SIGNOFF)/parasitics/SS.spef || { echo "FAIL grade-reset-paths: no sign-off parasitics in $(GRADE_TOP_SIGNOFF)"; exit 1; }

@@ -1,5 +1,5 @@
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/signoff
-SIGNOFF_PARTS = flat-timing clock cells drop power floorplan xprop scan workload $(if $(or $(GRADE_SUFFIX),$(filter 1.1,$(RELEASE))),reset-paths)
+SIGNOFF_PARTS = flat-timing clock cells drop power floorplan xprop scan workload reset-paths
 
 .PHONY: signoff-checks check-drop check-floorplan-final $(SIGNOFF_PARTS:%=signoff-part-%)
 .NOTPARALLEL: signoff-checks
@@ -29,7 +29,7 @@ PART_TARGETS_xprop = check-xprop check-xprop-netlist
 PART_INPUTS_xprop = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
 PART_TARGETS_scan = check-scan
 PART_INPUTS_scan = $(FINAL_NETLISTS)
-PART_TARGETS_reset-paths = $(if $(GRADE_SUFFIX),grade-reset-paths,reset-gate-paths)
+PART_TARGETS_reset-paths = grade-reset-paths
 PART_INPUTS_reset-paths = build/signoff/$(TOP_CONFIG)/parasitics/SS.spef $(TOP_BUILD)/$(FINAL_STAGE).odb
 PART_TARGETS_workload = check-workload-netlist
 PART_INPUTS_workload = $(FINAL_NETLISTS) $(TOP_SOURCES_READY)
@@ -64,7 +64,7 @@ signoff-checks:
 	@for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory signoff-part-$$part || true; \
 	done; \
-	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts of $(if $(GRADE_SUFFIX),grade $(GRADE),release $(RELEASE)):"; \
+	echo; echo "project's checks after sign-off, on the $(FINAL_STAGE) layouts of grade $(GRADE):"; \
 	passed=0; failed=0; open=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  line=$(SIGNOFF_CHECKS_DIR)/$$part.line; \

@@ -1,7 +1,7 @@
-# Grade 1200: the decoder of release 1.1 for a 1.2 GHz core clock, with the
-# south stream slice on its own copy of the core reset, over the grade's
-# partitions. The feed points are those of the released top, whose M9 straps
-# keep their positions.
+# Grade 1200: the decoder of release 1.1 with the event register, for a
+# 1.2 GHz core clock, with the south stream slice on its own copy of the core
+# reset, over the grade's partitions. The feed points are those of grade
+# 1000's top, whose M9 straps keep their positions.
 include = ["signoff/ecc_top_1200.limits.toml", "signoff/ecc_top.power.toml"]
 design = "designs/ecc_top_1200.json"
 # The router's rule check reads every shape of both partitions' abstracts.
@@ -90,8 +90,15 @@ reason = "the core's acknowledge toggle, two stages in u_regs.u_acknowledge_sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link.copy_*"]
-reason = "the core's status copy, loaded before its acknowledge toggles and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
+from = ["u_link.copy_busy", "u_link.copy_limit", "u_link.copy_configured", "u_link.copy_frames", "u_link.copy_uncorrectable", "u_link.copy_framing", "u_link.copy_corrected"]
+reason = "the core's status copy, which has no reset and is loaded only at the core's step, before its acknowledge toggles, and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
+
+# the copied event bits, which the core reset clears at any clk edge
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.copy_uncorrectable_event", "u_link.copy_framing_event"]
+to = ["u_regs.events_taken"]
+reason = "taken only at the fabric's step, which the synchronized acknowledge selects, and by exactly one register, u_regs.events_taken, from which IRQ_STATUS, irq and the read data follow; a core reset can clear a bit in the cycle in which it is taken, and all three then see the value that this register resolved to"
 
 # bus inputs that no register takes
 [[allow]]

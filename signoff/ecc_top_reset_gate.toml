@@ -123,8 +123,8 @@ reason = "the core's acknowledge toggle, two stages in u_regs.u_acknowledge_sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link.copy_*"]
-reason = "the core's status copy, loaded before its acknowledge toggles and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
+from = ["u_link.copy_busy", "u_link.copy_limit", "u_link.copy_configured", "u_link.copy_frames", "u_link.copy_uncorrectable", "u_link.copy_framing", "u_link.copy_corrected"]
+reason = "the core's status copy, which has no reset and is loaded only at the core's step, before its acknowledge toggles, and held until the next request; the fabric's snapshot clock gate opens only on the synchronized acknowledge"
 
 # bus inputs that no register takes
 [[allow]]
