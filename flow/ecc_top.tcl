@@ -146,6 +146,11 @@ set tap_limit 18.0
 set tap_buffer BUFx12f_ASAP7_75t_R
 set htree_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
+# The clock stage's setup repair only sizes at 1.0 GHz. The tree leaves
+# only the gates' test enables short, which sizing mends, and on the 1.1 RTL
+# buffering added 803 buffers in its last round and lost 29 ps of setup.
+set cts_repair_options {-skip_buffering}
+
 # A clock gate drives up to this many registers itself, spread over at most
 # this span (width and height) in um. It is copied for more.
 set gate_fanout 24

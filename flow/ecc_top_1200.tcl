@@ -88,3 +88,7 @@ set hold_kept_off {
 # their nets follow the new pitch.
 set m9_strap_width 3.84
 set m8_strap_pitch 5.4
+
+# At 1.2 GHz sizing leaves the gates' enables short at the clock stage, and
+# its repair buffers them.
+set cts_repair_options {}

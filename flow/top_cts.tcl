@@ -452,7 +452,7 @@ set_propagated_clock [all_clocks]
 # and the routes of what it changed
 detailed_placement
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$cts_repair_options
 
 # Hold repair waits for the routing stage, whose global routes take in the
 # delay chains and gate copies added here.
