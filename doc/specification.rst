@@ -211,9 +211,10 @@ after                                      the core holds              at most
 rst_n rises, rst_n alone                   the configuration of CTRL   25 ns
 hresetn rises, hresetn alone               the default configuration   22 ns
 both resets, counted from the later rise   the default configuration   25 ns
+the data phase of the last CTRL write      the value written           32 ns
 =========================================  ==========================  ========
 
-The bounds count the reset path (3 clk cycles for rst_n), two loops and the 2 clk cycles of the agreement. in_ready rises in the cycle after the core is configured.
+The bounds after a reset hold when CTRL is not written with another value in that time. They count the reset path (3 clk cycles for rst_n), two loops and the 2 clk cycles of the agreement. A write that changes CTRL restarts the wait, since the two samples must agree. The fabric side takes CTRL at its next step, up to a loop after the write, and two loops and the agreement follow, so the core holds the value written, and is configured, at most 32 ns after the write's data phase, or at the bound after the reset if that comes later. in_ready rises in the cycle after the core is configured.
 
 A reset of one domain alone:
 
@@ -502,10 +503,11 @@ hresetn, minimum length                 4 hclk cycles                   4 hclk c
 core configured, rst_n alone            5 clk cycles, two loops         25 ns                  24.2 ns
 core configured, hresetn alone          2 clk cycles, two loops         22 ns                  21.7 ns
 core configured, both, from later rise  5 clk cycles, two loops         25 ns                  24.2 ns
-STATUS shows the configuration          three loops, the read           70 ns                  70 ns
+core configured, after a CTRL write     2 clk cycles, three loops       32 ns                  31.7 ns
+STATUS shows the configuration          four loops, the read            70 ns                  70 ns
 ======================================  ==============================  =====================  =====================
 
-The 6 clk cycles of rst_n are the four edges of the reset path to the partitions' own reset registers, one edge for the clock-gate latches and one for the phase of rst_n against clk. The 5 hclk cycles are the longest step of the fabric side that answers the acknowledge cleared by the reset, and the core must not step before that step ends. They are 10 ns, which takes 13 cycles at 0.833 ns, since 12 cycles come to 9.996 ns. hresetn is counted in hclk cycles alone. Its 4 cycles let the core's acknowledge, known from the fourth clk edge, pass the fabric side's two synchronizer stages, and that edge comes at 3.3 ns at the latest in grade 1200, against 4 ns in grade 1000. A loop of the handshake takes 3 to 5 hclk cycles in both grades, because the fabric side steps only at hclk edges and the loop's clk part is shorter in grade 1200. The configuration waits add the reset path (3 clk cycles, for rst_n) and the agreement (2 clk cycles) to two loops of at most 10 ns. The interface's bound on STATUS covers two loops for the configuration, one for the snapshot, and the read. It holds in both grades, since none of its parts grows.
+The 6 clk cycles of rst_n are the four edges of the reset path to the partitions' own reset registers, one edge for the clock-gate latches and one for the phase of rst_n against clk. The 5 hclk cycles are the longest step of the fabric side that answers the acknowledge cleared by the reset, and the core must not step before that step ends. They are 10 ns, which takes 13 cycles at 0.833 ns, since 12 cycles come to 9.996 ns. hresetn is counted in hclk cycles alone. Its 4 cycles let the core's acknowledge, known from the fourth clk edge, pass the fabric side's two synchronizer stages, and that edge comes at 3.3 ns at the latest in grade 1200, against 4 ns in grade 1000. A loop of the handshake takes 3 to 5 hclk cycles in both grades, because the fabric side steps only at hclk edges and the loop's clk part is shorter in grade 1200. The configuration waits add the reset path (3 clk cycles, for rst_n) and the agreement (2 clk cycles) to two loops of at most 10 ns. After a CTRL write the fabric side takes CTRL up to a loop later, two loops give the agreeing samples, and the status copy loaded at the second of them still holds the old limit, so the new one reaches STATUS a loop after that. The interface's bound on STATUS therefore covers four loops and the read, and it holds in both grades, since none of its parts grows.
 
 The crossings keep two stages each: rst_n and the request toggle into clk, and the acknowledge toggle into hclk. Every stage is an SDFHx1_ASAP7_75t_R scan flip-flop, and an INVx1_ASAP7_75t_R stands between the two stages because the flip-flop has only an inverted output. The pairs stay abutted. The time left for the first stage to resolve is the period less the flip-flop's clock-to-output, the inverter's delay and the second stage's setup. These are taken from the kit's SS Liberty (RVT, 0.63 V, 100 C) at 20 ps of clock and data slew, 1.44 fF on the flip-flop and 0.72 fF on the inverter, on the slower of the two polarities (QN falling).
 
