@@ -18,9 +18,10 @@ $(error GRADE must be 1000 or 1200, not $(GRADE))
 endif
 level_build = build/$(1)$(GRADE_SUFFIX)
 level_config = $(1)$(GRADE_SUFFIX)
-# a faster grade's own settings beside each level's, and the grade 1000 floorplan whose pins it keeps
+# a faster grade's own settings beside each level's, and the floorplan whose pins a level keeps: grade 1000's
+# at a faster grade, and the released pins of flow/LEVEL_pins.def at grade 1000
 GRADE_SETTINGS = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).tcl)
-PIN_REFERENCE = $(if $(GRADE_SUFFIX),build/$(1)/floorplan.def)
+PIN_REFERENCE = $(if $(GRADE_SUFFIX),build/$(1)/floorplan.def,$(wildcard flow/$(1)_pins.def))
 
 # The top of each grade is laid out from its own patched copy of the RTL and testbench
 # (scripts/grade.mk), and signed off by signoff/ecc_top.toml or ecc_top_GRADE.toml.

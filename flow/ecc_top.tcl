@@ -64,6 +64,9 @@ set pin_groups {
   top edge {scan_* test_mode}
   bottom spine {out_*}
 }
+# The released pins, which the controller's floorplan uses, are kept: a new
+# netlist would move most of them within their groups.
+set pin_reference flow/ecc_top_pins.def
 
 # power grid
 # M5 and M6 straps as in the partitions, over the top's own rows only. M7
