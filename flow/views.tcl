@@ -121,9 +121,6 @@ if {$corner eq "ss"} {
   # draws it, with the shapes joined to it above: a V4 cut under a joined
   # wire 0.17 um from the pin itself, which a reach from the pin alone did
   # not find, gave the top's router a spacing marker at a lane's east edge.
-  # Grade 1000's abstracts stay as released, with the reach from the pin
-  # alone, which its tops were routed and signed off on.
-  set joined_cuts [expr {$grade != 1000}]
   set reach [expr {int(0.15 * [[block] getDbUnitsPerMicron])}]
   set cut_rects {}
   foreach bterm [[block] getBTerms] {
@@ -138,7 +135,7 @@ if {$corner eq "ss"} {
           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
       }
     }
-    if {$joined_cuts && [dict exists $joined [$bterm getName]]} {
+    if {[dict exists $joined [$bterm getName]]} {
       foreach shape [dict get $joined [$bterm getName]] {
         lassign $shape x1 y1 x2 y2
         lappend boxes [list [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
