@@ -93,21 +93,21 @@ clk    1.0 GHz    100 MHz     core, reaches every partition and the top
 hclk   500 MHz    100 MHz     fabric, AHB-Lite slave and registers only
 =====  =========  ==========  ==========================================
 
-The two clocks are asynchronous to each other, and the block crosses between them itself. clk enters at the north edge over the spine and runs down an H-tree on M6 and M7 to a tap at the clock pin of each partition. The lanes' taps end the H's legs, and the frame unit's tap, at its centre, hangs from the middle of the H's crossbar. The taps are set apart, within the specification's 20 ps, so that the partitions' registers rather than their clock pins meet, because the frame unit's own tree is shorter than a lane's. The top's own core registers hang from three points of the H and are delayed to the partitions' registers. hclk has an ordinary tree in the top.
+The two clocks are asynchronous to each other, and the block crosses between them itself. clk enters at the north edge over the spine and runs down an H-tree on M6 and M7 to a tap at the clock pin of each partition. Every wire of the H lies on those two layers, with only the via stacks down to the pins of its buffers and of the top's clock cells that hang from it below them, and the top's floorplan check holds this on the finished layout. The lanes' taps end the H's legs, and the frame unit's tap, at its centre, hangs from the middle of the H's crossbar. The taps are set apart, within the specification's 20 ps, so that the partitions' registers rather than their clock pins meet, because the frame unit's own tree is shorter than a lane's. The top's own core registers hang from three points of the H and are delayed to the partitions' registers. hclk has an ordinary tree in the top.
 
-The table gives, from flat timing with the extracted wires of every level on the layouts of make_signoff_1, the latency from the clk pin to each partition's clock pin (taken at its first clock cell), which is the latency that each partition expects at its clock pin in this top, and the partition's own tree from there to the mean of its registers.
+The table gives, from flat timing with the extracted wires of every level on grade 1000's layouts of event_htree_1, the latency from the clk pin to each partition's clock pin (taken at its first clock cell), which is the latency that each partition expects at its clock pin in this top, and the partition's own tree from there to the mean of its registers.
 
 =========  ===============  ===============  ===============  ===============
 instance   tap at SS, ps    tap at FF, ps    own tree SS, ps  own tree FF, ps
 =========  ===============  ===============  ===============  ===============
-u_frame    185.6            107.1            295.9            163.0
-u_lane0    169.1            97.3             324.5            169.7
-u_lane1    169.0            97.2             324.5            169.7
-u_lane2    167.4            95.8             324.5            169.7
-u_lane3    167.3            95.8             324.4            169.7
+u_frame    174.8            102.6            296.0            163.0
+u_lane0    165.3            95.0             325.2            169.9
+u_lane1    165.3            94.9             325.2            169.8
+u_lane2    163.7            93.6             325.2            169.9
+u_lane3    163.7            93.5             325.2            169.8
 =========  ===============  ===============  ===============  ===============
 
-The taps spread by 18.3 ps at SS and 11.3 ps at FF. From the clk pin to any register the insertion is at most 550.6 ps at SS and 301.6 ps at FF, and the registers of the decoder (18,787, SRAM clock pins included) spread by 52.9 ps at SS and 29.3 ps at FF (make_signoff_1, flat timing with OCV derates). The project's clock check, on the same netlists and wires without derates, gives a tap spread of 18.1 ps, an insertion of 524.4 ps and a skew of 53.0 ps at SS, and 11.2, 287.3 and 31.1 ps at FF (make_signoff_1).
+The taps spread by 11.1 ps at SS and 9.0 ps at FF. From the clk pin to any register the insertion is at most 546.3 ps at SS and 299.4 ps at FF, and the registers of the decoder (18,787, SRAM clock pins included) spread by 48.2 ps at SS and 26.1 ps at FF (event_htree_1, flat timing with OCV derates). The project's clock check, on the same netlists and wires without derates, gives a tap spread of 11.2 ps, an insertion of 520.3 ps and a skew of 45.5 ps at SS, and 9.2, 285.1 and 27.7 ps at FF (event_htree_1).
 
 Port budgets
 ------------
@@ -117,8 +117,8 @@ Every port budget counts from the mean arrival of the port's clock at the regist
 ==============================  =================  =================  =================  ===================
 reference                       SS, ps             TT, ps             FF, ps             run
 ==============================  =================  =================  =================  ===================
-ecc_top, clk port registers     490.1              343.5              260.1              make_signoff_1
-ecc_top, hclk port registers    184.5              128.7              97.2               make_signoff_1
+ecc_top, clk port registers     487.9              342.5              260.0              event_htree_1
+ecc_top, hclk port registers    203.0              141.7              106.9              event_htree_1
 ecc_lane, from its clock pin    321.0              223.0              167.7              make_signoff_1
 ecc_frame, from its clock pin   320.2              225.4              171.9              make_signoff_1
 ==============================  =================  =================  =================  ===================
@@ -139,7 +139,7 @@ rst_n                                                 clk    none (below)   3.0 
 
 In the functional mode rst_n only has to reach the first stage of its synchronizer within a clk period. scan_en and test_mode are held constant in each mode.
 
-A partition gives 65% of the period outside its ports and keeps 35% inside, in both modes: 650 ps outside in func and 6.5 ns in shift, with 0 as the smallest outside delay. Its budgets count from the mean arrival of clk at its own port registers (the table above), and the top's taps bring the partitions' registers together, so that the budgets of the two levels add up in flat timing. Flat timing on the layouts of make_signoff_1 found no partition port bus outside its budget at SS or FF.
+A partition gives 65% of the period outside its ports and keeps 35% inside, in both modes: 650 ps outside in func and 6.5 ns in shift, with 0 as the smallest outside delay. Its budgets count from the mean arrival of clk at its own port registers (the table above), and the top's taps bring the partitions' registers together, so that the budgets of the two levels add up in flat timing. Flat timing on grade 1000's layouts of event_htree_1 found no partition port bus outside its budget at SS or FF.
 
 Power
 -----
@@ -156,7 +156,7 @@ M8     1.6        10.8, VDD and VSS 5.4 apart   the whole die
 M9     3.2        29.6, VDD and VSS 14.8 apart  the whole die, VSS centred at x = 7.4 um and VDD at 22.2 um, then every 29.6 um
 =====  =========  ============================  ============================================================
 
-The controller's grid must feed the block at points on its M9 straps at most 30 um apart: 70 for each rail, seven on each of the ten straps at y = 15.228 um and every 29.934 um above. The top's power grid stage writes them, and the top's sign-off reads them from signoff/ecc_top.power.toml, which holds the points that make_signoff_1 wrote. The static drop limit of 2% for each rail is shared as 0.6% inside each partition, from its M6 pins, and 1.4% in the top, from the feed points. Measured on the workload (make_signoff_1), the drop is 0.57% on VDD and 0.54% on VSS in a lane, 0.24% on VDD and 0.26% on VSS in the frame unit, and 1.33% on VDD and 1.25% on VSS in the top with the partitions' power counted. The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
+The controller's grid must feed the block at points on its M9 straps at most 30 um apart: 70 for each rail, seven on each of the ten straps at y = 15.228 um and every 29.934 um above. The top's power grid stage writes them, and the top's sign-off reads them from signoff/ecc_top.power.toml, which holds the points that make_signoff_1 wrote. The static drop limit of 2% for each rail is shared as 0.6% inside each partition, from its M6 pins, and 1.4% in the top, from the feed points. Measured on the workload, the drop is 0.57% on VDD and 0.54% on VSS in a lane, 0.24% on VDD and 0.26% on VSS in the frame unit (make_signoff_1), and 1.33% on VDD and 1.25% on VSS in the top with the partitions' power counted (event_htree_1). The drop of the controller's grid up to the feed points comes on top of that and is the chip's to budget.
 
 The currents below are each partition's sign-off power on the sustained workload at the typical corner, divided by its 0.7 V. Each partition draws its current through its M6 pins from the top's M7 straps. The sign-off power counts each memory at its Liberty power plus the specification's allowance, so these figures are upper bounds and estimates.
 
@@ -165,8 +165,8 @@ level                       power, mW   memories, mW     current, mA         run
 ==========================  ==========  ===============  ==================  ==========================
 ecc_lane, each of four      23.98       21.1             34.3                make_signoff_1
 ecc_frame                   35.53       17.7             50.8                make_signoff_1
-ecc_top, its own cells      2.10                         3.0                 make_signoff_1
-block                       133.56      102.2            190.8               make_signoff_1
+ecc_top, its own cells      2.02                         2.9                 event_htree_1
+block                       133.47      102.2            190.7               event_htree_1
 ==========================  ==========  ===============  ==================  ==========================
 
 The top's own figure is the block's less the four lanes and the frame unit.
@@ -194,7 +194,7 @@ bits           chains                  clock  length, flops    run
 2L, 2L + 1     lane L (L = 0 to 3)     clk    914 each         make_signoff_1
 8 to 15        frame unit              clk    1,309 or 1,310   make_signoff_1
 16             top, core domain        clk    971              make_signoff_1
-17             top, fabric domain      hclk   188              make_signoff_1
+17             top, fabric domain      hclk   190              event_htree_1
 =============  ======================  =====  ===============  ===================
 
 Shift runs both clocks at 100 MHz with scan_en and test_mode at 1, and a load of the longest chain takes 1,310 shift cycles. In func mode both are 0. test_mode bypasses the core reset synchronizer, and scan_en opens every clock gate. Only the two modes, func and shift, are timed. A capture cycle with test_mode at 1 and scan_en at 0 is not.
@@ -202,7 +202,7 @@ Shift runs both clocks at 100 MHz with scan_en and test_mode at 1, and a load of
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block and of each partition into ``build/handoff/LEVEL/``, from the last stage of every level, once every level has been routed. The block's views are those of the release 1.1 top, with the ECO reset_gate (see ECO), and the partitions' are those of release 1.0. Nothing of it is committed. ``build/handoff/manifest.txt`` lists each file with its size and sha256, and the commit it was built from, marked dirty where the checkout had changes. A missing or empty view, or constraints that source another file, fail the target, and no manifest is then written.
+``make handoff`` writes the views of the block and of each partition into ``build/handoff/LEVEL/``, from the last stage of every level, once every level has been routed. The block's views are those of the grade's top, laid out from the RTL with the changes of Changes to the RTL, and grade 1000's partitions' are those of release 1.0. Nothing of it is committed. ``build/handoff/manifest.txt`` lists each file with its size and sha256, and the commit it was built from, marked dirty where the checkout had changes. A missing or empty view, or constraints that source another file, fail the target, and no manifest is then written.
 
 =================  =====================================================  ================
 file               content                                                corners or modes
@@ -225,7 +225,7 @@ ECO
 
 The flow has an eco stage between routing and the finish stage, with its own checkpoint (build/LEVEL/eco.odb). It keeps the routed wires and routes only what it changes, so a later change does not move the rest of the layout.
 
-A later functional or metal-only change is applied as a script on the frozen design's finished database. The frozen design's RTL, tests and flow scripts stay as they are, so that make still rebuilds that database. An RTL or test change is kept as a patch in eco/, which make applies to a copy of the sources. The change has its own sign-off configuration, which includes the same limits, and its own targets, given as goals in that configuration. Its [frozen] table names what must stay as it was:
+A later functional or metal-only change is applied as a script on the frozen design's finished database. The frozen design's RTL, tests and flow scripts stay as they are, so that make still rebuilds that database. An RTL or test change is kept as a patch, which make applies to a copy of the sources. The change has its own sign-off configuration, which includes the same limits, and its own targets, given as goals in that configuration. Its [frozen] table names what must stay as it was:
 
 =================  ===================================================================================
 key                meaning
@@ -238,62 +238,54 @@ frozen.except      names that may differ all the same, as the check prints them
 frozen.reason      the written reason for those exceptions
 =================  ===================================================================================
 
-Release 1.1 carries one such change, reset_gate, on the released top. It gates in_ready, out_valid and the frame unit's in_valid and out_ready with the registered core reset (interface, Resets). The lanes and the frame unit are those of release 1.0, unchanged.
+Changes to the RTL
+------------------
+
+The RTL of the levels is frozen, and each change to it is kept as a patch, which make applies to a copy of rtl/ and tb/ in build/grade_GRADE/src (scripts/grade.mk). The top of each grade is synthesized and laid out from that copy, and the lanes and the frame unit from the frozen RTL.
 
 ================================  ==================================================================================
 file                              content
 ================================  ==================================================================================
-eco/reset_gate/rtl.patch          the change to ecc_top_slice: up_ready and down_valid are the handshake registers
-                                  ANDed with the slice's rst_n, and accept and take use the gated signals
+eco/reset_gate/rtl.patch          ecc_top_slice: up_ready and down_valid are the handshake registers ANDed with the
+                                  slice's rst_n, and accept and take use the gated signals (interface, Resets)
 eco/reset_gate/tb.patch           the testbench's tighter core reset check, the sink's one allowed withdrawal, the
                                   runs reset_window and reset_output_cut, and lists of tests in +test
-eco/reset_gate/design.json        the patched sources and the 1.1 bench list, for the sign-off configuration
-eco/reset_gate/eco.tcl            the layout change on the released top's finished database
+changes/event_taken/rtl.patch     ecc_top_regs: the copied event bits are taken at the fabric side's step into one
+                                  register, events_taken, from which IRQ_STATUS, irq and the read data follow
+changes/event_taken/tb.patch      irq_race places the event's cycle by irq and checks the write of 1 and the
+                                  snapshot against it
+grades/1200/rtl.patch             grade 1200 only: the south stream slice on its own copy of the core reset
+grades/1200/tb.patch              grade 1200 only: the clock, reset lengths and waits of the grade
+designs/ecc_top.json              the patched sources and the bench list of grade 1000's top, for its sign-off
+designs/ecc_top_1200.json         the same for grade 1200
 eco/reset_gate/paths.tcl          the gated handshakes' port paths from the core reset register at SS
-signoff/ecc_top_reset_gate.toml   the sign-off configuration of the 1.1 top
-scripts/reset_gate.mk             the make rules that apply the change
 ================================  ==================================================================================
 
-Make applies the change in three steps, each rerun when the content of its inputs changes. ``make reset-gate-sources`` copies rtl/ and tb/ into build/reset_gate/src and applies both patches there, and applies the testbench patch alone to a copy of the released RTL in build/reset_gate/base. ``make reset-gate-synth`` synthesizes the patched top, as the released one was, into build/reset_gate/synth, which the equivalence check takes as its reference. ``make reset-gate-layout`` runs eco/reset_gate/eco.tcl on build/ecc_top/finish.odb and writes its checkpoint, build/ecc_top_reset_gate/eco.odb, with the parasitics extracted from it, then runs the released finish stage (flow/top_finish.tcl) in that folder, which fills again and writes finish.odb, finish.def, finish.gds and the netlist final.v.
+The change reset_gate was first laid out as a functional ECO on the finished top of release 1.0, which is release 1.1. Its script eco/reset_gate/eco.tcl, its design file and its configuration signoff/ecc_top_reset_gate.toml stay in the tree and run at commit 9891a6c (release 1.2); make no longer builds them.
 
-The script puts one OR2 gate beside each handshake register. The registers have an inverted output only, so each gate takes that output and the inverted core reset, which the reset register drives through buffers, from the buffered net that passes nearest. Only the register's functional loads move to the gate. A buffer that serves functional loads alone moves whole, and a scan-in pin, or a buffer that drives one, stays on the register, so every chain shifts as in release 1.0. Sites come from the filler round each gate, and fill goes in again after routing. Only the nets whose pins changed are routed again.
-
-==========================  ======================  ==============  ===================
-gate                        register                loads moved     inverted reset from
-==========================  ======================  ==============  ===================
-reset_gate_in_ready         u_in_slice.up_ready     1, an inverter  net183, north
-reset_gate_frame_in_valid   u_in_slice.down_valid   1, an inverter  net183, north
-reset_gate_frame_out_ready  u_out_slice.up_ready    1, an inverter  net1361, south
-reset_gate_out_valid        u_out_slice.down_valid  5               net1361, south
-==========================  ======================  ==============  ===================
-
-The core reset register stands at the north end, so the reset reaches the south through six buffers of its tree, and the first routing left the path from it to out_valid 48.7 ps short of the 450 ps output budget at SS. The script then gives every cell of that path but the register the SLVT flavour in place (six tree buffers, the gate, an inverter and the port buffer), which has the same footprint and pins, so no wire moves. The configuration bounds those changes by goals: exactly four cells added, none removed or moved, at most nine resized and at most twelve nets routed again (each gate's output, each register's output, the two buffers that lose loads to a gate, and the two reset nets that the gates tap).
-
-The configuration signoff/ecc_top_reset_gate.toml includes the top's limits and feed points unchanged, takes the patched sources and bench (eco/reset_gate/design.json), the patched synthesis and the ECO's layout, and holds the ports, pins, pin order, outline, placement and clock tree of build/ecc_top/finish.def in its [frozen] table. The frozen check leaves filler out of its comparison by itself and refuses an exception that matches no change, so the table lists no filler.
-
-``make signoff`` rebuilds every level and the ECO, and runs each sign-off configuration: the lane, the frame unit, the released top and the top with reset_gate. The project's own checks then judge the design that ships in release 1.1, with the reset_gate top. RELEASE=1.0 on make's command line gives the released top to the own checks and to ``make handoff`` instead.
+``make signoff`` rebuilds every level and runs each sign-off configuration: the lane, the frame unit and the top of each grade.
 
 Speed grade 1200
 ----------------
 
-Grade 1200 is the block of release 1.1 built for a 1.2 GHz clk (0.833 ns). It has the outline, pins and pin order, partition placement and orientations, routing layers, M6 reservation and M9 straps of grade 1000, so it replaces grade 1000 in the controller's floorplan without change. scripts/grade_floorplan.py compares every finished level of grade 1200 with grade 1000's: outline, rows, macros and partitions, taps, every signal pin with its layer, shape and place, the supply pins' M9 shapes by centre line, the pin order along each edge, the M6 reservation and the M9 straps' centre lines, and finds them the same; it lists the top's M8 straps without comparing them (grade_1200_signoff_2). The feed points are those of grade 1000, at most 30 um apart on each rail on the M9 straps, and the controller's grid must feed the block there as in grade 1000.
+Grade 1200 is the block of grade 1000 built for a 1.2 GHz clk (0.833 ns). It has the outline, pins and pin order, partition placement and orientations, routing layers, M6 reservation and M9 straps of grade 1000, so it replaces grade 1000 in the controller's floorplan without change. scripts/grade_floorplan.py compares every finished level of grade 1200 with grade 1000's: outline, rows, macros and partitions, taps, every signal pin with its layer, shape and place, the supply pins' M9 shapes by centre line, the pin order along each edge, the M6 reservation and the M9 straps' centre lines, and finds them the same; it lists the top's M8 straps without comparing them (grade_1200_signoff_2). The feed points are those of grade 1000, at most 30 um apart on each rail on the M9 straps, and the controller's grid must feed the block there as in grade 1000.
 
-The ports, registers, function and cycle behaviour are those of release 1.1, and the port budgets keep their values in picoseconds (interface, Speed grade 1200). The scan ports keep 3.0 ns in shift mode. hclk stays at 500 MHz.
+The ports, registers, function and cycle behaviour are those of grade 1000, and the port budgets keep their values in picoseconds (interface, Speed grade 1200). The scan ports keep 3.0 ns in shift mode. hclk stays at 500 MHz.
 
 ==============================  ===============  ===============  ===================
 figure                          grade 1000       grade 1200       run
 ==============================  ===============  ===============  ===================
 clk period                      1.0 ns           0.833 ns
-block power, workload, TT       133.56 mW        159.85 mW        release_1_2
-block power, workload, SS                        152.46 mW        release_1_2
-block leakage, TT / SS                           3.67 / 4.13 mW   release_1_2
-current on each rail, TT        191 mA           228 mA           release_1_2
-block drop, VDD and VSS         1.33%, 1.25%     1.11%, 1.05%     release_1_2
+block power, workload, TT       133.47 mW        160.04 mW        event_htree_1
+block power, workload, SS       127.16 mW        152.66 mW        event_htree_1
+block leakage, TT / SS          3.64 / 3.92 mW   3.68 / 4.16 mW   event_htree_1
+current on each rail, TT        191 mA           229 mA           event_htree_1
+block drop, VDD and VSS         1.33%, 1.25%     1.11%, 1.05%     event_htree_1
 lane power, workload            23.98 mW         28.68 mW         release_1_2
 frame unit power, workload      35.53 mW         42.62 mW         release_1_2
 lane drop, VDD and VSS          0.57%, 0.54%     0.53%, 0.51%     release_1_2
 frame unit drop, VDD and VSS    0.24%, 0.26%     0.33%, 0.27%     release_1_2
-clk insertion, SS / FF          524.4 / 287.3    583.6 / 312.7    release_1_2
+clk insertion, SS / FF          520.3 / 285.1    582.6 / 310.5    event_htree_1
 ==============================  ===============  ===============  ===================
 
 The power figures are the sign-off's on the workload at TT, and the project's own power check's at SS on the same wires and activity, with each memory counted at its Liberty power plus the specification's allowance (1.8 mW for a 256 x 128 or 64 x 256 memory and 0.36 mW for a 64 x 28 in grade 1200), so they are upper bounds; the memories' views are typical only, so their share of the SS figures is the typical one. The current is the block's power at 0.7 V. The top's drop counts the power of the whole block, fed at the same 70 points on each rail as grade 1000. The top's M9 straps are 3.84 um wide in place of 3.2 um, on the same centre lines, and its M8 straps come every 5.4 um in place of 10.8 um, alternating between the rails; the block's supply pins keep their M9 shapes on grade 1000's centre lines, and their M8 ends at the die's edge follow the new M8 straps. The controller's grid feeds the block at the M9 feed points, as in grade 1000.

@@ -564,18 +564,18 @@ Utilization keeps its targets of 52% in the lane and 54% in the frame unit, in t
 Placed size of the top at grade 1200
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's placed cells are counted as for grade 1000 (Placed size of the top), by scripts/top_repeaters.py on the grade's routed top, in run grade_1200_signoff_2. The mean repeater spacing on buses of 100 um or more is 37.2 um, as in grade 1000, and the repeaters that the buses need at that spacing come to 604, against 610. The hold cells come to 651, against 471 in grade 1000; at this grade the top's hold repair also keeps 15 ps more at the stream's outputs and 10 ps more at its inputs (Partition ports). The clock cells are 251 and the port buffers 350. The top's layout is held to a tenth more than this figure, as in grade 1000.
+The top's placed cells are counted as for grade 1000 (Placed size of the top), by scripts/top_repeaters.py on the grade's routed top, in run event_htree_1, the first top of the grade with the event register and the H-tree on M6 and M7. The mean repeater spacing on buses of 100 um or more is 36.2 um, against 37.2 um in grade 1000, and the repeaters that the buses need at that spacing come to 658. The hold cells come to 706, against 471 in grade 1000; at this grade the top's hold repair also keeps 15 ps more at the stream's outputs and 10 ps more at its inputs (Partition ports). The clock cells are 270 and the port buffers 351. The top's layout is held to a tenth more than this figure, as in grade 1000.
 
 ============================  =====
 item                          cells
 ============================  =====
 synthesized logic, planned    3,200
-repeaters                     604
-hold cells                    651
-port buffers                  350
-clock cells                   251
+repeaters                     658
+hold cells                    706
+port buffers                  351
+clock cells                   270
 tie cells                     6
-placed cells                  5,062
+placed cells                  5,191
 ============================  =====
 
 The cells check of grade 1200 reads the top's figure from this table.
@@ -583,7 +583,7 @@ The cells check of grade 1200 reads the top's figure from this table.
 =======  ==========================
 module   placed cells at grade 1200
 =======  ==========================
-ecc_top  5,062
+ecc_top  5,191
 =======  ==========================
 
 Frame time

@@ -67,36 +67,36 @@ ecc_top,bench_frame_cycles,636.7
 ecc_top,bench_latency_idle_cycles,264
 ecc_top,bench_latency_workload_cycles,262.8
 ecc_top,bench_latency_workload_max_cycles,270
-ecc_top,cell_area_um2,804.393
+ecc_top,cell_area_um2,816.67
 ecc_top,core_area_um2,62272.7
 ecc_top,die_area_um2,62433.2
-ecc_top,excepted_endpoints,874
+ecc_top,excepted_endpoints,856
 ecc_top,exceptions,11
-ecc_top,hold_slack_ns,0.005524
+ecc_top,hold_slack_ns,0.007642
 ecc_top,max_delays_ns,11
 ecc_top,period_ns,1
-ecc_top,power_mw,133.563
-ecc_top,setup_slack_ns,0.024072
-ecc_top,synth_cells,3190
-ecc_top,timed_endpoints,7281
-ecc_top,wire_length_um,62205.1
+ecc_top,power_mw,133.473
+ecc_top,setup_slack_ns,0.085389
+ecc_top,synth_cells,3182
+ecc_top,timed_endpoints,7289
+ecc_top,wire_length_um,61323.1
 ecc_top_1200,bench_frame_cycles,636.7
 ecc_top_1200,bench_latency_idle_cycles,264
 ecc_top_1200,bench_latency_workload_cycles,262.7
 ecc_top_1200,bench_latency_workload_max_cycles,270
-ecc_top_1200,cell_area_um2,836.309
+ecc_top_1200,cell_area_um2,865.469
 ecc_top_1200,core_area_um2,62272.7
 ecc_top_1200,die_area_um2,62433.2
-ecc_top_1200,excepted_endpoints,874
+ecc_top_1200,excepted_endpoints,856
 ecc_top_1200,exceptions,11
-ecc_top_1200,hold_slack_ns,0.005317
+ecc_top_1200,hold_slack_ns,0.004646
 ecc_top_1200,max_delays_ns,10.833
 ecc_top_1200,period_ns,0.833
-ecc_top_1200,power_mw,159.873
-ecc_top_1200,setup_slack_ns,0.003685
-ecc_top_1200,synth_cells,3209
-ecc_top_1200,timed_endpoints,7281
-ecc_top_1200,wire_length_um,62567.9
+ecc_top_1200,power_mw,160.039
+ecc_top_1200,setup_slack_ns,0.002265
+ecc_top_1200,synth_cells,3200
+ecc_top_1200,timed_endpoints,7289
+ecc_top_1200,wire_length_um,64555.9
 ecc_top_reset_gate,bench_frame_cycles,636.7
 ecc_top_reset_gate,bench_latency_idle_cycles,264
 ecc_top_reset_gate,bench_latency_workload_cycles,262.8
