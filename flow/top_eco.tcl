@@ -70,6 +70,31 @@ if {[llength $drivers]} {
   incr changed_cells $cells
   incr rerouted_nets $nets
 }
+# Partition outputs that the grade lists (partition_pin_buffers) drive the
+# top's wire through a buffer beside their pin, so that the partition's own
+# port buffer sees only that buffer's input.
+if {![info exists partition_pin_buffers]} {
+  set partition_pin_buffers {}
+}
+proc pin_centre {pin} {
+  lassign [split $pin /] inst_name term_name
+  set box [[[[block] findInst $inst_name] findITerm $term_name] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+if {[llength $partition_pin_buffers]} {
+  set before [layout_snapshot]
+  global_route -start_incremental
+  foreach pin $partition_pin_buffers {
+    set net [get_nets -of_objects [get_pins $pin]]
+    lassign [pin_centre $pin] x y
+    set buffer [insert_buffer -net $net -buffer_cell $pin_buffer_cell -location [list $x $y] \
+      -buffer_name pin_buffer -net_name pin_net]
+    puts "pin buffers: $pin drives [get_full_name $net] through [get_full_name $buffer]"
+  }
+  lassign [route_changes $before $build/eco_drc.rpt] cells nets
+  incr changed_cells $cells
+  incr rerouted_nets $nets
+}
 check_antennas -report_file $build/eco_antennas.rpt
 check_placement -verbose
 save_stage eco
