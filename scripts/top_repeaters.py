@@ -19,10 +19,11 @@ KINDS = [
     ("load repeater", re.compile(r"^load_slew\d+$")),
     ("hold", re.compile(r"^(hold\d+|reset_delay)$")),
     ("port buffer", re.compile(r"^(input|output)\d+$")),
+    ("pin buffer", re.compile(r"^pin_buffer\d+$")),
     ("clock", re.compile(r"^(htree_|clkbuf_|hclk_|top_(north|east|west))|_icg_(copy|copies|delay)")),
     ("tie", re.compile(r"^u_(lane\d|frame)_\d+$")),
 ]
-REPEATERS = {"repeater", "load repeater", "hold", "port buffer"}
+REPEATERS = {"repeater", "load repeater", "hold", "port buffer", "pin buffer"}
 ORIGINS = ["placement, electrical", "placement, setup", "clock tree stage, setup"]
 
 # interfaces of the top, by the buses' names
@@ -246,7 +247,7 @@ def main():
     # cells by kind
     counts = collections.Counter(layout.kinds.values())
     print(f"{arguments.layout}: die {layout.die[2]:.3f} x {layout.die[3]:.3f} um")
-    for kind in ["logic", "repeater", "load repeater", "hold", "port buffer", "clock", "tie"]:
+    for kind in ["logic", "repeater", "load repeater", "hold", "port buffer", "pin buffer", "clock", "tie"]:
         print(f"  {kind:14s} {counts[kind]:6,}")
     cells = sum(counts[kind] for kind in counts if kind not in ("partition", "macro", "physical"))
     print(f"  {'placed cells':14s} {cells:6,}")
