@@ -145,7 +145,7 @@ Release 1.2 adds grade 1200, the decoder of release 1.1 built for a 1.2 GHz core
      - A minimum input delay taken at FF, less the tap spread and OCV, removed none of the frame unit's input hold buffers. The path from in_data to u_input.port_data_q is about 145 ps, with 200 ps of hold buffers at SS, against 292 ps inside the partition at 0.833 ns with grade 1000's split of the period. The driving register's clock-to-output and buffer at FF, about 30 ps, less 20 ps of tap spread and 15 ps of OCV come to about -5 ps, no better than 0, so the buffers and the miss of 53 ps stay.
      - serious
      - Partition port delays, minimum and maximum, count from the clock arrival at the boundary registers at each corner. The minimum is the driving boundary register's clock-to-output and output buffer in grade 1200's own cells, less the tap spread and the OCV of the two subtrees, at SS and at FF, and flat hold must be positive at both corners. Each class of port gets its own shares of the period (Partition ports).
-     - The frame unit's input paths in the sign-off of signoff/ecc_frame_1200.toml, and flat timing of grade 1200 at SS and FF with every partition bus's early and late margin. The frame unit's sign-off passes under the release bars (+27.4 ps setup, +5.7 ps hold, record release_1_2). Flat hold is +15.5 ps at SS and +5.7 ps at FF, with the stream ports' extra hold in the top's repair (records grade_1200_layout_2, release_1_2). Open: the frame unit's syn2_data stands 2.7 ps past its late limit at SS in flat timing after three attempts; every other bus is within its share at both corners (records grade_1200_layout_2, release_1_2). On the grade's top laid out again with the event register and the H-tree on M6 and M7, flat hold is +6.0 ps at SS and +3.0 ps at FF, and syn2_data stands 2.9 ps past its limit (record event_htree_1).
+     - The frame unit's input paths in the sign-off of signoff/ecc_frame_1200.toml, and flat timing of grade 1200 at SS and FF with every partition bus's early and late margin. The frame unit's sign-off passes under the release bars (+27.4 ps setup, +5.7 ps hold, record release_1_2). Flat hold is +15.5 ps at SS and +5.7 ps at FF, with the stream ports' extra hold in the top's repair (records grade_1200_layout_2, release_1_2). On the grade's top with the event register, the H-tree on M6 and M7 and a buffer beside the frame unit's syn2_data[11] pin, flat hold is +6.0 ps at SS and +3.0 ps at FF, and every partition bus is within its share at both corners, the frame unit's syn2_data by 1.1 ps at SS (record grade_1200_pin_buffer_1).
    * - 21
      - Scaling the stream budgets with the period relaxed the requirements' 500 ps and 450 ps, and with the budgets kept the south reset path fails. With 450 ps outside, reset_n to out_valid has 833 - 450 - 30 = 353 ps, and in release 1.1 it used 420 ps with every cell on it but the register already SLVT, a miss of 67 ps.
      - serious

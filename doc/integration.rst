@@ -292,4 +292,6 @@ The power figures are the sign-off's on the workload at TT, and the project's ow
 
 Each partition's own tree is 357 to 359 ps long at SS at this grade, the lanes padded to the frame unit, and the clk pin's latency to the registers is about 40 ps longer than in grade 1000. The chip's clock tree must treat the block's clk pin as a sink with the latency that the grade's hand-off SDC gives.
 
+Inside the block, the grade's top buffers one partition output at its pin: the frame unit's syn2_data[11] drives lane 2 through a BUFx2 beside the frame unit's edge, placed by the top's eco stage from the list partition_pin_buffers in the grade's settings, so that the frame unit's port buffer drives only its own wire and that buffer. With it, flat timing of the assembled block finds every partition bus within its share at SS and FF, the narrowest the frame unit's syn2_data, 1.1 ps within its late limit at SS (grade_1200_pin_buffer_1). The figures of the table above are those of this top too: its sign-off gave the same power, drop and slack as that of event_htree_1.
+
 ``make GRADE=1200 handoff`` writes the grade's views into ``build/handoff_1200/``, with the same files as grade 1000's and a manifest of their own, and ``make handoff`` writes both grades'. Release 1.2 (commit 9891a6c, record release_1_2) handed off both grades: 39 files and a manifest for each, grade 1000's GDS files the same as release 1.1's.

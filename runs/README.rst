@@ -42,4 +42,5 @@ release_1_2_attempt_3       signoff  +3.2      0         +5.7             0    8
 release_1_2_attempt_4       signoff  +6.3      0         +5.5   0         0    804.7
 release_1_2                 signoff  +3.2      0         +5.5   0         0    835.2
 event_htree_1               signoff  +2.3      0         +4.6   0         0    865.5
+grade_1200_pin_buffer_1     signoff  +2.3      0         +4.6   0         0    865.5
 ==========================  =======  ========  ========  =====  ========  ===  =============

@@ -84,7 +84,7 @@ ecc_top_1200,bench_frame_cycles,636.7
 ecc_top_1200,bench_latency_idle_cycles,264
 ecc_top_1200,bench_latency_workload_cycles,262.7
 ecc_top_1200,bench_latency_workload_max_cycles,270
-ecc_top_1200,cell_area_um2,865.469
+ecc_top_1200,cell_area_um2,865.542
 ecc_top_1200,core_area_um2,62272.7
 ecc_top_1200,die_area_um2,62433.2
 ecc_top_1200,excepted_endpoints,856
@@ -96,7 +96,7 @@ ecc_top_1200,power_mw,160.039
 ecc_top_1200,setup_slack_ns,0.002265
 ecc_top_1200,synth_cells,3200
 ecc_top_1200,timed_endpoints,7289
-ecc_top_1200,wire_length_um,64555.9
+ecc_top_1200,wire_length_um,64555.7
 ecc_top_reset_gate,bench_frame_cycles,636.7
 ecc_top_reset_gate,bench_latency_idle_cycles,264
 ecc_top_reset_gate,bench_latency_workload_cycles,262.8

@@ -15,7 +15,7 @@ The design at this commit is both grades with two changes to the top since relea
 - the fabric side takes the core's copied event bits into one register, from which IRQ_STATUS, irq and the read data follow one hclk cycle after the step, so that a core reset that clears a bit while it is taken cannot leave them with different values (`changes/event_taken/`, specification, Clocks, modes and resets);
 - every wire of the H-tree lies on M6 or M7, with only the via stacks at its pins below, which the top's floorplan check holds on the finished layout.
 
-Grade 1000's top is laid out from the 1.1 RTL with the event register, in place of release 1.1's ECO on the release 1.0 top, and keeps the released pins; the lanes and the frame unit are release 1.0's, their layouts unchanged. Grade 1200's top is laid out from the same RTL with the grade's patch, over release 1.2's partitions. In the development build of this commit (4 threads a tool, not a clean checkout), the sign-off gave SIGNOFF PASS for all six configurations, each grade's lane, frame unit and top; grade 1000's own checks passed 10 of 10, and grade 1200's 9 of 10, the tenth open at its one listed item (Open, below). No release has been cut from it, and `make handoff` was not run on these tops.
+Grade 1000's top is laid out from the 1.1 RTL with the event register, in place of release 1.1's ECO on the release 1.0 top, and keeps the released pins; the lanes and the frame unit are release 1.0's, their layouts unchanged. Grade 1200's top is laid out from the same RTL with the grade's patch, over release 1.2's partitions, and its eco stage puts a buffer beside the frame unit's output syn2_data[11], so that the top's wire no longer loads that output's port buffer (record grade_1200_pin_buffer_1). In the development build of this commit (4 threads a tool, not a clean checkout), the sign-off gave SIGNOFF PASS for all six configurations, each grade's lane, frame unit and top, and each grade's own checks passed 10 of 10 (records event_htree_1, grade_1200_pin_buffer_1). No release has been cut from it, and `make handoff` was not run on these tops.
 
 Release 1.2 is commit 9891a6c (record release_1_2), release 1.1 commit bb4c2e6 (record release_1_1) and release 1.0 commit 30f8e9f (record release_1_0). Release 1.1's top was the release 1.0 top with one functional ECO, reset_gate; the ECO's script `eco/reset_gate/eco.tcl` and its configuration `signoff/ecc_top_reset_gate.toml` run at commit 9891a6c, and its patches are part of the RTL from which both tops are now laid out. The RTL of the levels is frozen at commit 26e2153, with one change since, in commit d4dfe83, which recodes the crossbar's index registers so that the sign-off's RTL reader can map them.
 
@@ -56,38 +56,36 @@ Margins that meet but are thin:
 
 ## Speed grade 1200
 
-Grade 1200 is the decoder laid out again for a 1.2 GHz core clock (0.833 ns) in the same outlines and with the same pins, so that it replaces grade 1000 in the controller's floorplan. Its RTL is grade 1000's with one patch of the grade (`grades/1200/rtl.patch`, a copy of the core reset for the south stream slice), and its testbench grade 1000's with `grades/1200/tb.patch` (an exact 0.833 ns clock, the reset lengths and waits of the grade, and rst_n changed in the nonblocking region, so that a change on a clk edge is seen alike by the decoder and the checks). `GRADE=1200` on make's command line builds it into `build/LEVEL_1200/`, and `signoff/ecc_lane_1200.toml`, `ecc_frame_1200.toml` and `ecc_top_1200.toml` sign it off. The specification derives the grade's budgets in its section Speed grade 1200. Its lanes and frame unit are release 1.2's (record release_1_2), and its top is laid out anew with the event register and the H-tree on M6 and M7 (record event_htree_1).
+Grade 1200 is the decoder laid out again for a 1.2 GHz core clock (0.833 ns) in the same outlines and with the same pins, so that it replaces grade 1000 in the controller's floorplan. Its RTL is grade 1000's with one patch of the grade (`grades/1200/rtl.patch`, a copy of the core reset for the south stream slice), and its testbench grade 1000's with `grades/1200/tb.patch` (an exact 0.833 ns clock, the reset lengths and waits of the grade, and rst_n changed in the nonblocking region, so that a change on a clk edge is seen alike by the decoder and the checks). `GRADE=1200` on make's command line builds it into `build/LEVEL_1200/`, and `signoff/ecc_lane_1200.toml`, `ecc_frame_1200.toml` and `ecc_top_1200.toml` sign it off. The specification derives the grade's budgets in its section Speed grade 1200. Its lanes and frame unit are release 1.2's (record release_1_2), and its top is laid out anew with the event register and the H-tree on M6 and M7 (record event_htree_1) and a buffer at the frame unit's syn2_data[11] (record grade_1200_pin_buffer_1). In the table, a run cell with two records names grade 1000's run first and grade 1200's second.
 
 | target (the specification's) | grade 1000 | grade 1200 | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | 1.2 GHz (0.833 ns) | |
 | setup / hold at sign-off, lane | +19.7 / +6.7 ps | +24.3 / +5.9 ps | release_1_1; release_1_2 |
 | setup / hold at sign-off, frame unit | +6.3 / +8.5 ps | +27.4 / +5.7 ps | release_1_1; release_1_2 |
-| setup / hold at sign-off, top | +85.4 / +7.6 ps | +2.3 / +4.6 ps | event_htree_1 |
-| flat timing, setup at SS, hold at SS and FF | +12.3, +22.8, +4.2 ps | +7.1, +6.0, +3.0 ps | event_htree_1 |
-| partition buses within their shares, flat | every bus | all but one: the frame unit's syn2_data 2.9 ps late at SS (open) | event_htree_1 |
-| reset paths at SS on the top sign-off's parasitics (in_ready, out_valid) | +198.4, +122.1 ps | +89.5, +160.7 ps | event_htree_1 |
+| setup / hold at sign-off, top | +85.4 / +7.6 ps | +2.3 / +4.6 ps | event_htree_1; grade_1200_pin_buffer_1 |
+| flat timing, setup at SS, hold at SS and FF | +12.3, +22.8, +4.2 ps | +7.1, +6.0, +3.0 ps | event_htree_1; grade_1200_pin_buffer_1 |
+| partition buses within their shares, flat | every bus | every bus; the narrowest, the frame unit's syn2_data, 1.1 ps within its late limit at SS | event_htree_1; grade_1200_pin_buffer_1 |
+| reset paths at SS on the top sign-off's parasitics (in_ready, out_valid) | +198.4, +122.1 ps | +89.5, +160.7 ps | event_htree_1; grade_1200_pin_buffer_1 |
 | utilization 52% lane, 54% frame unit | 52.1%, 54.6% | 52.5%, 53.9% | release_1_1; grade_1200_signoff_2 |
-| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 11.2, 520.3, 45.5 ps | 3.8, 582.6, 59.0 ps | event_htree_1 |
-| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.5% | 5.5%, 0.7%, 10.9% | event_htree_1 |
-| hold buffers under 10% of cell area | 1.6%, 4.7%, 6.1% | 0.8%, 3.7%, 5.9% | event_htree_1 |
-| static drop 0.6% per partition, 1.4% at the top, per rail (VDD / VSS) | lane 0.57% / 0.54%, frame unit 0.24% / 0.26%, top 1.33% / 1.25% | lane 0.53% / 0.51%, frame unit 0.33% / 0.27%, top 1.11% / 1.05% | event_htree_1 |
-| power on the workload, TT and SS | 133.5 mW at TT, 127.2 mW at SS; leakage 3.6 mW and 3.9 mW | 160.1 mW at TT, 152.7 mW at SS; leakage 3.7 mW and 4.2 mW | event_htree_1 |
-| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | event_htree_1 |
-| full scan, four-state reset | 18 chains; every level | 18 chains; every level | event_htree_1 |
-| the top's cell count, at most 1.1 times its placed plan | 5,164 of 5,377 (plan 4,889) | 5,601 of 5,710 (plan 5,191, derived again on this top; 5,568 against the plan of grade_1200_signoff_2) | event_htree_1 |
+| taps within 20 ps, insertion at most 590 ps, skew 100 ps (SS) | 11.2, 520.3, 45.5 ps | 3.8, 582.6, 59.0 ps | event_htree_1; grade_1200_pin_buffer_1 |
+| SLVT at most 28% (lane, frame unit, top) | 1.9%, 0.3%, 2.5% | 5.5%, 0.7%, 10.9% | event_htree_1; grade_1200_pin_buffer_1 |
+| hold buffers under 10% of cell area | 1.6%, 4.7%, 6.1% | 0.8%, 3.7%, 5.9% | event_htree_1; grade_1200_pin_buffer_1 |
+| static drop 0.6% per partition, 1.4% at the top, per rail (VDD / VSS) | lane 0.57% / 0.54%, frame unit 0.24% / 0.26%, top 1.33% / 1.25% | lane 0.53% / 0.51%, frame unit 0.33% / 0.27%, top 1.11% / 1.05% | event_htree_1; grade_1200_pin_buffer_1 |
+| power on the workload, TT and SS | 133.5 mW at TT, 127.2 mW at SS; leakage 3.6 mW and 3.9 mW | 160.1 mW at TT, 152.7 mW at SS; leakage 3.7 mW and 4.2 mW | event_htree_1; grade_1200_pin_buffer_1 |
+| frame time at most 1,024 cycles | 636.7 cycles | 636.7 cycles (RTL and netlists) | event_htree_1; grade_1200_pin_buffer_1 |
+| full scan, four-state reset | 18 chains; every level | 18 chains; every level | event_htree_1; grade_1200_pin_buffer_1 |
+| the top's cell count, at most 1.1 times its placed plan | 5,164 of 5,377 (plan 4,889) | 5,602 of 5,710 (plan 5,191, derived on the top of event_htree_1) | event_htree_1; grade_1200_pin_buffer_1 |
 
-Open in grade 1200, each with its cause:
-
-- Listed in `signoff/pending`: flat timing reads the frame unit's syn2_data 2.9 ps past its late limit at SS (2.7 ps in release_1_2), after three attempts (record grade_1200_layout_2): both partitions' outputs repaired 25 ps beyond sign-off on both sides (worse, 25 buses out), the common clock path down to each partition's pin taken off the outputs' limits with the frame unit's outputs at 25 ps (no bus out on one top, 0.7 ps on the next), and the frame unit's outputs at 40 ps, which its layout did not reach. The bus's worst bits leave registers at the late end of the frame unit's tree, and flat timing, which reads the partition's mean clock arrival, takes no common path off inside the partition. Every path through the bus meets from register to register. Grade 1200 is not signed off at this item, and it is its own checks' one open part (record event_htree_1).
-- Thin in grade 1200: the top's setup slack at sign-off is +2.3 ps and its hold +4.6 ps, flat hold at FF +3.0 ps, and its SLVT share is 10.9% of its cells (4.5% in release_1_2).
+Thin in grade 1200: the top's setup slack at sign-off is +2.3 ps and its hold +4.6 ps, flat hold at FF +3.0 ps, the frame unit's syn2_data 1.1 ps within its late limit at SS, and the top's SLVT share is 10.9% of its cells (record grade_1200_pin_buffer_1).
 
 ## Open
 
-`signoff/pending` holds one row, flat-timing-buses_1200: grade 1200's frame unit's syn2_data stood 2.7 ps past its late limit in flat timing at SS in release 1.2. On the tops of event_htree_1 it stands 2.9 ps past, and grade 1200's own checks stand at 9 passed and 1 open, that bus; grade 1200 is not signed off at that item. Grade 1000 has nothing open. Weaknesses that stay listed:
+`signoff/pending` lists nothing, and neither grade has an open item. Weaknesses that stay listed:
 
 - The top's cell count is held to a placed figure derived bus by bus (`scripts/top_repeaters.py`, the specification's placed size of the top), from a routed top. Grade 1200's figure was derived again on the top of event_htree_1, which the check then judges, so at that grade the check holds the top only to a tenth over its own derivation.
 - The top's drop, 1.33% / 1.25% against its 1.4% share at grade 1000, leaves little margin, and the memories' power in it is an estimate.
+- Grade 1200's top buffers the frame unit's syn2_data[11] at its pin because its settings name that bit (`partition_pin_buffers` in `flow/ecc_top_1200.tcl`), chosen from flat timing of the layout; no step of the flow finds such outputs itself. A new layout of the top that brings another partition output near its limit needs the list looked at again; flat timing fails on any output outside its share (record grade_1200_pin_buffer_1).
 - Two mutants survive at grade 1000's top, a lane's flag memory chip enable and a frame buffer memory's chip enable stuck at 1, each of which adds only reads that no output takes, and one control mutant, lane 3's flag enable stuck at 1 (record event_htree_1; the kind is described in bench_2). Grade 1200's top leaves the first and the control mutant.
 - The bench list runs reset_core, reset_window and reset_output_cut in one run (`+test=reset_core,reset_window,reset_output_cut`), since the sign-off allows twelve runs. In the sign-off's gate-level runs from random and all-ones starts, only the first of them starts from that state; the other two start after a reset from where the one before left the decoder. The make targets of the 1.1 change also run them alone.
 - The testbench cannot show the race that the event register mends, which the sign-off's crossing check judges by structure only; irq_race places the event's cycle exactly only away from the write's address and data phases (record event_htree_1).
