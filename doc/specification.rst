@@ -468,7 +468,7 @@ The two classes into the lane that run over with grade 1000's cells are closed b
 
 In flat timing these shares are the budgets of each partition bus. An input arrives at most the period less its inside share after the receiving partition's late mean, and at least its least delay at that corner after the receiving partition's early mean. An output leaves at most 280 ps less the uncertainty after the sending partition's early mean.
 
-An output is launched late and measured against its partition's early mean, or launched early against its late mean. Both run through the top's clock tree down to the partition's clock pin, whose variation, the late less the early arrival at that pin, cannot be late for one and early for the other, and path timing takes it off as common path pessimism. Flat timing takes it off an output's limits too, at each partition's clock pin as it measures it (25.7 ps at SS on the grade's layouts), so that an output is held to its share as the partition's own timing counts it, in the load and slew of the assembled decoder. An input is launched in another level and is measured against the receiving partition's mean at the same side, and its limits keep no such term. On the grade's first layouts, without that term, the frame unit's outputs came up to 21.6 ps late at SS and the lanes' outputs up to 7.4 ps early at FF. A first answer, 25 ps of extra output margin for setup and for hold in both partitions' layouts, took the lanes' flag_data 37 ps past its late limit at SS, since hold cells added at FF take about twice as long at SS. The frame unit's layout then repaired its outputs 25 ps beyond its sign-off for setup, and now 40 ps, and both partitions keep grade 1000's 10 ps of extra output hold in layout. The frame unit's outputs still come within a few ps of their late limit in flat timing. Flat timing takes no common path off inside a partition, between an output's launching register and the partition's mean, which the partition's own timing takes off (9.1 ps on syn2_data[11]), and its worst bits come from registers clocked at the late end of the frame unit's tree, 407 ps against a mean of about 357 ps, with 117 ps from clock to output into 3.9 fF; the layout's repair did not reach 40 ps there (-6.6 ps against it). The worst of them, syn2_data[11], has a port buffer that drives 5.9 fF of the frame unit's own wire, and the top's 1.7 fF of wire to lane 2 and the lane's 0.7 fF took it 2.9 ps past its limit at SS. The grade's top therefore puts a buffer beside that pin at its eco stage (partition_pin_buffers in the grade's settings), so that the frame unit's port buffer drives only its own wire and that buffer. On the grade's top every bus is then within its share at SS and FF, syn2_data by 1.1 ps at SS, its next bit by 4.4 ps, and the other buses by 8.4 ps or more (run grade_1200_pin_buffer_1). The register-to-register paths through these buses meet in flat timing.
+An output is launched late and measured against its partition's early mean, or launched early against its late mean. Both run through the top's clock tree down to the partition's clock pin, whose variation, the late less the early arrival at that pin, cannot be late for one and early for the other, and path timing takes it off as common path pessimism. Flat timing takes it off an output's limits too, at each partition's clock pin as it measures it (25.7 ps at SS on the grade's layouts), so that an output is held to its share as the partition's own timing counts it, in the load and slew of the assembled decoder. An input is launched in another level and is measured against the receiving partition's mean at the same side, and its limits keep no such term. On the grade's first layouts, without that term, the frame unit's outputs came up to 21.6 ps late at SS and the lanes' outputs up to 7.4 ps early at FF. A first answer, 25 ps of extra output margin for setup and for hold in both partitions' layouts, took the lanes' flag_data 37 ps past its late limit at SS, since hold cells added at FF take about twice as long at SS. The frame unit's layout then repaired its outputs 25 ps beyond its sign-off for setup, and now 40 ps, and both partitions keep grade 1000's 10 ps of extra output hold in layout. The frame unit's outputs still come within a few ps of their late limit in flat timing. Flat timing takes no common path off inside a partition, between an output's launching register and the partition's mean, which the partition's own timing takes off (9.1 ps on syn2_data[11]), and its worst bits come from registers clocked at the late end of the frame unit's tree, 407 ps against a mean of about 357 ps, with 117 ps from clock to output into 3.9 fF; the layout's repair did not reach 40 ps there (-6.6 ps against it). The worst of them, syn2_data[11], has a port buffer that drives 5.9 fF of the frame unit's own wire, and with the top's 1.7 fF of wire to lane 2 and the lane's 0.7 fF on it as well the bit would stand 2.9 ps past its limit at SS. The grade's top therefore puts a buffer beside that pin at its eco stage (partition_pin_buffers in the grade's settings), so that the frame unit's port buffer drives only its own wire and that buffer. On the grade's top every bus is then within its share at SS and FF, syn2_data by 1.1 ps at SS, its next bit by 4.4 ps, and the other buses by 8.4 ps or more (run grade_1200_pin_buffer_1). The register-to-register paths through these buses meet in flat timing.
 
 The top's own ports are counted from the mean of the top's own registers in its sign-off and from the mean of every register of the decoder in flat timing, which lies 8.7 ps later at FF on the first layouts. The output slice's registers hang on SLVT clock gates, whose branches scale differently from the RVT tree and come out early at FF, and flat timing read out_data's hold 7.9 ps short there. The top's own hold repair keeps 15 ps more at out_valid, out_data, out_last, out_error and in_ready at grade 1200, whose setup has about 250 ps to spare at SS. Flat timing's reference also lies about 7 ps before the top's own at SS, where in_valid's hold into the input slice came to -6.1 ps on one layout, and the stream's inputs keep 10 ps more.
 

@@ -42,7 +42,7 @@ The mend
 
 The term that moved is the top's load on the frame unit's output, and the top now takes nearly all of its share of that load off the output. The eco stage of the top (flow/top_eco.tcl) puts a buffer beside each partition output that the grade lists (partition_pin_buffers, flow/ecc_top_1200.tcl), after its repairs and before it saves the stage, and routes again only the nets that the buffer touches. Grade 1200 lists u_frame/syn2_data[11], the one partition output outside its share; grade 1000 lists none. The buffer, pin_buffer3114, a BUFx2, stands in the channel's first row, 1.3 um from where it was asked for at the pin. The frame unit's port buffer now sees 6.57 fF and takes 40.48 ps, and the bit reaches its pin 3.96 ps sooner. The next bit of the bus, syn2_data[10], stands 4.4 ps within its limit; out_data[45] and out_data[33] are the closest of the other buses, at 8.4 and 8.7 ps within.
 
-The floorplan to route stages of grade 1200's top came out byte for byte as those of event_htree_1. The eco stage's log differs from before only in the pin buffer's lines: the same repairs, hold cells (706) and swaps, one more net, and its detailed route left no violation. Grade 1000's eco stage, run again on the changed script, wrote the same database (eco.odb, eco.def, eco.spef and, unchanged, finish.def), so grade 1000's sign-off of event_htree_1 stands for it.
+The floorplan to route stages of grade 1200's top came out byte for byte as those of event_htree_1. The finished top's GDS, with its dates set to zero (scripts/gds_digest.py), has the digest 85dc39b14bc69a44dc7d25896dbc0d840497c322a7ec6e2e22359d78496e1e71. The eco stage's log differs from before only in the pin buffer's lines: the same repairs, hold cells (706) and swaps, one more net, and its detailed route left no violation. Grade 1000's eco stage, run again on the changed script, wrote the same database (eco.odb, eco.def, eco.spef and, unchanged, finish.def), so grade 1000's sign-off of event_htree_1 stands for it.
 
 Flat timing of grade 1200's finished top:
 

@@ -115,4 +115,4 @@ A layout stage reruns when its thread count changes, since results are kept only
 - the 1.1 change's patched bench on its patched RTL (all twelve runs), and its failure on the release 1.0 RTL at the core reset check,
 - grade 1200's lane through placement on grade 1000's pins, with its placed-design checks and its early sign-off.
 
-The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit cef3153 took 845 s with 4 threads a tool on a fresh clone with an empty HOME, beside other runs, and passed 9 parts of 9.
+The sign-off command `signoff` is a tool the project needs, beside the synthesis, layout, simulation and equivalence tools named in tools/README.rst. `.ci/run` installs the remaining packages and runs `make test`. A run of commit ad6d608 took 792 s with 4 threads a tool on a fresh clone with an empty HOME, and passed 9 parts of 9.
